@@ -1,0 +1,7 @@
+PYTHON ?= python3
+
+.PHONY: all cases bench test signoff
+
+all: test
+
+-include flow/flow.mk

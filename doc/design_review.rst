@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked concrete cases through it. Each fault below has the case that
+broke the plan, the fix now in the plan, and the test or run that covers it.
+A cover marked open has not run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - Back-to-back 8K PP7 symbols: the last column enters at T and the next
+       symbol starts at T+2, while the 146 tail estimates leave from T+14 to
+       T+159. Settings switched at in_symbol_start would give the tail the
+       next symbol's coefficient class, centring delay, orders and class.
+     - Every column and estimate carries a symbol tag, and each unit holds
+       current and next settings and switches when the tag of its sample
+       changes.
+     - bench run ``changes`` (back-to-back symbols that change mode, class,
+       centring delay and orders, tail compared with the model)
+   * - R2
+     - high
+     - 8K PP7 with two P2 symbols and 63 symbols a frame: the symbol index
+       modulo 4 runs 1, 2, 2, 3 across the frame boundary. A slot chosen from
+       a symbol count overwrites the newest observation, and weights that
+       assume a spacing of Dy fit observations 5 or 1 symbols apart.
+     - Per-phase records with newest slot, valid count and symbol time of
+       each slot, edge-column records, and least-squares weights from the
+       actual ages. P2 and frame-closing symbols add no observation.
+     - bench run ``frame`` (P2 and frame-closing symbols, frame lengths not a
+       multiple of Dy, Dy of 2, 4 and 16) and the model's weight tests
+   * - R3
+     - high
+     - 8K normal carriers: the reference sequence is defined over the
+       extended carrier range, so carrier k takes PRBS output k + 48.
+       Seeding at carrier 0 inverts about half of the pilot signs.
+     - The reference index is k + 48 in normal-carrier 8K.
+     - model test of the first PRBS outputs typed from the register
+       definition, and bench run ``pp4_8k_normal``
+   * - R4
+     - high
+     - ring_rst_n alone after an odd number of transfers: the request toggle
+       falls and the core applies a write of zeros. core_rst_n alone during
+       a transfer: the write is lost or applied twice, and the core's
+       settings return to reset values while the ring still reads back the
+       programmed ones.
+     - Each reset is synchronized into the other domain and clears both ends
+       of every transfer. Core-bound writes are rejected with RESET_ERR while
+       the core is in reset, and the ring node sends the whole register map
+       after a core reset before the core accepts a symbol.
+     - bench run ``resets`` (each reset alone mid-traffic and mid-transfer,
+       and an access in the first cycle after each reset ends)
+   * - R5
+     - high
+     - 8K PP4: both coefficient ports read in every output cycle for 13,634
+       cycles while the host writes 64 words. Writes 2 to 64 overwrite the
+       held one, and a class is switched in half loaded. Seven or eight taps
+       at 16 bits need 5 words a phase.
+     - Coefficients packed at 12 bits (3 words a phase at 6 taps, 4 at 8),
+       TAPS even, one held write, WRITE_PENDING in STATUS and a sticky
+       OVERRUN flag for a dropped write.
+     - bench run ``coef_load`` (a class loaded during a burst, the pending
+       bit and the overrun flag read back)
+   * - R6
+     - high
+     - Doppler memory at R90 in the north band: its 68 data pins face east
+       toward TS0's address corner with no gap, 64 tracks for about 80
+       signals.
+     - A 60 um gap between the Doppler memory and TS0, and the ring node at
+       the east end of the channel.
+     - floorplan check script (pin sides, gaps) and global route without
+       overflow at that gap (open)
+   * - R7
+     - high
+     - South band in plain R90: TS3 and TS5 put their address corner on the
+       south edge, flush with the core boundary, with no rows or tracks.
+       Port 1 inputs on outer edges have no site for tie cells.
+     - TS3 and TS5 in MYR90, TS4 and TS6 in R270, the core 10 um inside the
+       die, port 1 ties routed through that margin from cells in the nearest
+       gap or slot.
+     - floorplan check script (macro orientation) and a routed design with
+       no open or unread macro input (open)
+   * - R8
+     - high
+     - The rotation of the new observation in one cycle: a complex multiply
+       with 7 carry-save levels, a prefix adder, clock-to-Q, OCV, setup and
+       uncertainty need about 12.8 ns at ss against 10.937 ns.
+     - The pilot sign is folded into the per-column phasor, and the rotation
+       starts from the input register and spans two stages beside the SRAM
+       read.
+     - placed timing at ss_100C_1v60 on the rotation paths
+   * - R9
+     - medium
+     - ECO 2's rounding carry across 16 bits with saturation from spare
+       gates takes about 7 ns at ss, against 3.0 ns first reserved. ECO 1's
+       new flops on a gated leaf would never advance.
+     - The fit format stage carries no logic in the base and keeps at least
+       7.5 ns of setup slack at ss. The order selector sits on an ungated
+       leaf with ECO 1's spare flops on it.
+     - base timing report of the format stage, ECO runs and their sign-off
+       (open)
+   * - R10
+     - medium
+     - Both ECO scripts apply to the base and share one spare cluster, so
+       nothing covers the base with both changes and the second script finds
+       its spares used.
+     - Revision eco1 is the base with ECO 1, revision eco2 is eco1 with
+       ECO 2, with separate spare clusters beside the order selector and the
+       format registers.
+     - sign-off of hagen_che_eco1 and hagen_che_eco2 (open)
+   * - R11
+     - medium
+     - 8K PP7 with in_valid low between the two branch samples of the
+       completing column: branch 1 is fitted 4 cycles after branch 0, so the
+       span has a hole or its first estimate leaves 17 cycles after branch 0.
+     - A column has entered when its branch 1 sample is on in_, a span
+       starts when both branches of its completing column are fitted, and
+       latency counts from that sample.
+     - bench run ``gaps`` (gaps at every position, latency measured per
+       span)
+   * - R12
+     - medium
+     - A pilot-pattern change needs a new continual-pilot table, written
+       while the Doppler estimator pairs pilots, so one symbol's class comes
+       from mismatched carriers.
+     - A table-valid bit taken at a symbol start, and the class held while
+       the table is not valid and for one symbol after.
+     - bench run ``table`` (pattern change with a table reload)

@@ -1,0 +1,554 @@
+Hagen-CHE plan and specification
+================================
+
+Hagen-CHE estimates the channel of both antenna branches of a DVB-T2 mobile
+demodulator, one carrier per cycle, from the scattered and continual pilots of
+each OFDM symbol. It is one flat partition, ``hagen_che``, in sky130hd, clocked
+by ``core_clk`` at 91.43 MHz (10.937 ns) with a register ring on ``ring_clk`` at
+27 MHz (37.037 ns). Nine SRAM macros hold the pilot history, the previous
+symbol's continual pilots and the interpolation coefficients.
+
+The ports, the ring protocol, the register map and the outcome of every
+conflict are in the interface specification (doc/interface.rst). This note
+defines the arithmetic exactly, so that the reference model in ``model/`` and
+the RTL agree bit for bit, and derives the pipeline, the memories, the clocks
+and the floorplan.
+
+Symbols and modes
+-----------------
+
+A symbol starts with a sample that has ``in_valid`` and ``in_symbol_start``
+both high. ``in_mode`` is read in that cycle only.
+
+.. list-table:: in_mode fields
+   :header-rows: 1
+
+   * - bits
+     - field
+     - values
+   * - [2:0]
+     - FFT size
+     - 0 = 1K, 1 = 2K, 2 = 4K, 3 = 8K, 4 = 16K, 5 = 32K, 6 and 7 reserved
+   * - [5:3]
+     - pilot pattern
+     - 0 to 7 = PP1 to PP8
+   * - [6]
+     - extended carriers
+     - 1 = extended carrier mode
+   * - [7]
+     - frame PN chip
+     - pn of this symbol
+   * - [9:8]
+     - symbol type
+     - 0 = data, 1 = P2, 2 = frame closing, 3 reserved
+   * - [15:10]
+     - symbol index
+     - index l in the T2 frame, modulo 64
+
+.. list-table:: Carriers and pilot patterns
+   :header-rows: 1
+
+   * - FFT
+     - Kmax normal
+     - Kmax extended
+     - PRBS offset
+   * - 1K
+     - 852
+     - not supported
+     - 0
+   * - 2K
+     - 1704
+     - not supported
+     - 0
+   * - 4K
+     - 3408
+     - not supported
+     - 0
+   * - 8K
+     - 6816
+     - 6912
+     - 48 in normal mode, 0 in extended mode
+
+.. list-table::
+   :header-rows: 1
+
+   * - pattern
+     - PP1
+     - PP2
+     - PP3
+     - PP4
+     - PP5
+     - PP6
+     - PP7
+     - PP8
+   * - Dx
+     - 3
+     - 6
+     - 6
+     - 12
+     - 12
+     - 24
+     - 24
+     - 6
+   * - Dy
+     - 4
+     - 2
+     - 4
+     - 2
+     - 4
+     - 2
+     - 4
+     - 16
+   * - boost A
+     - 4/3
+     - 4/3
+     - 7/4
+     - 7/4
+     - 7/3
+     - 7/3
+     - 7/3
+     - 7/3
+
+A mode is supported when the FFT size is 1K, 2K, 4K or 8K, the symbol type is
+not 3, extended carriers are used only with 8K, Dx is at least 12 in 8K and
+at least 6 otherwise, and Kmax is a multiple of Dx. This excludes PP1
+everywhere and PP6 and PP7 in 1K. A supported symbol carries carriers 0 to
+Kmax, each as a branch 0 sample followed by a branch 1 sample, carriers
+ascending. An unsupported symbol is ignored as the interface specification
+states.
+
+Pilot columns
+-------------
+
+Column c is carrier k = c*Dx, for c = 0 to Cmax = Kmax/Dx, so there are at
+most 577 columns. Column c spans carriers c*Dx to c*Dx+Dx-1 for the frequency
+interpolator, and column Cmax spans Kmax alone.
+
+In a data symbol with index l, column c carries a scattered pilot when
+c mod Dy equals l mod Dy. The two edge columns 0 and Cmax carry a pilot in
+every data symbol. Interior column c belongs to phase p = c mod Dy, and all
+columns of a phase share their observation times. P2 and frame-closing
+symbols are estimated like data symbols but add no observation.
+
+Reference sequence
+------------------
+
+The pilot sign comes from the reference sequence of ETSI EN 302 755 (section
+on the reference sequence for pilots). The PRBS w is an 11-bit Fibonacci
+register x[1..11], all ones at the start of a symbol. Each step outputs
+x[11], then shifts x[i+1] = x[i] and loads x[1] = x[11] xor x[9], which is
+the generator x^11 + x^2 + 1. Output number n (counting from 0) belongs to
+carrier k = n - offset, where the offset is 48 in normal-carrier 8K and 0
+otherwise, because the sequence is defined over the extended carrier range.
+The first eleven outputs are ones and the next eleven are
+0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1.
+
+The pilot bit of carrier k in a symbol is r = w(k + offset) xor pn, with pn
+from ``in_mode[7]``, and the pilot is transmitted as A*(1 - 2r) on the real
+axis. Scattered, edge and continual pilots all use this bit.
+
+Centring rotation
+-----------------
+
+The centring delay d (10 bits, a ring register) rotates the channel so that
+its impulse response is centred, which makes it smooth across carriers. The
+rotation of carrier k is the angle index phi(k) = (k*d) mod 1024 in units of
+2*pi/1024.
+
+The phasor table gives C(phi) = round(1024*cos(2*pi*phi/1024)) and
+S(phi) = round(1024*sin(2*pi*phi/1024)), rounded to nearest with halves away
+from zero, as 12-bit signed values. ``scripts/gen_phasor_rom.py`` writes the
+RTL table from this formula.
+
+Pilot extractor
+---------------
+
+For each scattered or edge pilot sample y = (yi, yq) at column carrier k, the
+pilot sign is folded into the phasor, so one complex multiply strips the sign
+and applies the centring rotation. With phi' = (k*d + 512*r) mod 1024,
+C = C(phi') and S = S(phi'):
+
+* oi = (yi*C - yq*S + 64) >>> 7
+* oq = (yi*S + yq*C + 64) >>> 7
+
+Here >>> is an arithmetic shift (floor). The observation o = (oi, oq) is
+16-bit signed and carries the channel times A, scaled by 8 against the input
+LSB. Its magnitude stays below 23,200, so it never overflows.
+
+Trajectory store and phase records
+----------------------------------
+
+Seven banks of 512 words hold three observations (slots 0 to 2) per column
+and branch. The word is {oi[15:0], oq[15:0]}. Slot s of column c and branch b
+is entry n = 3*(2*c + b) + s, in bank n mod 7 at address n div 7. The three
+slots of one column and branch are therefore in three different banks and
+are read in one cycle.
+
+The fit keeps a record for each phase p = 0 to 15 and one for each edge
+column (E0 for column 0, E1 for column Cmax). A record holds the newest slot
+(0 to 2), the valid count (0 to 3) and the symbol time of each slot (8 bits).
+
+The symbol time t is an 8-bit counter that advances at every accepted symbol
+start, supported or not. Ages are (t - t_slot) mod 256. A slot is valid when
+it is among the valid-count newest slots and its age is 63 or less. A run of
+192 or more symbols without a data symbol is outside the supported streams,
+because ages would wrap.
+
+In a data symbol the new observation of every pilot column is written to slot
+(newest + 1) mod 3 of its record, which is the oldest or an unused slot. At
+the end of the symbol the records of the pilot phase (l mod Dy), E0 and E1
+take newest = (newest + 1) mod 3, that slot's time = t and
+valid count = min(valid count + 1, 3). Other records are unchanged.
+
+A restart empties every record (valid count 0, newest 2, so that the first
+write goes to slot 0) and breaks the Doppler pairing. A symbol starts with a
+restart when it is the first accepted symbol after a core reset, when the
+previous accepted symbol was unsupported or had a stream error, when
+``in_mode[6:0]`` differs from the previous supported symbol's, or when its
+centring delay differs from the previous symbol's. Stored words are kept but
+never used again.
+
+Trajectory fit
+--------------
+
+For each column and branch of a symbol, the fit gives the channel value and
+its slope per symbol at the current symbol time. Its points are the new
+observation (point 0, age 0, present for a pilot column of a data symbol)
+followed by the valid slots, newest first (points 1 to 3). Let m be the
+number of points and a_j their ages.
+
+The fit order (0 linear, 1 quadratic) is fixed for the symbol by the order
+selector. The weights come from the ages alone:
+
+* Quadratic, order 1 and m of 3 or more: the curve through the three newest
+  points, with ages a0 < a1 < a2. D = (a1-a0)*(a2-a0)*(a2-a1). The value
+  numerators are a1*a2*(a2-a1), -a0*a2*(a2-a0) and a0*a1*(a1-a0). The slope
+  numerators are (a1+a2)*(a2-a1), -(a0+a2)*(a2-a0) and (a0+a1)*(a1-a0). A
+  fourth point gets weight 0.
+* Linear, order 0 with m of 2 or more, or order 1 with m = 2: the least
+  squares line over all m points. With S1 = sum of a_j and S2 = sum of a_j^2,
+  D = m*S2 - S1^2, the value numerator of point j is S2 - S1*a_j and its
+  slope numerator is S1 - m*a_j.
+* One point: D = 1, value numerator 1, slope numerator 0.
+* No point: every weight is 0.
+
+With three points a quadratic least-squares fit is the curve through them.
+With four points we take the three newest, since the four-point quadratic
+least-squares solution would cost about 40 wide products per column. The
+oldest slot then serves the linear fit only.
+
+The boost 1/A is folded into one reciprocal per column, R = floor(P_A / D),
+with P_A = 1610612736 for PP2, 1227133513 for PP3 and PP4, and 920350135 for
+PP5 to PP8 (round(2^31/A)). D is at most 63,504 in both orders. Each weight
+is w = sat16((num*R + 2^18) >>> 19), a signed 16-bit value with 12 fraction
+bits, saturated to -32768..32767.
+
+The fit sums exactly, for I and Q separately, with invalid points contributing
+zero:
+
+* value accumulator = sum over points of w_value(j) * o_j
+* slope accumulator = sum over points of w_slope(j) * o_j
+
+The base format stage truncates. The column value is H = acc[27:12] and the
+slope is G = acc[27:12] of the slope accumulator, both 16-bit signed with the
+scale of the observations. The upper bits are dropped, so an out-of-range sum
+wraps. ECO 2 changes only this stage (see Late changes).
+
+Frequency interpolator
+----------------------
+
+The estimate of carrier k, branch b, in a symbol is built from the fitted
+columns of that branch. With c = floor(k/Dx) and phase m = k - c*Dx, the
+coefficient slot is m when m <= Dx/2, and Dx - m with the taps mirrored
+otherwise. Column indices are clamped to 0..Cmax, so the window never leaves
+the symbol.
+
+* value, not mirrored: sum over t = 0..TAPS-1 of g_t * H(c - TAPS/2 + 1 + t)
+* value, mirrored: sum over t of g_t * H(c + TAPS/2 - t)
+* slope, not mirrored: q_0 * G(c) + q_1 * G(c + 1)
+* slope, mirrored: q_0 * G(c + 1) + q_1 * G(c)
+
+The coefficients of class cl and slot s are the 128 bits {w3, w2, w1, w0} of
+coefficient words cl*64 + s*4 + 0..3. Value tap g_t is the signed 12-bit field
+at bits [12t+11:12t] and slope tap q_u at bits [12(TAPS+u)+11:12(TAPS+u)].
+A coefficient of 1024 is a gain of one. The class is the symbol's
+coefficient class.
+
+The sums are rounded and saturated to 16 bits, Hw = sat16((acc + 512) >>> 10)
+and Gw = sat16((acc + 512) >>> 10). The centring rotation is then taken off
+with the phasor of phi(k) = (k*d) mod 1024, C = C(phi), S = S(phi):
+
+* est_h_i = sat12((Hw_i*C + Hw_q*S + 4096) >>> 13)
+* est_h_q = sat12((Hw_q*C - Hw_i*S + 4096) >>> 13)
+* est_slope_i and est_slope_q: the same with Gw, saturated to 10 bits
+
+The estimate therefore has the scale of the input samples. Each estimate
+also carries est_carrier = k, est_branch = b and the symbol's fit order, ICI
+order and Doppler class.
+
+TAPS is 6. It may be 4, 6 or 8 and must be even, so that the window is
+centred on the span and the phases mirror about Dx/2.
+
+Output order and timing
+-----------------------
+
+Span c holds the estimates of carriers c*Dx to c*Dx+Dx-1 (Kmax alone for
+span Cmax), both branches interleaved: carrier c*Dx branch 0, then branch 1,
+then the next carrier. Its window reaches column c + TAPS/2, so span c is
+complete when column min(c + TAPS/2, Cmax) has been fitted for both branches.
+We call that column its completing column. Column Cmax completes the last
+TAPS/2 + 1 spans, which leave back to back as the symbol's tail of
+2*(TAPS/2*Dx + 1) estimates.
+
+A column has entered when its branch 1 sample is on in_ (valid high). The
+first estimate of every span is on est_ exactly 14 cycles after the cycle in
+which its completing column entered, and the rest of the span follows one
+per cycle with no gap. This holds with or without gaps in in_valid, and it
+holds for every span of every supported symbol.
+
+Because the latency is constant and a symbol's spans complete at least 2*Dx
+input cycles apart, spans never overlap inside a symbol. Across a symbol
+start they do not overlap either when Dx does not shrink, since span 0 of the
+next symbol completes at least 2*(TAPS/2*Dx + 1) samples after the last
+column of the previous one. Back-to-back 8K extended PP7 symbols therefore
+leave no idle output cycle. When Dx shrinks at a symbol start, the source
+must leave enough idle cycles, or the tail is cut as the interface
+specification states.
+
+Symbol settings
+---------------
+
+Each accepted symbol takes these settings in the cycle of its
+``in_symbol_start``: the mode fields, the centring delay, the coefficient
+class, the fit and ICI orders, the Doppler class, the continual-pilot table
+valid bit and the Doppler boundaries. The ring values used are those held by
+the core in that cycle. Every unit keeps current and next settings and
+switches when the symbol tag of the sample that it is working on changes, so
+the tail of one symbol is finished with that symbol's settings while the
+next symbol enters.
+
+Doppler estimator
+-----------------
+
+The continual-pilot table lists up to 96 carrier positions, two per word in
+Doppler memory words 0 to 47: entry e is bits [12:0] of word e/2 for even e
+and bits [28:16] for odd e. The list ends at the first entry that is not at
+least 3 above the previous one, or that is above Kmax - 16. Pilots in the
+last 16 carriers are never used, so that the class is ready before the next
+symbol can start.
+
+For a listed pilot of a data symbol, with the table valid, each branch
+sample gives x = y*(1 - 2r) as 13-bit signed I and Q. It is written to word
+64 + 2e + b as {sign-extended xi[15:0], xq[15:0]} for the next symbol. When
+the symbol pairs (see below) the previous symbol's word p is read first, and
+
+* Re += xi*pi + xq*pq
+* Im += xq*pi - xi*pq
+* P  += xi*xi + xq*xq
+
+in exact signed accumulators that start at zero with each symbol.
+
+A symbol pairs when it and the previous accepted symbol are both data
+symbols, the table is valid for both, and the symbol has no restart. At the
+end of a pairing symbol with P > 0, mag = max(|Re|, |Im|) + (min(|Re|,
+|Im|) >> 1) and rho = min(255, floor(256*mag/P)). The new class is the count
+of boundaries B0 to B6 (ring registers) with rho < Bj. Otherwise the class
+is unchanged. The class is decided at the end of symbol l and used for
+symbol l+1. It resets to 0. A symbol cut by an early symbol start does not
+change the class.
+
+Order selector
+--------------
+
+At each accepted symbol start the fit order is 1 when the class is at least
+the fit threshold and the ICI order is 1 when the class is at least the ICI
+threshold (both 3-bit ring registers). The orders hold for the whole symbol.
+ECO 1 adds hysteresis (see Late changes).
+
+Pipeline and latency
+--------------------
+
+Cycle T is the cycle in which the completing column's branch 1 sample is on
+in_. The plan allots the stages below to reach the first estimate in cycle
+T + 14.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - T
+     - sample on in_, captured by the input register
+   * - T+1
+     - column match, pilot bit, bank addresses, rotation multiply starts
+   * - T+2
+     - SRAM read (data after the falling edge, registered beside the macro), rotation ends
+   * - T+3, T+4
+     - fit multiply and sum
+   * - T+5
+     - fit format
+   * - T+6
+     - transfer into the interpolator's window
+   * - T+7 to T+9
+     - Wiener multiply, sum and rounding
+   * - T+10, T+11
+     - de-rotation
+   * - T+12, T+13
+     - output register and a transfer stage toward the east edge
+   * - T+14
+     - first estimate on est_
+
+The weights of the next column are computed while the current one passes.
+There are at least 12 cycles a column (Dx of 6 and two branches), and the
+weight engine must give one set in at most 6 cycles. The first TAPS/2
+columns of a symbol complete no span, so their fit may wait for the weights
+of the new symbol, and the fit catches up before column TAPS/2.
+
+Throughput is one sample per cycle in and one estimate per cycle out. An 8K
+extended symbol with Dx = 24 has 6913 carriers, 13,826 samples in and
+13,826 estimates out, so it clears in 13,826 + 14 + 2*(3*24 + 1) - 1 - 1 =
+13,984 cycles from its first sample to its last estimate when symbols follow
+back to back. The limit is 14,000.
+
+Unit interfaces
+---------------
+
+The top ``hagen_che`` instantiates the units below. Instance names matter to
+the floorplan script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - contains
+   * - u_pilot_extract
+     - che_pilot_extract
+     - input register, symbol control and settings, PRBS, column match, phasor and rotation
+   * - u_traj_store
+     - che_traj_store
+     - banks u_bank0 to u_bank6 (che_sram_512x32), addresses, deferred writes
+   * - u_traj_fit
+     - che_traj_fit
+     - phase records, weight engine, multiply and sum, format
+   * - u_doppler
+     - che_doppler
+     - memory u_mem (che_sram_256x32), correlation, class
+   * - u_order_select
+     - che_order_select
+     - orders from class and thresholds
+   * - u_freq_interp
+     - che_freq_interp
+     - memory u_coef (che_sram_256x32), window, Wiener filter, de-rotation, output scheduler
+   * - u_ring_node
+     - che_ring_node
+     - ring framing, register map, transfers to and from the core
+   * - u_core_reset, u_ring_reset, u_core_reset_in_ring, u_ring_reset_in_core
+     - che_reset_sync
+     - each reset released in its own domain and in the other one
+
+The fit delivers each column and branch to the interpolator on a stream
+(valid, symbol tag, branch, column, H and G for I and Q). For a column of
+index TAPS/2 or more, the fit output of the sample that was on in_ in cycle
+T is valid in cycle T + 7. Earlier columns of a symbol may come later, but in
+order and before column TAPS/2. The symbol control broadcasts each accepted
+symbol's settings with its tag, and a unit keeps at most two symbols'
+settings, since a symbol lasts at least 1,706 cycles.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - macro
+     - count
+     - ports used
+     - content
+   * - trajectory banks
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 7
+     - port 0
+     - 3,462 of 3,584 words at 8K extended Dx 12
+   * - Doppler memory
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 1
+     - port 0
+     - table words 0 to 47, previous pilots at 64 to 255
+   * - coefficient memory
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 1
+     - both
+     - 4 classes x 16 slots x 4 words
+
+Port 0 of a bank serves two reads per column (the three slots of each branch
+in one cycle each) and two deferred writes of the new observations, so 8 of
+every 12 cycles are free at Dx = 6. The Doppler memory needs one table read
+per two pilots and a read and a write per pilot sample, which the 3-carrier
+spacing of the table allows (6 cycles a pilot). The coefficient memory is
+read on both ports while estimates leave, and a phase serves the two
+estimates of one carrier. At TAPS = 6 a phase needs 3 words, so port 0 is
+free in every other output cycle. Ring writes to the coefficient and Doppler
+memories are applied on port 0 in a free cycle.
+
+Unused macro inputs (port 1 of eight macros) are tied by tie cells placed
+beside their pins. Every SRAM view is typical only, so its timing carries a
+10% derate, and figures that rest on it are estimates.
+
+Clocks, resets and modes
+------------------------
+
+``core_clk`` clocks the datapath and the SRAMs. ``ring_clk`` clocks the ring
+node only and is asynchronous to ``core_clk``. Every crossing is a qualified
+transfer: held data with a toggle through a two-flop synchronizer (che_sync),
+acknowledged back. Each reset is released in its own domain by che_reset_sync
+and also synchronized into the other domain, so that both ends of every
+transfer and its held data are cleared together.
+
+In mode ``shift`` both clocks run at 25 MHz with scan_en and scan_mode high.
+In scan_mode the reset synchronizers pass the reset port through, and the
+clock gates (sky130_fd_sc_hd__sdlclkp through che_clock_gate) are opened by
+scan_en. Every flop is a scan flop. Chains 0 to 7 hold the core flops,
+balanced and stitched by location, and chain 8 holds the ring flops, so no
+chain crosses a domain and no lockup latch is needed. No chain ends on a
+synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle, long axis east-west, with the core 10 um
+inside the die. Utilization is the standard-cell area (taps included, fill
+and decap excluded) over the core less the macros and their 10 um halos, and
+it is 44% on the routed design. The outline is fixed at RTL freeze from the
+routed cell area of the first full pass.
+
+The north band holds the Doppler memory (R90, north-west corner, data pins
+east), a 60 um gap, and banks TS0 to TS2 (R0, pins facing the channel) with
+40 um gaps. The south band holds TS3 to TS6 in two facing pairs (TS3 and TS5
+in MYR90, TS4 and TS6 in R270) around shared vertical slots of about 80 um,
+and the coefficient memory raised off the south-east edge. The main channel,
+about 210 um high, runs west to east and holds the pipeline in data-flow
+order, with the fit at its middle. The carrier input pins are on the west
+edge at the channel mouth, the estimate pins on the east edge, and the clock,
+reset, ring and scan pins on the north edge.
+
+The grid has met1 rails and met4 stripes, which are the block's supply pins.
+The top's met5 straps cross the met4 stripes, and the static drop limit is
+3% per rail with 5 mW per SRAM.
+
+Late changes
+------------
+
+ECO 1 (order hysteresis). The fit order and the ICI order each rise only
+after two consecutive symbols with the class at or above their threshold,
+and fall only after four consecutive symbols with the class below the
+threshold minus one.
+
+ECO 2 (fit rounding). The fit format stage rounds half up and saturates:
+H = sat16((acc + 2048) >>> 12), and the same for G. The base design keeps at
+least 7.5 ns of setup slack at the slow corner on this stage for the
+rounding carry.
+
+Both changes are scripts on the routed database of the revision before them.
+Revision eco1 is the base with ECO 1, and revision eco2 is eco1 with ECO 2.
