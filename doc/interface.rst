@@ -179,7 +179,7 @@ after it arrived, changed as below.
      - [7] = 1, hop unchanged
    * - 1
      - [0] 1 = read, 0 = write, [7:1] zero
-     - [7] error, [6] done, [0] as received
+     - [7] error, [6] taken, [0] as received
    * - 2, 3
      - address, most significant byte first
      - unchanged
@@ -189,10 +189,12 @@ after it arrived, changed as below.
 
 A node takes a frame whose response bit is 0 and hop count is 0. A frame
 with the response bit set passes unchanged, and any other frame passes with
-its hop count decreased by one. The node sets done when it has executed the
-frame and error when it rejected or dropped a write. A frame of more or fewer
-than 8 bytes is forwarded with byte 0 already marked, and is not executed.
-Writes take effect after byte 7.
+its hop count decreased by one. In a taken frame the node sets the taken bit,
+and it sets the error bit for a write when CORE_RESET or WRITE_PENDING is set
+as byte 1 passes, because byte 1 leaves before the address is known. Such a
+write is rejected or dropped. A frame of more or fewer than 8 bytes is
+forwarded with bytes 0 and 1 already marked, and is not executed. A frame
+executes in the idle cycle after its byte 7.
 
 Register map
 ------------
@@ -265,7 +267,7 @@ read 0.
      - continual-pilot table word at address[5:0]
 
 Reads of the memory windows and of unknown addresses return 0. Writes to
-unknown or read-only addresses are ignored and get done without error.
+unknown or read-only addresses are ignored.
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -375,7 +377,8 @@ Outcomes where requests meet
        in_symbol_start cycle, else from the next one
    * - in_symbol_start before the last sample (Kmax, branch 1) of a symbol
      - STREAM_ERR set. The cut symbol's incomplete spans are never output,
-       its class is not used, and the new symbol starts with a restart
+       it leaves the Doppler class unchanged, and the new symbol starts
+       with a restart
    * - more samples than the symbol holds
      - STREAM_ERR set, the extra samples are ignored, and the next symbol
        starts with a restart

@@ -354,8 +354,9 @@ end of a pairing symbol with P > 0, mag = max(|Re|, |Im|) + (min(|Re|,
 |Im|) >> 1) and rho = min(255, floor(256*mag/P)). The new class is the count
 of boundaries B0 to B6 (ring registers) with rho < Bj. Otherwise the class
 is unchanged. The class is decided at the end of symbol l and used for
-symbol l+1. It resets to 0. A symbol cut by an early symbol start does not
-change the class.
+symbol l+1. It resets to 0. A symbol cut by an early symbol start never
+changes the class, because the decision takes effect with the symbol's last
+sample.
 
 Order selector
 --------------

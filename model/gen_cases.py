@@ -1,0 +1,451 @@
+import argparse
+from pathlib import Path
+
+import numpy as np
+
+import che_model
+from che_model import (CENTRING, CLOSING, COEF_CLASS, CP_TABLE_BASE, CP_VALID, DATA, DOPPLER_BOUND0,
+                       DOPPLER_BOUND1, INFO, MODE_ERR_BIT, ORDER_THRESHOLD, OVERRUN_BIT, P2, RESET_ERR_BIT,
+                       STATUS, STATUS_CLEAR, STREAM_ERR_BIT, Mode, make_mode)
+from channel import Channel, coefficient_writes, continual_table, receive, table_words, transmit
+
+CASES = Path(__file__).resolve().parent.parent / 'tests' / 'cases'
+
+# Set to False to drop the checks of WRITE_PENDING and OVERRUN, which rely on
+# the transfer round trip lasting longer than one ring frame.
+CHECK_TRANSFER_TIMING = False
+
+FFT_1K, FFT_2K, FFT_4K, FFT_8K = 0, 1, 2, 3
+PP2, PP3, PP4, PP5, PP6, PP7, PP8 = 1, 2, 3, 4, 5, 6, 7
+
+
+# CASE BUILDER
+class Case:
+    def __init__(self, name, seed, spread, first_delay=0.004, snr_db=30):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.channels = [Channel(self.rng, first_delay, spread) for _ in range(2)]
+        self.snr_db = snr_db
+        self.config = []
+        self.stim = []
+        self.events = []
+        self.continual = []
+        self.centring = self.channels[0].centring_delay()
+
+    @property
+    def cycle(self):
+        return len(self.stim)
+
+    # ring traffic
+    def setup(self, address, data):
+        self.config.append((address, data))
+
+    def event(self, kind, *args, at=None):
+        self.events.append((self.cycle if at is None else at, kind, list(args)))
+
+    def write(self, address, data, at=None):
+        self.event('W', address, data, at=at)
+
+    def read_status(self, value, mask, at=None):
+        self.event('R', STATUS, value, mask, at=at)
+
+    def coefficients(self, coef_class, dx, spread, at=None):
+        for address, data in coefficient_writes(coef_class, dx, spread):
+            if at is None:
+                self.setup(address, data)
+            else:
+                self.write(address, data, at=at)
+
+    def table(self, kmax, count, at=None):
+        self.continual = continual_table(self.rng, kmax, count)
+        for word, data in enumerate(table_words(self.continual)):
+            if at is None:
+                self.setup(CP_TABLE_BASE + word, data)
+            else:
+                self.write(CP_TABLE_BASE + word, data, at=at)
+
+    def standard_setup(self, coef_sets, kmax, table_size=24, threshold=0x53):
+        self.setup(CENTRING, self.centring)
+        self.setup(ORDER_THRESHOLD, threshold)
+        for coef_class, dx, spread in coef_sets:
+            self.coefficients(coef_class, dx, spread)
+        self.table(kmax, table_size)
+        self.setup(CP_VALID, 1)
+
+    # carrier stream
+    def idle(self, count, junk=False):
+        for _ in range(count):
+            if junk:
+                r = self.rng.integers(0, 1 << 13, 6)
+                self.stim.append((0, int(r[0] & 1), int(r[1] & 1), int(r[2]), int(r[3]) << 3 & 0xFFFF,
+                                  int(r[4] & 0xFFF) - 2048, int(r[5] & 0xFFF) - 2048))
+            else:
+                self.stim.append((0, 0, 0, 0, 0, 0, 0))
+
+    def samples(self, word, doppler):
+        mode = Mode(word)
+        if mode.kmax is None:
+            mode = Mode(make_mode(FFT_1K, mode.pattern))
+        kmax = mode.kmax
+        symbols = transmit(self.rng, mode, self.continual)
+        received = []
+        for channel in self.channels:
+            channel.advance(doppler)
+            received.append(receive(self.rng, symbols, channel.response(kmax), self.snr_db))
+        samples = []
+        for carrier in range(kmax + 1):
+            for branch in (0, 1):
+                samples.append([1, 0, branch, carrier, word, int(received[branch][0][carrier]),
+                                int(received[branch][1][carrier])])
+        samples[0][1] = 1
+        return samples
+
+    def symbol(self, word, doppler=0.0, gaps=None, mutate=None, junk=False):
+        samples = self.samples(word, doppler)
+        if mutate is not None:
+            samples = mutate(samples)
+        start = None
+        for index, sample in enumerate(samples):
+            if gaps is not None:
+                self.idle(gaps(index, sample), junk=junk)
+            if start is None:
+                start = self.cycle
+            self.stim.append(tuple(sample))
+        return start
+
+    # output
+    def finish(self):
+        self.events.sort(key=lambda event: event[0])
+        model = che_model.run(self.config, self.stim, self.events)
+        reads = iter(model.status_reads)
+        for _, kind, args in self.events:
+            if kind == 'R' and args[0] == STATUS:
+                status = next(reads)
+                if args[1] is None:
+                    args[1] = status & args[2]
+        folder = CASES / self.name
+        folder.mkdir(parents=True, exist_ok=True)
+        write_lines(folder / 'config.txt', ['%04x %08x' % (address, data) for address, data in self.config])
+        write_lines(folder / 'stim.txt', [stim_line(sample) for sample in self.stim])
+        write_lines(folder / 'events.txt', [event_line(event) for event in self.events])
+        write_lines(folder / 'expect.txt', [estimate.line() for estimate in model.estimates])
+        write_lines(folder / 'figures.txt', ['symbol_first_cycle %d %d' % (symbol.ordinal, symbol.start_cycle)
+                                             for symbol in model.symbols])
+        return model
+
+
+def write_lines(path, lines):
+    path.write_text(''.join(line + '\n' for line in lines))
+
+
+def stim_line(sample):
+    valid, start, branch, carrier, word, sample_i, sample_q = sample
+    return '%x %x %x %04x %04x %03x %03x' % (valid, start, branch, carrier, word, sample_i & 0xFFF, sample_q & 0xFFF)
+
+
+def event_line(event):
+    cycle, kind, args = event
+    if kind in ('W', 'WN'):
+        return '%d %s %04x %08x' % (cycle, kind, args[0], args[1])
+    if kind == 'R':
+        return '%d R %04x %08x %08x' % (cycle, args[0], args[1], args[2])
+    if kind == 'RE':
+        return '%d RE %04x' % (cycle, args[0])
+    if kind in ('CR', 'RR'):
+        return '%d %s %d' % (cycle, kind, args[0])
+    return '%d %s' % (cycle, kind)
+
+
+def data_mode(fft, pattern, index, extended=0, pn=0, kind=DATA):
+    return make_mode(fft, pattern, extended, pn, kind, index)
+
+
+def spread_for(dx, fraction):
+    return fraction / dx
+
+
+# RUNS
+def workload():
+    case = Case('workload', 101, spread_for(24, 0.35))
+    case.standard_setup([(0, 24, 0.45)], 6912, table_size=60)
+    for index in range(4):
+        case.symbol(data_mode(FFT_8K, PP7, index, extended=1), doppler=0.03)
+    return case
+
+
+def pp2_4k():
+    case = Case('pp2_4k', 102, spread_for(6, 0.4))
+    case.standard_setup([(0, 6, 0.52)], 3408, table_size=40)
+    dopplers = [0.0, 0.01, 0.3, 0.15, 0.01]
+    for index, doppler in enumerate(dopplers):
+        start = case.symbol(data_mode(FFT_4K, PP2, index), doppler=doppler)
+        if index >= 2:
+            case.read_status(None, 0x3700, at=start + 3400)
+    return case
+
+
+def pp8_4k():
+    case = Case('pp8_4k', 103, spread_for(6, 0.4))
+    case.standard_setup([(0, 6, 0.52)], 3408, table_size=40)
+    for index in range(20):
+        start = case.symbol(data_mode(FFT_4K, PP8, index), doppler=0.004)
+        if index == 9:
+            case.write(ORDER_THRESHOLD, 0x50, at=start + 2000)
+    return case
+
+
+def pp4_8k_normal():
+    case = Case('pp4_8k_normal', 104, spread_for(12, 0.4))
+    case.standard_setup([(1, 12, 0.52)], 6816, table_size=50)
+    case.setup(COEF_CLASS, 1)
+    case.symbol(data_mode(FFT_8K, PP4, 6), doppler=0.01)
+    case.symbol(data_mode(FFT_8K, PP4, 7, pn=1), doppler=0.01)
+    return case
+
+
+def mode_1k():
+    case = Case('mode_1k', 105, spread_for(12, 0.3))
+    case.standard_setup([(0, 12, 0.4), (2, 6, 0.25)], 852, table_size=20)
+    for index in range(3):
+        start = case.symbol(data_mode(FFT_1K, PP4, index), doppler=0.02)
+    case.write(COEF_CLASS, 2, at=start + 300)
+    # Dx falls from 12 to 6, and 36 idle cycles are exactly enough for the tail.
+    case.idle(6 * (12 - 6))
+    for index in range(3, 6):
+        case.symbol(data_mode(FFT_1K, PP2, index), doppler=0.02)
+    return case
+
+
+def gaps():
+    case = Case('gaps', 106, spread_for(12, 0.35))
+    case.standard_setup([(0, 12, 0.45)], 852, table_size=20)
+    rng = case.rng
+
+    def random_gaps(index, sample):
+        return 0 if index == 0 or rng.uniform() < 0.6 else int(rng.integers(1, 4))
+
+    def branch_gaps(index, sample):
+        branch, carrier = sample[2], sample[3]
+        if carrier % 12 == 0:
+            return 3 if branch == 1 else 1
+        return (index % 3 == carrier % 3) * (1 + index % 2)
+
+    def around_start(index, sample):
+        return 2 if index in (1, 2, 1703, 1704, 1705) else 0
+
+    case.idle(5, junk=True)
+    case.symbol(data_mode(FFT_1K, PP4, 0), doppler=0.01, gaps=random_gaps, junk=True)
+    case.idle(1, junk=True)
+    case.symbol(data_mode(FFT_1K, PP4, 1), doppler=0.01, gaps=branch_gaps, junk=True)
+    case.symbol(data_mode(FFT_1K, PP4, 2), doppler=0.01, gaps=around_start, junk=True)
+    case.idle(3, junk=True)
+    case.symbol(data_mode(FFT_1K, PP4, 3), doppler=0.01, gaps=random_gaps, junk=True)
+    case.idle(40, junk=True)
+    return case
+
+
+def frame():
+    case = Case('frame', 107, spread_for(6, 0.35))
+    case.standard_setup([(0, 6, 0.45)], 852, table_size=20)
+    segments = [(PP8, [P2] + [DATA] * 5 + [CLOSING], 9),
+                (PP3, [P2, P2] + [DATA] * 3 + [CLOSING], 7),
+                (PP2, [P2] + [DATA] * 3 + [CLOSING], 6)]
+    for pattern, layout, count in segments:
+        for number in range(count):
+            index = number % len(layout)
+            case.symbol(data_mode(FFT_1K, pattern, index, pn=number % 2, kind=layout[index]), doppler=0.01)
+    return case
+
+
+def changes():
+    case = Case('changes', 108, spread_for(24, 0.35))
+    first = (case.centring + 29) % 1024
+    case.standard_setup([(0, 24, 0.45), (1, 12, 0.45), (2, 6, 0.45), (3, 24, 0.25)], 852, table_size=20)
+    case.setup(COEF_CLASS, 2)
+    channel_delay = case.centring
+    start = case.symbol(data_mode(FFT_2K, PP2, 0), doppler=0.02)
+    case.write(COEF_CLASS, 1, at=start + 200)
+    case.write(CENTRING, first, at=start + 200)
+    case.write(ORDER_THRESHOLD, 0x00, at=start + 200)
+    start = case.symbol(data_mode(FFT_2K, PP4, 1), doppler=0.02)
+    case.write(COEF_CLASS, 0, at=start + 200)
+    case.write(ORDER_THRESHOLD, 0x10, at=start + 200)
+    case.write(CENTRING, channel_delay, at=start + 200)
+    start = case.symbol(data_mode(FFT_2K, PP7, 2), doppler=0.02)
+    case.write(ORDER_THRESHOLD, 0x53, at=start + 200)
+    case.write(COEF_CLASS, 3, at=start + 200)
+    start = case.symbol(data_mode(FFT_2K, PP7, 3, pn=1), doppler=0.02)
+    case.write(COEF_CLASS, 1, at=start + 200)
+    case.write(CENTRING, first, at=start + 200)
+    case.idle(6 * (24 - 12))
+    start = case.symbol(data_mode(FFT_2K, PP4, 4), doppler=0.02)
+    case.write(COEF_CLASS, 2, at=start + 200)
+    case.idle(6 * (12 - 6))
+    case.symbol(data_mode(FFT_1K, PP2, 5), doppler=0.02)
+    return case
+
+
+def coef_load():
+    case = Case('coef_load', 109, spread_for(12, 0.3))
+    case.standard_setup([(0, 12, 0.4)], 3408, table_size=40)
+    start = case.symbol(data_mode(FFT_4K, PP4, 0), doppler=0.02)
+    case.coefficients(1, 12, 0.25, at=start + 100)
+
+    # overrun on a word that no class uses
+    start = case.symbol(data_mode(FFT_4K, PP4, 1), doppler=0.02)
+    at = start + 2000
+    mask = 0xFFFFFFFF if CHECK_TRANSFER_TIMING else 0
+    case.event('WN', 0x01FF, 0x00000000, at=at)
+    case.event('R', STATUS, 0x2 & mask, 0x2 & mask, at=at)
+    case.event('WN', 0x01FF, 0x00000001, at=at)
+    case.event('WN', 0x01FF, 0x00000002, at=at)
+    case.read_status(OVERRUN_BIT & mask, OVERRUN_BIT & mask, at=at + 1)
+    case.write(STATUS_CLEAR, OVERRUN_BIT, at=at + 1000)
+    case.read_status(0, OVERRUN_BIT, at=at + 1600)
+    case.write(COEF_CLASS, 1, at=at + 2000)
+
+    case.symbol(data_mode(FFT_4K, PP4, 2), doppler=0.02)
+    return case
+
+
+def table():
+    case = Case('table', 110, spread_for(12, 0.3))
+    case.standard_setup([(0, 6, 0.4), (1, 12, 0.4)], 852, table_size=24)
+    case.setup(DOPPLER_BOUND0, 0xE0F0F8FC)
+    case.setup(DOPPLER_BOUND1, 0x00A0C0D0)
+    case.symbol(data_mode(FFT_1K, PP2, 0), doppler=0.12)
+    start = case.symbol(data_mode(FFT_1K, PP2, 1), doppler=0.12)
+    case.write(CP_VALID, 0, at=start + 300)
+    case.write(COEF_CLASS, 1, at=start + 300)
+    start = case.symbol(data_mode(FFT_1K, PP4, 2), doppler=0.2)
+    case.table(852, 16, at=start + 100)
+    case.write(CP_VALID, 1, at=start + 100)
+    case.idle(4000)
+    for index in range(3, 7):
+        start = case.symbol(data_mode(FFT_1K, PP4, index), doppler=0.2)
+        case.read_status(None, 0x0700, at=start + 800)
+    return case
+
+
+def resets():
+    case = Case('resets', 111, spread_for(12, 0.3))
+    case.standard_setup([(0, 12, 0.4)], 852, table_size=20)
+    registers = dict(case.config)
+    case.symbol(data_mode(FFT_1K, PP4, 0), doppler=0.02)
+    case.symbol(data_mode(FFT_1K, PP4, 1), doppler=0.02)
+    start = case.symbol(data_mode(FFT_1K, PP4, 2), doppler=0.02)
+
+    # core reset in mid-symbol, with one write in flight and one refused
+    at = start + 800
+    case.write(CENTRING, registers[CENTRING], at=at)
+    case.event('CR', 1, at=at + 30)
+    case.write(ORDER_THRESHOLD, registers[ORDER_THRESHOLD], at=at + 31)
+    case.read_status(1, 1, at=at + 700)
+    release = at + 1300
+    case.event('CR', 0, at=release)
+    case.event('RE', INFO, at=release)
+    case.write(CENTRING, registers[CENTRING], at=release)
+    case.idle(release - case.cycle)
+    case.symbol(data_mode(FFT_1K, PP4, 3), doppler=0.02, mutate=lambda samples: samples[:400])
+    case.idle(release + che_model.MAP_RESEND_BOUND + 200 - case.cycle)
+    start = case.symbol(data_mode(FFT_1K, PP4, 4), doppler=0.02)
+    case.read_status(RESET_ERR_BIT, RESET_ERR_BIT, at=start + 100)
+    case.write(STATUS_CLEAR, RESET_ERR_BIT, at=start + 250)
+    case.read_status(0, RESET_ERR_BIT, at=start + 900)
+
+    # ring reset in mid-traffic, then every register written again
+    start = case.symbol(data_mode(FFT_1K, PP4, 5), doppler=0.02)
+    at = start + 200
+    for offset in range(3):
+        case.event('R', INFO, 6, 0xF, at=at + offset)
+    case.write(ORDER_THRESHOLD, registers[ORDER_THRESHOLD], at=at + 400)
+    case.event('RR', 1, at=at + 410)
+    case.event('RR', 0, at=at + 600)
+    case.event('RX', at=at + 600)
+    case.idle(600)
+    for address in (CENTRING, COEF_CLASS, ORDER_THRESHOLD, DOPPLER_BOUND0, DOPPLER_BOUND1, CP_VALID):
+        value = registers.get(address, che_model.REGISTER_FIELDS[address][1])
+        case.write(address, value, at=case.cycle)
+    case.idle(3000)
+    case.symbol(data_mode(FFT_1K, PP4, 6), doppler=0.02)
+    case.symbol(data_mode(FFT_1K, PP4, 7), doppler=0.02)
+    return case
+
+
+def errors():
+    case = Case('errors', 112, spread_for(24, 0.3))
+    case.standard_setup([(0, 12, 0.4), (1, 24, 0.4), (2, 6, 0.4)], 852, table_size=20)
+
+    def clear_after(start, bit, offset=600):
+        case.read_status(bit, bit, at=start + offset)
+        case.write(STATUS_CLEAR, bit, at=start + offset + 150)
+        case.read_status(0, bit, at=start + offset + 700)
+
+    case.symbol(data_mode(FFT_1K, PP4, 0))
+    case.symbol(data_mode(FFT_1K, PP4, 1), mutate=lambda samples: samples[:900])
+    start = case.symbol(data_mode(FFT_1K, PP4, 2))
+    clear_after(start, STREAM_ERR_BIT)
+
+    def drop_start(samples):
+        samples[0][1] = 0
+        return samples[:600]
+
+    case.symbol(data_mode(FFT_1K, PP4, 3), mutate=drop_start)
+    case.idle(20)
+    start = case.symbol(data_mode(FFT_1K, PP4, 4))
+    clear_after(start, STREAM_ERR_BIT, offset=200)
+
+    def wrong_carrier(samples):
+        samples[41][3] += 1
+        return samples
+
+    def wrong_branch(samples):
+        samples[31][2] ^= 1
+        return samples
+
+    start = case.symbol(data_mode(FFT_1K, PP4, 5), mutate=wrong_carrier)
+    clear_after(start, STREAM_ERR_BIT, offset=400)
+    start = case.symbol(data_mode(FFT_1K, PP4, 6), mutate=wrong_branch)
+    clear_after(start, STREAM_ERR_BIT, offset=400)
+
+    case.symbol(data_mode(FFT_1K, PP7, 7))
+    case.symbol(make_mode(4, PP4, index=8), mutate=lambda samples: samples[:300])
+    case.symbol(make_mode(FFT_2K, PP4, kind=3, index=9), mutate=lambda samples: samples[:300])
+    case.symbol(make_mode(FFT_8K, PP2, index=10), mutate=lambda samples: samples[:300])
+    start = case.symbol(data_mode(FFT_1K, PP4, 11))
+    clear_after(start, MODE_ERR_BIT, offset=300)
+    case.write(COEF_CLASS, 1, at=start + 1100)
+
+    # Dx falls from 24 to 6 with no idle cycles, which cuts the tail
+    start = case.symbol(data_mode(FFT_2K, PP7, 12))
+    case.write(COEF_CLASS, 2, at=start + 1000)
+    start = case.symbol(data_mode(FFT_2K, PP2, 13))
+    clear_after(start, STREAM_ERR_BIT, offset=600)
+    return case
+
+
+RUNS = [workload, pp2_4k, pp8_4k, pp4_8k_normal, mode_1k, gaps, frame, changes, coef_load, table, resets, errors]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('runs', nargs='*')
+    parser.add_argument('--notes', action='store_true')
+    options = parser.parse_args()
+    total_cycles = 0
+    for build in RUNS:
+        if options.runs and build.__name__ not in options.runs:
+            continue
+        case = build()
+        model = case.finish()
+        total_cycles += case.cycle
+        print('%-14s %8d cycles %4d symbols %8d estimates' % (case.name, case.cycle, len(model.symbols),
+                                                              len(model.estimates)))
+        if options.notes:
+            for cycle, text in model.notes:
+                print('    %8d %s' % (cycle, text))
+    print('total %d cycles' % total_cycles)
+
+
+if __name__ == '__main__':
+    main()
