@@ -349,9 +349,10 @@ module che_fit_weights (
           slot_busy[slot] <= 1'b0;
           slot_done[slot] <= 1'b0;
         end
+        // A divider stopped by a symbol start keeps its step count, so only a running divider may finish.
         if (loading) begin
           running <= 1'b1;
-        end else if (step == 4'd8) begin
+        end else if (running && step == 4'd8) begin
           running         <= 1'b0;
           slot_done[slot] <= 1'b1;
         end

@@ -72,8 +72,7 @@ module che_freq_interp #(
   settings_t window_settings;  // symbol whose columns are arriving
   settings_t output_settings;  // symbol whose spans are leaving
 
-  assign record_new = '{dx: sym_dx, cmax: sym_cmax, centring: sym_centring, coef_class: sym_coef_class,
-                        fit_order: sym_fit_order, ici_order: sym_ici_order, doppler_class: sym_class};
+  assign record_new = {sym_dx, sym_cmax, sym_centring, sym_coef_class, sym_fit_order, sym_ici_order, sym_class};
 
   always_ff @(posedge clk) begin
     if (sym_valid && !sym_tag) begin
