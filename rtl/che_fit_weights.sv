@@ -137,7 +137,12 @@ module che_fit_weights (
   assign column_pilot = data_symbol & ((record_index[4]) | ((launch_column[3:0] & dy_mask) == pilot_phase));
   assign newest       = record_newest[record_index];
   assign count        = record_count[record_index];
-  assign slot_time    = record_time[record_index];
+
+  always_comb begin
+    for (int slot = 0; slot < 3; slot++) begin
+      slot_time[slot] = record_time[record_index][slot];
+    end
+  end
 
   always_comb begin
     for (int rank = 0; rank < 3; rank++) begin
@@ -584,8 +589,10 @@ module che_fit_weights (
 
   always_ff @(posedge clk) begin
     if (weight_start) begin
-      weight_value      <= source_value;
-      weight_slope      <= source_slope;
+      for (int point = 0; point < 4; point++) begin
+        weight_value[point] <= source_value[point];
+        weight_slope[point] <= source_slope[point];
+      end
       weight_mask       <= source_mask;
       weight_write_slot <= (point_descriptor.newest == 2'd2) ? 2'd0 : point_descriptor.newest + 2'd1;
       weight_column     <= point_descriptor.column;

@@ -290,8 +290,12 @@ module che_freq_interp #(
 
   always_ff @(posedge window0_clock) begin
     if (span_zero_start) begin
-      window_value0 <= start_value0;
-      window_slope0 <= start_slope0;
+      for (int position = 0; position < TAPS; position++) begin
+        window_value0[position] <= start_value0[position];
+      end
+      for (int position = 0; position <= HALF; position++) begin
+        window_slope0[position] <= start_slope0[position];
+      end
     end else begin
       for (int position = 0; position < TAPS - 1; position++) begin
         window_value0[position] <= window_value0[position+1];
@@ -309,8 +313,12 @@ module che_freq_interp #(
 
   always_ff @(posedge window1_clock) begin
     if (span_zero_start) begin
-      window_value1 <= start_value1;
-      window_slope1 <= start_slope1;
+      for (int position = 0; position < TAPS; position++) begin
+        window_value1[position] <= start_value1[position];
+      end
+      for (int position = 0; position <= HALF; position++) begin
+        window_slope1[position] <= start_slope1[position];
+      end
     end else begin
       for (int position = 0; position < TAPS - 1; position++) begin
         window_value1[position] <= window_value1[position+1];

@@ -55,6 +55,12 @@ module che_traj_store #(
     end
   endfunction
 
+  function automatic logic [2:0] step_bank(input logic [2:0] bank, input logic [2:0] entries);
+    logic [3:0] sum;
+    sum = {1'b0, bank} + {1'b0, entries};
+    step_bank = (sum >= 4'd7) ? 3'(sum - 4'd7) : sum[2:0];
+  endfunction
+
   always_ff @(posedge clk) begin
     if (column_read && column_read_first) begin
       {base_bank0, base_address0} <= 12'd0;
@@ -255,7 +261,7 @@ module che_traj_store #(
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 3; slot++) begin
       for (int bank = 0; bank < 7; bank++) begin
-        slot_select[slot][bank] <= step_entry(read_bank_delayed[0], 9'd0, 3'(slot))[11:9] == 3'(bank);
+        slot_select[slot][bank] <= step_bank(read_bank_delayed[0], 3'(slot)) == 3'(bank);
       end
     end
   end
