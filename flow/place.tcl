@@ -1,0 +1,92 @@
+read_db $::env(INPUT)
+read_liberty $::env(LIB_SLOW)
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty $lib
+}
+set_thread_count $::env(THREADS)
+
+# CONSTRAINTS
+# A name in the SDC that matches nothing only warns in OpenSTA, so the messages are caught here.
+utl::teeStringBegin
+read_sdc $::env(SDC)
+set messages [utl::teeStringEnd]
+if {[regexp {STA-0(36[0-9]|47[01])} $messages]} {
+  error "the SDC names objects that do not exist"
+}
+
+# OpenSTA counts an endpoint that only a set_max_delay times as unconstrained, so each one it lists
+# must still have a timed path.
+utl::teeStringBegin
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+set messages [utl::teeStringEnd]
+set untimed {}
+foreach line [split $messages "\n"] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    if {[string trim $line] ne "" && ![regexp {unconstrained endpoints} $line]} {
+      error "check_setup: $line"
+    }
+    continue
+  }
+  set endpoint [expr {[string match */* $name] ? [get_pins $name] : [get_ports $name]}]
+  if {[llength [find_timing_paths -to $endpoint]] == 0} {
+    lappend untimed $name
+  }
+}
+if {[llength $untimed]} {
+  error "unconstrained endpoints: [lrange $untimed 0 9]"
+}
+
+# The test controls are freed for repair, so that scan enable and the reset bypass get buffer trees.
+# The timer leaves nets under case analysis alone.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
+source $::env(RC_FILE)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# GLOBAL PLACEMENT
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+repair_design -slew_margin 20 -cap_margin 20
+
+# LEGALISATION
+detailed_placement
+check_placement -verbose
+
+# TIMING
+# The report is in the functional view again.
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+estimate_parasitics -placement
+set report $::env(REPORT_DIR)/place_timing.txt
+report_checks -path_delay max -group_path_count 10 -fields {fanout slew cap} -digits 3 > $report
+report_checks -path_delay min -group_path_count 3 -digits 3 >> $report
+report_wns -digits 3 >> $report
+report_tns -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+report_wns -digits 3
+report_tns -digits 3
+report_design_area
+
+# WORST PATHS
+# One line a path: slack, cells on the path counting the launching flop, start and end.
+set summary [open $::env(REPORT_DIR)/place_paths.txt w]
+foreach path_end [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {
+  set cells 0
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] eq "output" && [string match */* [get_full_name $pin]]} {
+      incr cells
+    }
+  }
+  puts $summary [format "%8.3f %3d %s -> %s" [get_property $path_end slack] $cells \
+    [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+}
+close $summary
+
+write_db $::env(OUTPUT)

@@ -1,0 +1,59 @@
+package require json
+
+set design [json::json2dict [read [open $::env(DESIGN_JSON)]]]
+set top [dict get $design top]
+set period_ps [expr {int([dict get [lindex [dict get $design clocks] 0] period_ns] * 1000)}]
+set liberty $::env(LIB_SLOW)
+set dont_use $::env(DONT_USE_CELLS)
+
+# READ
+yosys read_liberty -lib -ignore_miss_func $liberty
+foreach lib $::env(MACRO_LIBS) {
+  yosys read_liberty -lib $lib
+}
+set include_args {}
+foreach folder [dict get $design inc] {
+  lappend include_args -I $folder
+}
+yosys read_slang --top $top {*}$include_args {*}[dict get $design files]
+yosys hierarchy -check -top $top
+# Assertions are for simulation only.
+yosys chformal -remove
+
+# GENERIC SYNTHESIS
+# Booth multipliers and no early ABC pass, so that ABC later sees the whole datapath and maps it for delay.
+# Carry chains are mapped to Kogge-Stone prefix trees, because ABC keeps the default chains nearly as
+# they are, and a 32-bit add then takes about 16 ns at the slow corner.
+yosys synth -top $top -flatten -booth -noabc -run :fine
+yosys techmap -map +/techmap.v -map +/choices/kogge-stone.v
+yosys synth -top $top -flatten -noabc -run fine:
+yosys opt -purge
+
+# REGISTERS
+# Flops keep the names of their RTL registers, which the equivalence proofs and scan stitching rely on.
+yosys splitnets
+yosys rename -wire t:*DFF*
+
+set dont_use_args {}
+foreach cell $dont_use {
+  lappend dont_use_args -dont_use $cell
+}
+yosys dfflibmap -liberty $liberty {*}$dont_use_args
+yosys opt
+
+# COMBINATIONAL MAPPING
+yosys abc -D $period_ps -liberty $liberty {*}$dont_use_args
+yosys opt_clean -purge
+
+# TIES AND BUFFERS
+# One tie cell for each constant pin, so that macro ties can sit beside their pins.
+yosys hilomap -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
+yosys setundef -zero
+yosys splitnets
+yosys insbuf -buf sky130_fd_sc_hd__buf_2 A X
+yosys opt_clean -purge
+
+# OUTPUT
+yosys check -assert
+yosys tee -o $::env(REPORT_DIR)/synth_stat.txt stat -liberty $liberty
+yosys write_verilog -noattr -noexpr -nohex -nodec $::env(NETLIST)

@@ -1,0 +1,1 @@
+MAX_ROUTING_LAYER = met5

@@ -1,0 +1,1 @@
+DOPPLER_GAP = 100
