@@ -398,7 +398,8 @@ Outcomes where requests meet
 Scan
 ----
 
-In mission mode scan_en and scan_mode are 0 and scan_out is 0. With
+In mission mode scan_en and scan_mode are 0, and scan_out shows the last
+flop of each chain, so it toggles and carries no meaning there. With
 scan_mode at 1 the resets come straight from the reset ports and every clock
 gate is held open while scan_en is 1. Chains 0 to 7 shift on core_clk and
 chain 8 on ring_clk, each from scan_in[i] to scan_out[i].

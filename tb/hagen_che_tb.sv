@@ -423,6 +423,7 @@ module hagen_che_tb;
   bit [7:0]  returned_bytes[8];
   bit [7:0]  returned_mask = '0;
   bit        frame_cut = 1'b0;
+  bit        frame_in_core_reset = 1'b0;  // core_rst_n low from the first byte to the return
 
   function automatic bit ring_idle();
     return ring_queue.size() == 0 && !host_busy;
@@ -466,6 +467,7 @@ module hagen_che_tb;
     host_bytes[7] = frame.read ? 8'h00 : frame.data[7:0];
     returned_mask = '0;
     frame_cut = 1'b0;
+    frame_in_core_reset = !core_rst_n;
     host_busy = 1'b1;
     host_state = 1;
     host_position = 1;
@@ -490,6 +492,8 @@ module hagen_che_tb;
         mismatch($sformatf("%s did not come back (bytes seen %b)", frame_name(host_frame), returned_mask));
       end
     end else begin
+      // Every read must come back done and without error. A core-bound write sent while core_rst_n is low must be
+      // rejected, since the ring node sees that reset asynchronously.
       case (host_frame.kind)
         FRAME_CONFIG: begin
           if (error || !done) begin
@@ -499,15 +503,18 @@ module hagen_che_tb;
             ring_queue.push_front(make_frame(FRAME_POLL_PENDING, 1, 16'h0001, 0, 0, -1));
           end
         end
-        FRAME_WRITE: begin
-          if (core_bound(host_frame.address)) begin
+        FRAME_WRITE, FRAME_WRITE_NOWAIT: begin
+          if (frame_in_core_reset && core_bound(host_frame.address) && !error) begin
+            mismatch($sformatf("%s was sent during a core reset and returned without error", frame_name(host_frame)));
+          end
+          if (host_frame.kind == FRAME_WRITE && core_bound(host_frame.address)) begin
             ring_queue.push_front(make_frame(FRAME_POLL_PENDING, 1, 16'h0001, 0, 0, host_frame.line));
           end
         end
         FRAME_READ_CHECK: begin
-          if (!done || (value & host_frame.mask) != host_frame.data) begin
-            mismatch($sformatf("%s returned %08h done %b, expected %08h under mask %08h", frame_name(host_frame), value,
-                               done, host_frame.data, host_frame.mask));
+          if (!done || error || (value & host_frame.mask) != host_frame.data) begin
+            mismatch($sformatf("%s returned %08h done %b error %b, expected %08h under mask %08h",
+                               frame_name(host_frame), value, done, error, host_frame.data, host_frame.mask));
           end
         end
         FRAME_READ_OK: begin
@@ -515,7 +522,7 @@ module hagen_che_tb;
         end
         FRAME_POLL_PENDING, FRAME_POLL_CORE: begin
           poll_count++;
-          if (!done) mismatch($sformatf("STATUS poll returned without done (%08h)", value));
+          if (!done || error) mismatch($sformatf("STATUS poll returned %08h done %b error %b", value, done, error));
           if (poll_count > 4000) begin
             mismatch($sformatf("STATUS stays %08h after %0d polls", value, poll_count));
           end else if (host_frame.kind == FRAME_POLL_PENDING ? value[1] : value[0]) begin
@@ -555,6 +562,7 @@ module hagen_che_tb;
     end
 
     // frame in progress
+    if (core_rst_n) frame_in_core_reset = 1'b0;
     if (host_state == 1) begin
       ring_in_valid <= 1'b1;
       ring_in_data <= host_bytes[host_position];
@@ -717,7 +725,6 @@ module hagen_che_tb;
                          est_ici_order, est_doppler_class} !== '0) begin
         mismatch($sformatf("cycle %0d: est_ outputs not zero while est_valid is low", cycle));
       end
-      if (scan_out !== '0) mismatch($sformatf("cycle %0d: scan_out is %b in mission mode", cycle, scan_out));
       if (est_valid !== 1'b0 && est_valid !== 1'b1) mismatch($sformatf("cycle %0d: est_valid is %b", cycle, est_valid));
 
       if (!running) begin

@@ -193,6 +193,8 @@ module xcheck_tb;
     repeat (300) @(posedge core_clk);
 
     $display("%0d core cycles checked, %0d estimates, %0d unknown samples", core_samples, estimates, unknowns);
+    if (estimates == 0) $display("no estimate came from the symbol");
+    if (status[3:0] !== 4'h6) $display("INFO read back %h", status);
     if (unknowns == 0 && estimates > 0 && status[3:0] === 4'h6) $display("XCHECK PASS");
     else $display("XCHECK FAIL");
     $finish;
