@@ -2,3 +2,4 @@ run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 r01_synth_assertions,f2efd67 (working tree),floorplan failed,,,,,,718638
 r02_first_placement,f2efd67 (working tree),global placement,-11.907,-12043.0,0.312,not routed,not routed,3512058
 r03_placement_rerun,f2efd67,global placement,-10.555,-12362.2,0.312,not routed,not routed,3502664
+r04_prefix_adders,76eb9d5,global placement,-6.356,-7587.4,0.320,not routed,not routed,3530461
