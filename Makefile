@@ -1,11 +1,20 @@
 PYTHON ?= python3
+SIGNOFF_CONFIG ?= signoff/hagen_che.toml
 
-.PHONY: all test bench cases
+.PHONY: all test function xcheck
 
 all: test
 
 -include model/model.mk
 -include flow/flow.mk
 
-bench: cases
-	signoff run signoff/hagen_che.toml --only lock,design,bench
+# FUNCTION
+# The cases are generated, so every bench run starts from a fresh set.
+function: cases
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+xcheck:
+	bash scripts/xcheck.sh
+
+# CONTINUOUS INTEGRATION
+test: model-test function xcheck ci-flow

@@ -700,9 +700,15 @@ module che_fit_weights (
       .gated_clk   (entry_clock)
     );
 
+    // The word is decoded to constant selects. Yosys writes a variable part-select as a select at a
+    // negative offset, which Verilator reads as offset zero.
     always_ff @(posedge entry_clock) begin
-      value_weights[16 * product_index +: 16] <= value_weight;
-      slope_weights[16 * product_index +: 16] <= slope_weight;
+      for (int word = 0; word < 4; word++) begin
+        if (product_index == 2'(word)) begin
+          value_weights[16 * word +: 16] <= value_weight;
+          slope_weights[16 * word +: 16] <= slope_weight;
+        end
+      end
       if (product_index == 2'd0) begin
         mask       <= weight_mask;
         write_slot <= weight_write_slot;

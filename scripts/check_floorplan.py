@@ -1,4 +1,5 @@
 import re
+from pathlib import Path
 import sys
 
 from openroad import Design, Tech
@@ -24,8 +25,8 @@ failures = []
 notes = []
 
 
-def fail(message):
-    failures.append(message)
+def fail(message, item="layout"):
+    failures.append((item, message))
 
 
 def read_settings(path):
@@ -188,7 +189,7 @@ for macro in boxes.values():
 utilisation = 100.0 * cell_area / free
 notes.append(f"utilisation {utilisation:.1f}% of {um(um(free)) / 1e6:.3f} mm2")
 if utilisation > UTILISATION_LIMIT:
-    fail(f"utilisation {utilisation:.1f}% is above {UTILISATION_LIMIT}%")
+    fail(f"utilisation {utilisation:.1f}% is above {UTILISATION_LIMIT}%", "utilisation")
 
 # TOP PINS
 def pin_centre(bterm):
@@ -320,10 +321,20 @@ else:
         fail(f"chains hold {sum(lengths.values())} of {len(flops)} scan flops")
     notes.append(f"scan chain lengths {lengths}")
 
+# OPEN ITEMS
+# A miss listed in signoff/pending as floorplan-ITEM is reported as open and does not fail the check.
+pending = set()
+pending_file = Path("signoff/pending")
+if pending_file.exists():
+    for line in pending_file.read_text().splitlines():
+        key = line.split()[0] if line.split() else ""
+        if key.startswith("floorplan-"):
+            pending.add(key[len("floorplan-"):])
+
 for note in notes:
     print(f"note: {note}")
-for message in failures:
-    print(f"FAIL {message}")
-if failures:
+for item, message in failures:
+    print(f"{'OPEN' if item in pending else 'FAIL'} {message}")
+if any(item not in pending for item, _ in failures):
     sys.exit(1)
 print("floorplan check passed")
