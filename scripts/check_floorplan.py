@@ -235,7 +235,8 @@ if plain:
 
 def source_port(net):
     """The top port that drives a net through buffers, inverters and clock gates, if any."""
-    for _ in range(64):
+    # Repair chains the buffers of a long net, so a source can lie a hundred stages back.
+    for _ in range(4096):
         if net is None:
             return None
         if net.getBTerms():
