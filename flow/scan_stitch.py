@@ -73,12 +73,13 @@ for index in range(core_chains):
 chains.append(serpentine(domains["ring_clk"]))
 
 # A chain must not end on the first stage of a synchroniser, where a shifted value would be captured
-# straight from another domain. Such a flop moves to the head of its chain.
+# straight from another domain. The last other flop of the chain moves to its end.
 for chain in chains:
-    if chain and re.search(r"first_stage", chain[-1].getName()):
-        chain.insert(0, chain.pop())
-    if chain and re.search(r"first_stage", chain[-1].getName()):
-        raise SystemExit(f"a chain ends on {chain[-1].getName()} and {chain[0].getName()}")
+    others = [index for index, inst in enumerate(chain) if not re.search(r"first_stage", inst.getName())]
+    if not others:
+        raise SystemExit(f"a chain holds only synchroniser first stages, such as {chain[0].getName()}")
+    if others[-1] != len(chain) - 1:
+        chain.append(chain.pop(others[-1]))
 
 # STITCHING
 for index, chain in enumerate(chains):

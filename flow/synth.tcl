@@ -42,7 +42,10 @@ yosys dfflibmap -liberty $liberty {*}$dont_use_args
 yosys opt
 
 # COMBINATIONAL MAPPING
-yosys abc -D $period_ps -liberty $liberty {*}$dont_use_args
+# ABC's default script without dc2 and dretime, which rewrite the prefix trees back into near-ripple
+# chains (a registered 32-bit add came out 19 cells deep with them and 8 without).
+set abc_script "+strash;&get,-n;&fraig,-x;&put;scorr;strash;&get,-n;&dch,-f;&nf,-D,$period_ps;&put"
+yosys abc -script $abc_script -liberty $liberty {*}$dont_use_args
 yosys opt_clean -purge
 
 # TIES AND BUFFERS

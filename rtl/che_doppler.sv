@@ -115,9 +115,10 @@ module che_doppler (
   end
 
   // PILOT JOB
-  // Slots from the cycle after the branch 1 sample: 1 table read, 2 and 3
-  // reads of the previous words, 4 and 5 writes, 4 to 6 products. Listed
-  // pilots are at least 6 samples apart, so jobs never overlap.
+  // The previous word of branch 0 is read with the branch 0 sample, so that it
+  // is held for two product slots. Slots from the cycle after the branch 1
+  // sample: 1 table read, 2 read of the branch 1 word, 3 and 4 writes, 1 to 6
+  // products. Listed pilots are at least 6 samples apart, so jobs never overlap.
   logic [2:0]  job_slot;
   logic        job_pairs;
   logic        job_writes;
@@ -171,42 +172,53 @@ module che_doppler (
       pilot_index   <= 7'd0;
       pilot_carrier <= word0_low;
       pilot_high    <= word0_high;
-    end else begin
-      if (job_slot == 3'd4) begin
-        pilot_carrier <= next_entry;
-        if (pilot_index[0]) begin
-          pilot_high <= read_data[28:16];
-        end
-      end
-      if (job_slot == 3'd5) begin
-        pilot_index <= pilot_index + 7'd1;
+    end else if (job_slot == 3'd4) begin
+      pilot_index   <= pilot_index + 7'd1;
+      pilot_carrier <= next_entry;
+      if (pilot_index[0]) begin
+        pilot_high <= read_data[28:16];
       end
     end
   end
 
   // PORT 0 SCHEDULE
+  // A symbol start drops the port slots of a job that it cuts short. Refresh
+  // and ring writes also wait out every branch 0 sample, so that they never
+  // depend on the carrier match of the sample.
+  logic       first_read;
+  logic       job_table;
+  logic       job_second;
+  logic       job_write0;
+  logic       job_write1;
   logic       table_read;
-  logic       history_read0;
-  logic       history_read1;
+  logic       second_read;
   logic       history_write0;
   logic       history_write1;
   logic       job_access;
+  logic       port_free;
   logic       copy_stale;         // table word 0 not yet read after reset
   logic [2:0] refresh_pipe;
   logic       refresh_read;
   logic       ring_write;
+  logic [6:0] history_index;
   logic [7:0] history_address;
 
-  assign table_read     = (job_slot == 3'd1) & table_needed;
-  assign history_read0  = (job_slot == 3'd2) & job_pairs;
-  assign history_read1  = (job_slot == 3'd3) & job_pairs;
-  assign history_write0 = (job_slot == 3'd4) & job_writes;
-  assign history_write1 = (job_slot == 3'd5) & job_writes;
-  assign job_access     = table_read | history_read0 | history_read1 | history_write0 | history_write1;
-  assign refresh_read   = copy_stale & ~job_access;
-  assign ring_write     = mw_valid & mw_target & ~mw_done_cp & ~job_access
+  assign first_read     = pilot_match & ~samp_branch & (new_symbol | symbol_pairs);
+  assign job_table      = (job_slot == 3'd1) & table_needed;
+  assign job_second     = (job_slot == 3'd2) & job_pairs;
+  assign job_write0     = (job_slot == 3'd3) & job_writes;
+  assign job_write1     = (job_slot == 3'd4) & job_writes;
+  assign table_read     = job_table & ~new_symbol;
+  assign second_read    = job_second & ~new_symbol;
+  assign history_write0 = job_write0 & ~new_symbol;
+  assign history_write1 = job_write1 & ~new_symbol;
+  assign job_access     = first_read | table_read | second_read | history_write0 | history_write1;
+  assign port_free      = ~(job_table | job_second | job_write0 | job_write1) & ~(samp_valid & ~samp_branch);
+  assign refresh_read   = copy_stale & port_free;
+  assign ring_write     = mw_valid & mw_target & ~mw_done_cp & port_free
                         & ~copy_stale & (refresh_pipe == 3'd0);
-  assign history_address = HISTORY_BASE + {pilot_index, history_read1 | history_write1};
+  assign history_index   = new_symbol ? 7'd0 : pilot_index;
+  assign history_address = HISTORY_BASE + {history_index, second_read | history_write1};
 
   logic        port_enable;
   logic        port_write;
@@ -278,148 +290,249 @@ module che_doppler (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // PRODUCT OPERANDS
-  // Squares of both branches in slot 4, then the correlation of branch 0 and
-  // of branch 1 as their previous words arrive in slots 5 and 6.
-  logic        op_square;
-  logic        op_correlate;
-  logic [12:0] corr_i;
-  logic [12:0] corr_q;
-  logic [12:0] previous_i;
-  logic [12:0] previous_q;
+  // TERM ISSUE
+  // One term of two products a cycle: power, real and imaginary part of
+  // branch 0 in slots 1 to 3, then of branch 1 in slots 4 to 6.
+  logic        issue;
+  logic        issue_power;
+  logic        issue_real;
+  logic        issue_imag;
+  logic [12:0] issue_i;
+  logic [12:0] issue_q;
+  logic        mac_clk;
+  logic        operand_power;
+  logic        operand_real;
+  logic        operand_imag;
   logic [12:0] left_a;
-  logic [12:0] left_b;
-  logic [12:0] left_c;
-  logic [12:0] left_d;
   logic [12:0] right_a;
+  logic [12:0] left_b;
   logic [12:0] right_b;
-  logic [12:0] right_c;
-  logic [12:0] right_d;
 
-  assign op_square    = (job_slot == 3'd4) & job_pairs;
-  assign op_correlate = ((job_slot == 3'd5) | (job_slot == 3'd6)) & job_pairs;
-  assign corr_i       = (job_slot == 3'd6) ? x1_i : x0_i;
-  assign corr_q       = (job_slot == 3'd6) ? x1_q : x0_q;
-  assign previous_i   = read_data[28:16];
-  assign previous_q   = read_data[12:0];
-
-  assign left_a  = op_square ? x0_i : corr_i;
-  assign right_a = op_square ? x0_i : previous_i;
-  assign left_b  = op_square ? x0_q : corr_q;
-  assign right_b = op_square ? x0_q : previous_q;
-  assign left_c  = op_square ? x1_i : corr_q;
-  assign right_c = op_square ? x1_i : previous_i;
-  assign left_d  = op_square ? x1_q : corr_i;
-  assign right_d = op_square ? x1_q : previous_q;
-
-  // PARTIAL PRODUCTS
-  // Each product is split on the right operand into bits 6:0 and 12:7 so
-  // that a stage holds only half a multiplier.
-  logic               stage1_square;
-  logic               stage1_correlate;
-  logic signed [20:0] low_a;
-  logic signed [20:0] low_b;
-  logic signed [20:0] low_c;
-  logic signed [20:0] low_d;
-  logic signed [18:0] high_a;
-  logic signed [18:0] high_b;
-  logic signed [18:0] high_c;
-  logic signed [18:0] high_d;
+  assign issue       = job_pairs & (job_slot != 3'd0);
+  assign issue_power = issue & ((job_slot == 3'd1) | (job_slot == 3'd4));
+  assign issue_real  = issue & ((job_slot == 3'd2) | (job_slot == 3'd5));
+  assign issue_imag  = issue & ((job_slot == 3'd3) | (job_slot == 3'd6));
+  assign issue_i     = job_slot[2] ? x1_i : x0_i;
+  assign issue_q     = job_slot[2] ? x1_q : x0_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1_square    <= 1'b0;
-      stage1_correlate <= 1'b0;
+      operand_power <= 1'b0;
+      operand_real  <= 1'b0;
+      operand_imag  <= 1'b0;
     end else begin
-      stage1_square    <= op_square;
-      stage1_correlate <= op_correlate;
+      operand_power <= issue_power;
+      operand_real  <= issue_real;
+      operand_imag  <= issue_imag;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (op_square || op_correlate) begin
-      low_a  <= $signed(left_a) * $signed({1'b0, right_a[6:0]});
-      low_b  <= $signed(left_b) * $signed({1'b0, right_b[6:0]});
-      low_c  <= $signed(left_c) * $signed({1'b0, right_c[6:0]});
-      low_d  <= $signed(left_d) * $signed({1'b0, right_d[6:0]});
-      high_a <= $signed(left_a) * $signed(right_a[12:7]);
-      high_b <= $signed(left_b) * $signed(right_b[12:7]);
-      high_c <= $signed(left_c) * $signed(right_c[12:7]);
-      high_d <= $signed(left_d) * $signed(right_d[12:7]);
-    end
+  // A = xi*xi, xi*pi or xq*pi and B = xq*xq, xq*pq or -xi*pq.
+  always_ff @(posedge mac_clk) begin
+    left_a  <= issue_imag ? issue_q : issue_i;
+    right_a <= issue_power ? issue_i : read_data[28:16];
+    left_b  <= issue_imag ? issue_i : issue_q;
+    right_b <= issue_power ? issue_q : read_data[12:0];
   end
 
-  // TERM SUMS
-  logic signed [26:0] product_a;
-  logic signed [26:0] product_b;
-  logic signed [26:0] product_c;
-  logic signed [26:0] product_d;
-  logic               stage2_square;
-  logic               stage2_correlate;
-  logic signed [24:0] first_term;     // xi*pi + xq*pq, or the branch 0 power
-  logic signed [24:0] second_term;    // xq*pi - xi*pq, or the branch 1 power
+  // PRODUCTS
+  // Radix-4 Booth rows reduced to sum and carry, modulo 2^25 like the term.
+  localparam int WIDTH = 25;
+  localparam logic [WIDTH-1:0] SIGN_CONSTANT = 25'h1556000;   // minus the sign weights of the rows
 
-  assign product_a = (27'(high_a) <<< 7) + 27'(low_a);
-  assign product_b = (27'(high_b) <<< 7) + 27'(low_b);
-  assign product_c = (27'(high_c) <<< 7) + 27'(low_c);
-  assign product_d = (27'(high_d) <<< 7) + 27'(low_d);
+  function automatic logic [2*WIDTH-1:0] compress(
+    input logic [WIDTH-1:0] first,
+    input logic [WIDTH-1:0] second,
+    input logic [WIDTH-1:0] third
+  );
+    logic [WIDTH-2:0] majority;
+    majority = (first[WIDTH-2:0] & second[WIDTH-2:0])
+             | (first[WIDTH-2:0] & third[WIDTH-2:0])
+             | (second[WIDTH-2:0] & third[WIDTH-2:0]);
+    compress = {first ^ second ^ third, majority, 1'b0};
+  endfunction
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage2_square    <= 1'b0;
-      stage2_correlate <= 1'b0;
-    end else begin
-      stage2_square    <= stage1_square;
-      stage2_correlate <= stage1_correlate;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (stage1_square || stage1_correlate) begin
-      first_term <= 25'(product_a + product_b);
-      if (stage1_square) begin
-        second_term <= 25'(product_c + product_d);
+  function automatic logic [2*WIDTH-1:0] booth_product(
+    input logic [12:0] multiplicand,
+    input logic [12:0] multiplier,
+    input logic        negate
+  );
+    logic [14:0]          digits;
+    logic [8*WIDTH-1:0]   rows;             // row r in bits r*WIDTH and up
+    logic [2*WIDTH-1:0]   level1_a;
+    logic [2*WIDTH-1:0]   level1_b;
+    logic [2*WIDTH-1:0]   level2_a;
+    logic [2*WIDTH-1:0]   level2_b;
+    logic [2*WIDTH-1:0]   level3;
+    logic                 one;
+    logic                 two;
+    logic                 negative;
+    logic [13:0]          partial;
+    digits = {multiplier[12], multiplier, 1'b0};
+    rows = '0;
+    rows[7*WIDTH +: WIDTH] = SIGN_CONSTANT;
+    for (int row = 0; row < 7; row++) begin
+      one      = digits[2 * row + 1] ^ digits[2 * row];
+      two      = (digits[2 * row + 2] ^ digits[2 * row + 1]) & ~one;
+      negative = digits[2 * row + 2] ^ negate;
+      partial  = one ? {multiplicand[12], multiplicand} : (two ? {multiplicand, 1'b0} : 14'd0);
+      partial  = partial ^ {14{negative}};
+      rows[row * WIDTH +: WIDTH] = rows[row * WIDTH +: WIDTH]
+                                 | (WIDTH'({~partial[13], partial[12:0]}) << (2 * row));
+      if (row < 6) begin
+        rows[(row + 1) * WIDTH + 2 * row] = negative;
       end else begin
-        second_term <= 25'(product_c - product_d);
+        rows[7 * WIDTH + 2 * row] = negative;
       end
     end
+    level1_a = compress(rows[0 +: WIDTH], rows[WIDTH +: WIDTH], rows[2*WIDTH +: WIDTH]);
+    level1_b = compress(rows[3*WIDTH +: WIDTH], rows[4*WIDTH +: WIDTH], rows[5*WIDTH +: WIDTH]);
+    level2_a = compress(level1_a[2*WIDTH-1:WIDTH], level1_a[WIDTH-1:0], level1_b[2*WIDTH-1:WIDTH]);
+    level2_b = compress(level1_b[WIDTH-1:0], rows[6*WIDTH +: WIDTH], rows[7*WIDTH +: WIDTH]);
+    level3   = compress(level2_a[2*WIDTH-1:WIDTH], level2_a[WIDTH-1:0], level2_b[2*WIDTH-1:WIDTH]);
+    booth_product = compress(level3[2*WIDTH-1:WIDTH], level3[WIDTH-1:0], level2_b[WIDTH-1:0]);
+  endfunction
+
+  logic [2*WIDTH-1:0] product_a;
+  logic [2*WIDTH-1:0] product_b;
+  logic               product_power;
+  logic               product_real;
+  logic               product_imag;
+  logic [WIDTH-1:0]   sum_a;
+  logic [WIDTH-1:0]   carry_a;
+  logic [WIDTH-1:0]   sum_b;
+  logic [WIDTH-1:0]   carry_b;
+
+  assign product_a = booth_product(left_a, right_a, 1'b0);
+  assign product_b = booth_product(left_b, right_b, operand_imag);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      product_power <= 1'b0;
+      product_real  <= 1'b0;
+      product_imag  <= 1'b0;
+    end else begin
+      product_power <= operand_power;
+      product_real  <= operand_real;
+      product_imag  <= operand_imag;
+    end
+  end
+
+  always_ff @(posedge mac_clk) begin
+    sum_a   <= product_a[2*WIDTH-1:WIDTH];
+    carry_a <= product_a[WIDTH-1:0];
+    sum_b   <= product_b[2*WIDTH-1:WIDTH];
+    carry_b <= product_b[WIDTH-1:0];
+  end
+
+  che_clock_gate u_mac_gate (
+    .clk         (clk),
+    .enable      (issue | operand_power | operand_real | operand_imag
+                  | product_power | product_real | product_imag),
+    .test_enable (test_enable),
+    .gated_clk   (mac_clk)
+  );
+
+  // TERM
+  logic [2*WIDTH-1:0] merge_first;
+  logic [2*WIDTH-1:0] merge_second;
+  logic [WIDTH-1:0]   term;
+  logic               term_power;
+  logic               term_real;
+  logic               term_imag;
+
+  assign merge_first  = compress(sum_a, carry_a, sum_b);
+  assign merge_second = compress(merge_first[2*WIDTH-1:WIDTH], merge_first[WIDTH-1:0], carry_b);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_power <= 1'b0;
+      term_real  <= 1'b0;
+      term_imag  <= 1'b0;
+    end else begin
+      term_power <= product_power;
+      term_real  <= product_real;
+      term_imag  <= product_imag;
+    end
+  end
+
+  always_ff @(posedge mac_clk) begin
+    term <= merge_second[2*WIDTH-1:WIDTH] + merge_second[WIDTH-1:0];
   end
 
   // ACCUMULATORS
-  logic               accumulator_clk;
+  // One adder serves the three sums, each on its own gated clock.
+  logic               power_clk;
+  logic               real_clk;
+  logic               imag_clk;
   logic signed [31:0] correlation_re;
   logic signed [31:0] correlation_im;
   logic        [30:0] power;
+  logic        [31:0] addend;
+  logic        [31:0] accumulated;
 
-  che_clock_gate u_accumulator_gate (
+  assign addend      = ({32{term_power}} & {1'b0, power})
+                     | ({32{term_real}} & correlation_re)
+                     | ({32{term_imag}} & correlation_im);
+  assign accumulated = addend + {{7{term[WIDTH-1]}}, term};
+
+  che_clock_gate u_power_gate (
     .clk         (clk),
-    .enable      (sym_valid | stage2_square | stage2_correlate | ~rst_n),
+    .enable      (sym_valid | term_power | ~rst_n),
     .test_enable (test_enable),
-    .gated_clk   (accumulator_clk)
+    .gated_clk   (power_clk)
   );
 
-  always_ff @(posedge accumulator_clk or negedge rst_n) begin
+  che_clock_gate u_real_gate (
+    .clk         (clk),
+    .enable      (sym_valid | term_real | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (real_clk)
+  );
+
+  che_clock_gate u_imag_gate (
+    .clk         (clk),
+    .enable      (sym_valid | term_imag | ~rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (imag_clk)
+  );
+
+  always_ff @(posedge power_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      power <= '0;
+    end else if (sym_valid) begin
+      power <= '0;
+    end else begin
+      power <= accumulated[30:0];
+    end
+  end
+
+  always_ff @(posedge real_clk or negedge rst_n) begin
     if (!rst_n) begin
       correlation_re <= '0;
-      correlation_im <= '0;
-      power          <= '0;
     end else if (sym_valid) begin
       correlation_re <= '0;
-      correlation_im <= '0;
-      power          <= '0;
-    end else if (stage2_square) begin
-      power <= power + 31'(first_term) + 31'(second_term);
     end else begin
-      correlation_re <= correlation_re + 32'(first_term);
-      correlation_im <= correlation_im + 32'(second_term);
+      correlation_re <= accumulated;
+    end
+  end
+
+  always_ff @(posedge imag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correlation_im <= '0;
+    end else if (sym_valid) begin
+      correlation_im <= '0;
+    end else begin
+      correlation_im <= accumulated;
     end
   end
 
   // DECISION SEQUENCE
   // Steps count from the trigger sample (Kmax - 16, branch 1). The last job can
-  // start just after it, so its sums are complete at step 9. The class is
-  // committed at the end of step 20, three cycles before the limit.
+  // start with it, so its sums are complete at step 10. The class is committed
+  // at the end of step 21, two cycles before the limit.
   logic [4:0] step;
+  logic       decision_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -428,66 +541,76 @@ module che_doppler (
       step <= 5'd0;
     end else if (trigger && symbol_pairs) begin
       step <= 5'd1;
-    end else if (step == 5'd20) begin
+    end else if (step == 5'd21) begin
       step <= 5'd0;
     end else if (step != 5'd0) begin
       step <= step + 5'd1;
     end
   end
 
+  // The decision registers load in every step, and each is read one step
+  // after its inputs have settled.
+  che_clock_gate u_decision_gate (
+    .clk         (clk),
+    .enable      (step != 5'd0),
+    .test_enable (test_enable),
+    .gated_clk   (decision_clk)
+  );
+
   // MAGNITUDE
+  // Both sums are formed beside the comparison, so that the larger one can
+  // be loaded into the divider in the step after the absolute values.
   logic [30:0] absolute_re;
   logic [30:0] absolute_im;
-  logic        power_zero;
-  logic [30:0] larger;
-  logic [29:0] half_smaller;
-  logic [31:0] magnitude_sum;
+  logic        real_larger;
+  logic [31:0] magnitude_real;    // |Re| + |Im|/2
+  logic [31:0] magnitude_imag;    // |Im| + |Re|/2
+  logic [31:0] magnitude;
 
-  assign magnitude_sum = {1'b0, larger} + {2'b00, half_smaller};
+  assign real_larger    = absolute_re >= absolute_im;
+  assign magnitude_real = {1'b0, absolute_re} + {2'b00, absolute_im[30:1]};
+  assign magnitude_imag = {1'b0, absolute_im} + {2'b00, absolute_re[30:1]};
+  assign magnitude      = real_larger ? magnitude_real : magnitude_imag;
 
-  always_ff @(posedge clk) begin
-    if (step == 5'd9) begin
-      absolute_re <= 31'(correlation_re[31] ? -correlation_re : correlation_re);
-      absolute_im <= 31'(correlation_im[31] ? -correlation_im : correlation_im);
-      power_zero  <= power == 31'd0;
-    end
-    if (step == 5'd10) begin
-      larger       <= (absolute_re >= absolute_im) ? absolute_re : absolute_im;
-      half_smaller <= (absolute_re >= absolute_im) ? absolute_im[30:1] : absolute_re[30:1];
-    end
+  always_ff @(posedge decision_clk) begin
+    absolute_re <= 31'(correlation_re[31] ? -correlation_re : correlation_re);
+    absolute_im <= 31'(correlation_im[31] ? -correlation_im : correlation_im);
   end
 
   // DIVISION
-  // Restoring division of 256*mag by P, one quotient bit a cycle, with
-  // mag >= P saturating rho at 255.
-  logic [31:0] remainder;
-  logic [7:0]  quotient;
-  logic        saturate;
-  logic [32:0] trial;
+  // Non-restoring division of 256*mag by P, one quotient bit a step. The
+  // remainder is loaded with mag/2 so that the first step compares mag with
+  // P, and that bit saturates rho at 255. Each quotient bit is the inverted
+  // sign of the remainder that its step leaves, and it is shifted in from the
+  // remainder register in the following step, off the adder path.
+  logic signed [32:0] remainder;
+  logic               remainder_low;
+  logic [7:0]         quotient;
+  logic [32:0]        divisor;
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Bit 0 only carries the increment of a subtraction into bit 1.
+  logic [33:0]        division_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  assign trial = {remainder, 1'b0} - {2'b00, power};
+  assign divisor      = {2'b00, power} ^ {33{~remainder[32]}};
+  assign division_sum = {remainder[31:0], remainder_low, 1'b1} + {divisor, ~remainder[32]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge decision_clk) begin
     if (step == 5'd11) begin
-      remainder <= magnitude_sum;
-      quotient  <= 8'd0;
-      saturate  <= magnitude_sum >= {1'b0, power};
-    end else if (step >= 5'd12 && step <= 5'd19) begin
-      if (!trial[32]) begin
-        remainder <= trial[31:0];
-        quotient  <= {quotient[6:0], 1'b1};
-      end else begin
-        remainder <= {remainder[30:0], 1'b0};
-        quotient  <= {quotient[6:0], 1'b0};
-      end
+      remainder     <= {2'b00, magnitude[31:1]};
+      remainder_low <= magnitude[0];
+    end else begin
+      remainder     <= division_sum[33:1];
+      remainder_low <= 1'b0;
     end
+    quotient <= {quotient[6:0], ~remainder[32]};
   end
 
   // CLASS
   logic [7:0] rho;
   logic [2:0] new_class;
 
-  assign rho = saturate ? 8'd255 : quotient;
+  assign rho = quotient[7] ? 8'd255 : {quotient[6:0], ~remainder[32]};
 
   always_comb begin
     new_class = 3'd0;
@@ -509,7 +632,7 @@ module che_doppler (
       pending_valid <= 1'b0;
     end else if (new_symbol || (samp_valid && samp_last)) begin
       pending_valid <= 1'b0;
-    end else if (step == 5'd20 && !power_zero) begin
+    end else if (step == 5'd21 && power != 31'd0) begin
       pending_class <= new_class;
       pending_valid <= 1'b1;
     end
