@@ -65,8 +65,8 @@ module che_pilot_extract (
   output logic [2:0]  sym_class,
 
   // COLUMN STREAM
-  output logic        column_read,        // cycle T+1, combinational
-  output logic        column_read_first,
+  output logic        column_read,        // cycle T+1, combinational, running symbol only
+  output logic        column_read_first,  // cycle S+2, a symbol started
   output logic        column_read_branch,
   output logic [9:0]  column_read_index,
   output logic        column_valid,       // cycle T+2
@@ -85,7 +85,40 @@ module che_pilot_extract (
   localparam logic [10:0] PRBS_START        = 11'h7ff;
   localparam logic [10:0] PRBS_START_OFFSET = 11'h7f6;
 
+  // MODE TABLES
+  function automatic logic [11:0] pattern_spacing(input logic [2:0] pattern);
+    case (pattern)
+      3'd0:    pattern_spacing = {5'd3, 5'd4, 2'd0};
+      3'd1:    pattern_spacing = {5'd6, 5'd2, 2'd0};
+      3'd2:    pattern_spacing = {5'd6, 5'd4, 2'd1};
+      3'd3:    pattern_spacing = {5'd12, 5'd2, 2'd1};
+      3'd4:    pattern_spacing = {5'd12, 5'd4, 2'd2};
+      3'd5:    pattern_spacing = {5'd24, 5'd2, 2'd2};
+      3'd6:    pattern_spacing = {5'd24, 5'd4, 2'd2};
+      default: pattern_spacing = {5'd6, 5'd16, 2'd2};
+    endcase
+  endfunction
+
+  function automatic logic mode_supported(input logic [2:0] fft, input logic [2:0] pattern, input logic extended,
+                                           input logic [1:0] kind);
+    mode_supported = 1'b1;
+    if (fft > 3'd3 || kind == 2'd3 || pattern == 3'd0) begin
+      mode_supported = 1'b0;
+    end
+    if (extended && fft != 3'd3) begin
+      mode_supported = 1'b0;
+    end
+    // Dx 6 in 8K (PP2, PP3, PP8) and Dx 24 in 1K (PP6, PP7)
+    if (fft == 3'd3 && (pattern == 3'd1 || pattern == 3'd2 || pattern == 3'd7)) begin
+      mode_supported = 1'b0;
+    end
+    if (fft == 3'd0 && (pattern == 3'd5 || pattern == 3'd6)) begin
+      mode_supported = 1'b0;
+    end
+  endfunction
+
   // INPUT REGISTER
+  // The mode is checked on its way in, so that a start is accepted from registered bits alone.
   logic        input_valid;
   logic [11:0] input_i;
   logic [11:0] input_q;
@@ -93,6 +126,7 @@ module che_pilot_extract (
   logic [12:0] input_carrier;
   logic        input_start;
   logic [15:0] input_mode;
+  logic        input_supported;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -103,12 +137,13 @@ module che_pilot_extract (
   end
 
   always_ff @(posedge clk) begin
-    input_i       <= in_i;
-    input_q       <= in_q;
-    input_branch  <= in_branch;
-    input_carrier <= in_carrier;
-    input_start   <= in_symbol_start;
-    input_mode    <= in_mode;
+    input_i         <= in_i;
+    input_q         <= in_q;
+    input_branch    <= in_branch;
+    input_carrier   <= in_carrier;
+    input_start     <= in_symbol_start;
+    input_mode      <= in_mode;
+    input_supported <= mode_supported(in_mode[2:0], in_mode[5:3], in_mode[6], in_mode[9:8]);
   end
 
   // MODE DECODE
@@ -122,7 +157,6 @@ module che_pilot_extract (
   logic [1:0]  mode_boost;
   logic [12:0] mode_kmax;
   logic [9:0]  mode_cmax;
-  logic        mode_supported;
   logic        mode_offset;
 
   assign mode_fft      = input_mode[2:0];
@@ -132,18 +166,7 @@ module che_pilot_extract (
   assign mode_type     = input_mode[9:8];
   assign mode_offset   = (mode_fft == 3'd3) & ~mode_extended;
 
-  always_comb begin
-    case (mode_pattern)
-      3'd0:    {mode_dx, mode_dy, mode_boost} = {5'd3, 5'd4, 2'd0};
-      3'd1:    {mode_dx, mode_dy, mode_boost} = {5'd6, 5'd2, 2'd0};
-      3'd2:    {mode_dx, mode_dy, mode_boost} = {5'd6, 5'd4, 2'd1};
-      3'd3:    {mode_dx, mode_dy, mode_boost} = {5'd12, 5'd2, 2'd1};
-      3'd4:    {mode_dx, mode_dy, mode_boost} = {5'd12, 5'd4, 2'd2};
-      3'd5:    {mode_dx, mode_dy, mode_boost} = {5'd24, 5'd2, 2'd2};
-      3'd6:    {mode_dx, mode_dy, mode_boost} = {5'd24, 5'd4, 2'd2};
-      default: {mode_dx, mode_dy, mode_boost} = {5'd6, 5'd16, 2'd2};
-    endcase
-  end
+  assign {mode_dx, mode_dy, mode_boost} = pattern_spacing(mode_pattern);
 
   always_comb begin
     case ({mode_extended, mode_fft})
@@ -175,27 +198,9 @@ module che_pilot_extract (
     endcase
   end
 
-  always_comb begin
-    mode_supported = 1'b1;
-    if (mode_fft > 3'd3 || mode_type == 2'd3 || mode_pattern == 3'd0) begin
-      mode_supported = 1'b0;
-    end
-    if (mode_extended && mode_fft != 3'd3) begin
-      mode_supported = 1'b0;
-    end
-    if (mode_fft == 3'd3 && mode_dx == 5'd6) begin
-      mode_supported = 1'b0;
-    end
-    if (mode_fft == 3'd0 && mode_dx == 5'd24) begin
-      mode_supported = 1'b0;
-    end
-  end
-
   // SYMBOL CONTROL
   logic [1:0]  state;
   logic        history_ok;          // previous accepted symbol was supported and clean
-  logic [6:0]  previous_mode;
-  logic [9:0]  previous_centring;
   logic [7:0]  symbol_time;
   logic        symbol_tag;
 
@@ -213,18 +218,15 @@ module che_pilot_extract (
   logic        branch;
   logic [4:0]  column_phase;        // carrier mod Dx
   logic [9:0]  column_count;
-  logic [12:0] current_kmax;
   logic [4:0]  current_dx_last;     // Dx - 1
-  logic        current_pn;
-  logic [9:0]  current_centring;
 
   assign start_taken  = input_valid & input_start & settings_loaded;
-  assign start_accept = start_taken & mode_supported;
+  assign start_accept = start_taken & input_supported;
   assign run_sample   = input_valid & ~input_start & (state == RUN);
   assign extra_sample = input_valid & ~input_start & (state == DONE);
   assign cut          = start_taken & (state == RUN);
   assign take         = run_sample | start_accept;
-  assign last_sample  = run_sample & branch & (carrier == current_kmax);
+  assign last_sample  = run_sample & branch & (carrier == sym_kmax);
 
   always_comb begin
     mismatch = 1'b0;
@@ -236,7 +238,8 @@ module che_pilot_extract (
     end
   end
 
-  assign restart = ~history_ok | cut | (input_mode[6:0] != previous_mode) | (set_centring != previous_centring);
+  assign restart = ~history_ok | cut | (input_mode[6:0] != {sym_extended, sym_pattern, sym_fft}) |
+                   (set_centring != sym_centring);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -255,13 +258,13 @@ module che_pilot_extract (
       end
 
       if (start_taken) begin
-        state <= mode_supported ? RUN : IDLE;
+        state <= input_supported ? RUN : IDLE;
       end else if (last_sample) begin
         state <= DONE;
       end
 
       if (start_taken) begin
-        history_ok <= mode_supported;
+        history_ok <= input_supported;
       end
       if (mismatch || extra_sample) begin
         history_ok <= 1'b0;
@@ -273,7 +276,7 @@ module che_pilot_extract (
         stream_err <= 1'b0;
       end
 
-      if (start_taken && !mode_supported) begin
+      if (start_taken && !input_supported) begin
         mode_err <= 1'b1;
       end else if (clear_mode_err) begin
         mode_err <= 1'b0;
@@ -285,12 +288,7 @@ module che_pilot_extract (
   // The record fields double as the running symbol's constants, so they change at S+2 and sym_valid follows.
   always_ff @(posedge clk) begin
     if (start_accept) begin
-      previous_mode     <= input_mode[6:0];
-      previous_centring <= set_centring;
-      current_kmax      <= mode_kmax;
-      current_dx_last   <= mode_dx - 5'd1;
-      current_pn        <= mode_pn;
-      current_centring  <= set_centring;
+      current_dx_last <= mode_dx - 5'd1;
 
       sym_tag        <= ~symbol_tag;
       sym_fft        <= mode_fft;
@@ -341,55 +339,50 @@ module che_pilot_extract (
   logic        advance;
   logic        column_end;
 
-  logic signed [11:0] rom_cosine;
-  logic signed [11:0] rom_sine;
-  logic signed [11:0] phasor_cosine;
-  logic signed [11:0] phasor_sine;
-
   assign start_pilot_bit = mode_pn ^ 1'b1;  // the first output of the sequence is 1 at either offset
-  assign pilot_bit       = start_accept ? start_pilot_bit : (prbs[10] ^ current_pn);
+  assign pilot_bit       = start_accept ? start_pilot_bit : (prbs[10] ^ sym_pn);
   assign prbs_next       = {prbs[9:0], prbs[10] ^ prbs[8]};
   assign advance         = run_sample & branch;
   assign column_end      = column_phase == current_dx_last;
 
-  che_phasor_rom u_phasor_rom (
-    .angle  ({angle_ahead[9] ^ prbs[9] ^ current_pn, angle_ahead[8:0]}),
-    .cosine (rom_cosine),
-    .sine   (rom_sine)
-  );
-
   always_ff @(posedge clk) begin
     if (start_accept) begin
-      carrier       <= 13'd0;
-      branch        <= 1'b1;
-      column_phase  <= 5'd0;
-      column_count  <= 10'd0;
-      prbs          <= mode_offset ? PRBS_START_OFFSET : PRBS_START;
-      angle_ahead   <= set_centring;
-      phasor_cosine <= start_pilot_bit ? -12'sd1024 : 12'sd1024;
-      phasor_sine   <= 12'sd0;
+      carrier      <= 13'd0;
+      branch       <= 1'b1;
+      column_phase <= 5'd0;
+      column_count <= 10'd0;
+      prbs         <= mode_offset ? PRBS_START_OFFSET : PRBS_START;
     end else if (run_sample) begin
       branch <= ~branch;
       if (advance) begin
-        carrier       <= carrier + 13'd1;
-        column_phase  <= column_end ? 5'd0 : column_phase + 5'd1;
-        column_count  <= column_count + {9'd0, column_end};
-        prbs          <= prbs_next;
-        angle_ahead   <= angle_ahead + current_centring;
-        phasor_cosine <= rom_cosine;
-        phasor_sine   <= rom_sine;
+        carrier      <= carrier + 13'd1;
+        column_phase <= column_end ? 5'd0 : column_phase + 5'd1;
+        column_count <= column_count + {9'd0, column_end};
+        prbs         <= prbs_next;
       end
+    end
+  end
+
+  // The reset is there only to keep synthesis from merging the angle register into the table read, which
+  // would move the angle adder in front of the table.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      angle_ahead <= 10'd0;
+    end else if (start_accept) begin
+      angle_ahead <= set_centring;
+    end else if (advance) begin
+      angle_ahead <= angle_ahead + sym_centring;
     end
   end
 
   // SAMPLE STREAM
   logic is_column;
 
-  assign is_column          = start_accept | (run_sample & (column_phase == 5'd0));
-  assign column_read        = is_column;
-  assign column_read_first  = start_accept;
-  assign column_read_branch = start_accept ? 1'b0 : branch;
-  assign column_read_index  = start_accept ? 10'd0 : column_count;
+  assign column_read        = run_sample & (column_phase == 5'd0);
+  assign column_read_first  = sym_begin;
+  assign column_read_branch = branch;
+  assign column_read_index  = column_count;
+  assign is_column          = start_accept | column_read;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -403,43 +396,147 @@ module che_pilot_extract (
 
   always_ff @(posedge clk) begin
     samp_tag       <= start_accept ? ~symbol_tag : symbol_tag;
-    samp_branch    <= column_read_branch;
+    samp_branch    <= branch & ~start_accept;
     samp_carrier   <= start_accept ? 13'd0 : carrier;
     samp_i         <= input_i;
     samp_q         <= input_q;
     samp_pilot_bit <= pilot_bit;
     samp_last      <= last_sample;
     column_tag     <= start_accept ? ~symbol_tag : symbol_tag;
-    column_branch  <= column_read_branch;
-    column_index   <= column_read_index;
+    column_branch  <= branch & ~start_accept;
+    column_index   <= start_accept ? 10'd0 : column_count;
+  end
+
+  // PHASOR
+  // The next carrier's phasor is kept as radix-4 Booth digits of its first-quadrant magnitudes, with the
+  // quadrant and the pilot sign in the digit signs. A start on in_ loads the phasor of carrier 0 straight
+  // from the port, so the rotation has no start select. A start that is then refused only overwrites the
+  // phasor of a symbol that it ends anyway.
+  logic        [1:0]  quadrant;
+  logic               next_pilot_bit;
+  // The table is read in its first quadrant, where both values are 0 to 1024 and bit 11 is clear.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [11:0] rom_cosine;
+  logic signed [11:0] rom_sine;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        [10:0] cosine_magnitude;
+  logic        [10:0] sine_magnitude;
+  logic               cosine_negative;
+  logic               sine_negative;
+  logic        [17:0] cosine_digits;  // {one, two, negative} of six digits
+  logic        [17:0] sine_digits;
+
+  function automatic logic [17:0] booth_digits(input logic [10:0] magnitude, input logic negative);
+    logic [12:0] bits;
+    logic [5:0]  one;
+    logic [5:0]  two;
+    logic [5:0]  sign;
+    bits = {1'b0, magnitude, 1'b0};
+    for (int digit = 0; digit < 6; digit++) begin
+      one[digit]  = bits[2*digit+1] ^ bits[2*digit];
+      two[digit]  = (bits[2*digit+2] & ~bits[2*digit+1] & ~bits[2*digit]) |
+                    (~bits[2*digit+2] & bits[2*digit+1] & bits[2*digit]);
+      sign[digit] = bits[2*digit+2] ^ negative;
+    end
+    booth_digits = {one, two, sign};
+  endfunction
+
+  che_phasor_rom u_phasor_rom (
+    .angle  ({2'b00, angle_ahead[7:0]}),
+    .cosine (rom_cosine),
+    .sine   (rom_sine)
+  );
+
+  assign quadrant         = angle_ahead[9:8];
+  assign next_pilot_bit   = prbs[9] ^ sym_pn;
+  assign cosine_magnitude = quadrant[0] ? rom_sine[10:0] : rom_cosine[10:0];
+  assign sine_magnitude   = quadrant[0] ? rom_cosine[10:0] : rom_sine[10:0];
+  assign cosine_negative  = quadrant[1] ^ quadrant[0] ^ next_pilot_bit;
+  assign sine_negative    = quadrant[1] ^ next_pilot_bit;
+
+  always_ff @(posedge clk) begin
+    if (in_valid && in_symbol_start) begin
+      cosine_digits <= {6'b100000, 6'd0, ~in_mode[7], 5'd0};
+      sine_digits   <= 18'd0;
+    end else if (advance) begin
+      cosine_digits <= booth_digits(cosine_magnitude, cosine_negative);
+      sine_digits   <= booth_digits(sine_magnitude, sine_negative);
+    end
   end
 
   // ROTATION
-  // The pilot sign is folded into the phasor, so one complex multiply strips it and centres the channel.
-  logic signed [11:0] cosine;
-  logic signed [11:0] sine;
-  logic signed [22:0] product_ic;
-  logic signed [22:0] product_qs;
-  logic signed [22:0] product_is;
-  logic signed [22:0] product_qc;
-  // The shift drops bits 6:0, and bit 23 repeats bit 22 because the observation stays below 23,200.
+  // oi = yi*C - yq*S and oq = yi*S + yq*C, each as twelve Booth rows and the rounding constant, reduced
+  // to carry-save form in T+1 and added in T+2. Rows are kept modulo 2^23, since bits 22:7 are the result.
+  // A negative digit row is the inverted multiple, and its +1 sits in a free low bit of the next row.
+  function automatic logic [22:0] booth_row(input logic [11:0] sample, input logic [17:0] digits, input int digit,
+                                            input logic carry_in);
+    logic [12:0] multiple;
+    multiple = 13'd0;
+    if (digits[12+digit]) begin
+      multiple = {sample[11], sample};
+    end
+    if (digits[6+digit]) begin
+      multiple = {sample, 1'b0};
+    end
+    booth_row = 23'($signed(multiple ^ {13{digits[digit]}})) << (2 * digit);
+    if (digit > 0) begin
+      booth_row[2*digit-2] = carry_in;
+    end
+  endfunction
+
+  function automatic logic [45:0] carry_save(input logic [22:0] first, input logic [22:0] second,
+                                             input logic [22:0] third);
+    logic [21:0] majority;
+    majority   = (first[21:0] & second[21:0]) | (first[21:0] & third[21:0]) | (second[21:0] & third[21:0]);
+    carry_save = {first ^ second ^ third, majority, 1'b0};
+  endfunction
+
+  function automatic logic [45:0] reduce(input logic [11:0] first_sample, input logic [17:0] first_digits,
+                                         input logic [11:0] second_sample, input logic [17:0] second_digits);
+    logic [22:0] rows [13];
+    logic [22:0] level1 [9];
+    logic [22:0] level2 [6];
+    logic [22:0] level3 [4];
+    logic [22:0] level4 [3];
+    for (int digit = 0; digit < 6; digit++) begin
+      rows[digit]     = booth_row(first_sample, first_digits, digit, digit > 0 ? first_digits[digit-1] : 1'b0);
+      rows[6 + digit] = booth_row(second_sample, second_digits, digit, digit > 0 ? second_digits[digit-1] : 1'b0);
+    end
+    rows[12]     = 23'd64;
+    rows[12][10] = first_digits[5] ^ second_digits[5];
+    rows[12][11] = first_digits[5] & second_digits[5];
+    for (int group = 0; group < 4; group++) begin
+      {level1[2*group], level1[2*group+1]} = carry_save(rows[3*group], rows[3*group+1], rows[3*group+2]);
+    end
+    level1[8] = rows[12];
+    for (int group = 0; group < 3; group++) begin
+      {level2[2*group], level2[2*group+1]} = carry_save(level1[3*group], level1[3*group+1], level1[3*group+2]);
+    end
+    {level3[0], level3[1]} = carry_save(level2[0], level2[1], level2[2]);
+    {level3[2], level3[3]} = carry_save(level2[3], level2[4], level2[5]);
+    {level4[0], level4[1]} = carry_save(level3[0], level3[1], level3[2]);
+    level4[2] = level3[3];
+    reduce = carry_save(level4[0], level4[1], level4[2]);
+  endfunction
+
+  logic [17:0] negated_sine_digits;
+  logic [22:0] partial_i [2];
+  logic [22:0] partial_q [2];
+  // The shift drops bits 6:0, which only pass their carry on.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [23:0] sum_i;
-  logic signed [23:0] sum_q;
+  logic [22:0] sum_i;
+  logic [22:0] sum_q;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign cosine = start_accept ? (start_pilot_bit ? -12'sd1024 : 12'sd1024) : phasor_cosine;
-  assign sine   = start_accept ? 12'sd0 : phasor_sine;
+  assign negated_sine_digits = {sine_digits[17:6], ~sine_digits[5:0]};
 
   always_ff @(posedge clk) begin
-    product_ic <= $signed(input_i) * cosine;
-    product_qs <= $signed(input_q) * sine;
-    product_is <= $signed(input_i) * sine;
-    product_qc <= $signed(input_q) * cosine;
+    {partial_i[0], partial_i[1]} <= reduce(input_i, cosine_digits, input_q, negated_sine_digits);
+    {partial_q[0], partial_q[1]} <= reduce(input_i, sine_digits, input_q, cosine_digits);
   end
 
-  assign sum_i = 24'(product_ic) - 24'(product_qs) + 24'sd64;
-  assign sum_q = 24'(product_is) + 24'(product_qc) + 24'sd64;
+  assign sum_i = partial_i[0] + partial_i[1];
+  assign sum_q = partial_q[0] + partial_q[1];
 
   always_ff @(posedge clk) begin
     obs_i <= sum_i[22:7];

@@ -5,9 +5,9 @@ module che_traj_store #(
   input  logic        clk,
   input  logic        rst_n,
 
-  // LIVE READS, cycle T+1
-  input  logic        column_read,
-  input  logic        column_read_first,
+  // COLUMN READS, cycle T+1
+  input  logic        column_read,        // column sample of a running symbol
+  input  logic        column_read_first,  // cycle S+2, a symbol started
   input  logic        column_read_branch,
   input  logic [9:0]  column_read_index,
 
@@ -29,14 +29,7 @@ module che_traj_store #(
 );
 
   localparam int EARLY_COLUMNS = TAPS / 2;
-
-  // COLUMN BASE
-  // Entry 3*(2c+b) sits in bank (entry mod 7) at address (entry div 7). Both branch bases step by six
-  // entries a column, so they are kept as bank and address pairs and never divided.
-  logic [2:0] base_bank0;
-  logic [8:0] base_address0;
-  logic [2:0] base_bank1;
-  logic [8:0] base_address1;
+  localparam int LIVE_ENTRY    = 6 * EARLY_COLUMNS;
 
   // Bank j holds one of the three slots when it is 0 to 2 banks above the first
   function automatic logic holds_slot(input logic [2:0] bank, input logic [2:0] first);
@@ -61,75 +54,101 @@ module che_traj_store #(
     step_bank = (sum >= 4'd7) ? 3'(sum - 4'd7) : sum[2:0];
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (column_read && column_read_first) begin
-      {base_bank0, base_address0} <= 12'd0;
-      {base_bank1, base_address1} <= {3'd3, 9'd0};
-    end else if (column_read && column_read_branch) begin
-      {base_bank0, base_address0} <= step_entry(base_bank0, base_address0, 3'd6);
-      {base_bank1, base_address1} <= step_entry(base_bank1, base_address1, 3'd6);
-    end
-  end
-
-  // READ SELECTION
+  // LIVE READS
+  // Entry 3*(2c+b) sits in bank (entry mod 7) at address (entry div 7). Live reads come in entry order from
+  // column EARLY_COLUMNS on, so the first entry of the next one is kept as a bank and address pair that
+  // steps by three entries, and its banks and addresses are ready before the read is known. The start
+  // strobe comes a cycle after the start sample, so a read in that cycle belongs to column 0 and is never
+  // live.
+  logic       live_columns;         // the next column read is a live one
   logic       live_read;
-  logic       any_read;
-  logic [2:0] read_bank;
-  logic [8:0] read_address;
-  logic [4:0] replay_entry;
-  logic [6:0] read_mask;
+  logic [2:0] live_bank;
+  logic [8:0] live_address;
+  logic [6:0] live_mask;
+  logic [8:0] live_bank_address [7];
 
-  assign live_read    = column_read & (column_read_index >= 10'(EARLY_COLUMNS));
-  assign replay_entry = 5'd6 * {3'd0, replay_column} + (replay_branch ? 5'd3 : 5'd0);
-
-  always_comb begin
-    read_bank    = 3'd0;
-    read_address = 9'd0;
-    if (live_read) begin
-      read_bank    = column_read_branch ? base_bank1 : base_bank0;
-      read_address = column_read_branch ? base_address1 : base_address0;
-    end else begin
-      read_bank    = 3'(replay_entry % 5'd7);
-      read_address = 9'(replay_entry / 5'd7);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_columns <= 1'b0;
+    end else if (column_read_first) begin
+      live_columns <= 1'b0;
+    end else if (column_read && column_read_branch && column_read_index == 10'(EARLY_COLUMNS - 1)) begin
+      live_columns <= 1'b1;
     end
   end
 
-  assign any_read = live_read | replay_grant;
+  assign live_read = column_read & live_columns & ~column_read_first;
+
+  always_ff @(posedge clk) begin
+    if (column_read_first) begin
+      live_bank    <= 3'(LIVE_ENTRY % 7);
+      live_address <= 9'(LIVE_ENTRY / 7);
+    end else if (live_read) begin
+      {live_bank, live_address} <= step_entry(live_bank, live_address, 3'd3);
+    end
+  end
 
   always_comb begin
     for (int bank = 0; bank < 7; bank++) begin
-      read_mask[bank] = any_read & holds_slot(3'(bank), read_bank);
+      live_mask[bank]         = holds_slot(3'(bank), live_bank);
+      live_bank_address[bank] = (3'(bank) < live_bank) ? live_address + 9'd1 : live_address;
+    end
+  end
+
+  // REPLAYS
+  logic [4:0] replay_entry;
+  logic [2:0] replay_bank;
+  logic [8:0] replay_address;
+  logic [6:0] replay_mask;
+  logic [8:0] replay_bank_address [7];
+
+  assign replay_entry   = 5'd6 * {3'd0, replay_column} + (replay_branch ? 5'd3 : 5'd0);
+  assign replay_bank    = 3'(replay_entry % 5'd7);
+  assign replay_address = 9'(replay_entry / 5'd7);
+
+  always_comb begin
+    for (int bank = 0; bank < 7; bank++) begin
+      replay_mask[bank]         = holds_slot(3'(bank), replay_bank);
+      replay_bank_address[bank] = (3'(bank) < replay_bank) ? replay_address + 9'd1 : replay_address;
     end
   end
 
   // WRITE QUEUE
   // The queue takes the new observation when its slots have been read and writes it in a cycle in which
   // its bank is not read. Every pending write leaves within a few cycles, long before its column is read
-  // again in the next symbol, so no read can see a stale word.
+  // again in the next symbol, so no read can see a stale word. The head bank is kept one-hot.
   localparam int QUEUE_DEPTH = 2;
 
   logic [2:0]  read_bank_delayed [2];
   logic [8:0]  read_address_delayed [2];
-  logic [2:0]  queue_bank [QUEUE_DEPTH];
+  logic [6:0]  queue_select [QUEUE_DEPTH];
   logic [8:0]  queue_address [QUEUE_DEPTH];
   logic [31:0] queue_data [QUEUE_DEPTH];
   logic [1:0]  queue_count;
+  logic        queue_busy;
   logic [11:0] write_target;
+  logic [6:0]  write_target_select;
+  logic        head_live;
+  logic        head_replay;
   logic        write_go;
   logic [6:0]  write_mask;
 
   assign write_target = step_entry(read_bank_delayed[1], read_address_delayed[1], {1'b0, write_slot});
-  assign write_go     = (queue_count != 2'd0) & ~read_mask[queue_bank[0]];
+  assign queue_busy   = queue_count != 2'd0;
+  assign head_live    = |(live_mask & queue_select[0]);
+  assign head_replay  = |(replay_mask & queue_select[0]);
+  assign write_go     = queue_busy & ~(live_read & head_live);
+  assign write_mask   = queue_select[0] & {7{write_go}};
 
   always_comb begin
     for (int bank = 0; bank < 7; bank++) begin
-      write_mask[bank] = write_go & (queue_bank[0] == 3'(bank));
+      write_target_select[bank] = write_target[11:9] == 3'(bank);
     end
   end
 
   always_ff @(posedge clk) begin
-    read_bank_delayed[0]    <= read_bank;
-    read_address_delayed[0] <= read_address;
+    read_bank_delayed[0]    <= live_read ? live_bank : replay_bank;
+    read_address_delayed[0] <= live_read ? live_address : replay_address;
     read_bank_delayed[1]    <= read_bank_delayed[0];
     read_address_delayed[1] <= read_address_delayed[0];
   end
@@ -144,17 +163,17 @@ module che_traj_store #(
 
   always_ff @(posedge clk) begin
     if (write_go) begin
-      queue_bank[0]    <= queue_bank[1];
+      queue_select[0]  <= queue_select[1];
       queue_address[0] <= queue_address[1];
       queue_data[0]    <= queue_data[1];
     end
     if (write_valid) begin
       if (queue_count == 2'd0 || (queue_count == 2'd1 && write_go)) begin
-        queue_bank[0]    <= write_target[11:9];
+        queue_select[0]  <= write_target_select;
         queue_address[0] <= write_target[8:0];
         queue_data[0]    <= write_data;
       end else begin
-        queue_bank[1]    <= write_target[11:9];
+        queue_select[1]  <= write_target_select;
         queue_address[1] <= write_target[8:0];
         queue_data[1]    <= write_data;
       end
@@ -163,18 +182,12 @@ module che_traj_store #(
 
   // REPLAY GRANT
   // A replay takes a cycle without a live read whose banks leave the queue head free.
-  logic [6:0] replay_mask;
-  logic [2:0] replay_bank;
+  assign replay_grant = replay_request & ~live_read & ~(queue_busy & head_replay);
 
-  assign replay_bank = 3'(replay_entry % 5'd7);
+  // READ SELECTION
+  logic [6:0] read_mask;
 
-  always_comb begin
-    for (int bank = 0; bank < 7; bank++) begin
-      replay_mask[bank] = holds_slot(3'(bank), replay_bank);
-    end
-  end
-
-  assign replay_grant = replay_request & ~live_read & ~((queue_count != 2'd0) & replay_mask[queue_bank[0]]);
+  assign read_mask = (live_mask & {7{live_read}}) | (replay_mask & {7{replay_grant}});
 
   // BANKS
   logic [8:0]  bank_address [7];
@@ -184,10 +197,10 @@ module che_traj_store #(
     for (int bank = 0; bank < 7; bank++) begin
       if (write_mask[bank]) begin
         bank_address[bank] = queue_address[0];
-      end else if (3'(bank) < read_bank) begin
-        bank_address[bank] = read_address + 9'd1;
+      end else if (live_read) begin
+        bank_address[bank] = live_bank_address[bank];
       end else begin
-        bank_address[bank] = read_address;
+        bank_address[bank] = replay_bank_address[bank];
       end
     end
   end
