@@ -134,6 +134,8 @@ module che_freq_interp #(
   logic        span_end;
   logic        dup0;
   logic        dup1;
+  logic        dup0_pending;  // the window moves one cycle after the estimate that last read it
+  logic        dup1_pending;
 
   assign last_phase = phase == output_settings.dx - 5'd1;
   assign final_span = in_tail & (tail_left == 3'd0);
@@ -197,6 +199,8 @@ module che_freq_interp #(
       in_tail   <= 1'b0;
       tail_left <= '0;
       tail_cut  <= 1'b0;
+      dup0_pending <= 1'b0;
+      dup1_pending <= 1'b0;
     end else begin
       active    <= next_active;
       branch    <= next_branch;
@@ -204,6 +208,8 @@ module che_freq_interp #(
       in_tail   <= next_in_tail;
       tail_left <= next_tail_left;
       tail_cut  <= span_start & active;
+      dup0_pending <= dup0 & ~span_start;
+      dup1_pending <= dup1 & ~span_start;
     end
   end
 
@@ -276,14 +282,14 @@ module che_freq_interp #(
 
   che_clock_gate u_window0_gate (
     .clk         (clk),
-    .enable      (span_zero_start | entry_shift0 | dup0),
+    .enable      (span_zero_start | entry_shift0 | dup0_pending),
     .test_enable (test_enable),
     .gated_clk   (window0_clock)
   );
 
   che_clock_gate u_window1_gate (
     .clk         (clk),
-    .enable      (span_zero_start | entry_shift1 | dup1),
+    .enable      (span_zero_start | entry_shift1 | dup1_pending),
     .test_enable (test_enable),
     .gated_clk   (window1_clock)
   );
@@ -304,7 +310,7 @@ module che_freq_interp #(
         window_slope0[position] <= window_slope0[position+1];
       end
       // A tail span repeats column Cmax at the top.
-      if (!dup0) begin
+      if (!dup0_pending) begin
         window_value0[TAPS-1] <= entry[63:32];
         window_slope0[HALF]   <= entry[31:0];
       end
@@ -326,7 +332,7 @@ module che_freq_interp #(
       for (int position = 0; position < HALF; position++) begin
         window_slope1[position] <= window_slope1[position+1];
       end
-      if (!dup1) begin
+      if (!dup1_pending) begin
         window_value1[TAPS-1] <= entry[63:32];
         window_slope1[HALF]   <= entry[31:0];
       end
@@ -576,56 +582,67 @@ module che_freq_interp #(
     head_out1 <= head_next1;
   end
 
-  // PHASE COEFFICIENTS
-  logic [COEF_WIDTH-1:0] phase_coefficients;  // phase of the current carrier, and the next span's phase 0
+  // OPERAND REGISTERS
+  // The filter reads its operands one cycle after the schedule picks them. Span 0 loads both windows
+  // in its first cycle, so the windows alone serve every estimate. Coefficients are loaded with each
+  // branch 0 estimate and held for branch 1.
   logic                  direct;
-  logic                  phase_load;
-  logic                  phase_clock;
-
-  assign direct     = active & ~branch & (phase >= 5'd2);
-  assign phase_load = span_zero_start | direct | (active & branch & (span_end | (phase == 5'd0)));
-
-  che_clock_gate u_phase_gate (.clk(clk), .enable(phase_load), .test_enable(test_enable), .gated_clk(phase_clock));
-
-  always_ff @(posedge phase_clock) begin
-    if (span_zero_start) begin
-      phase_coefficients <= head_next0;
-    end else if (direct) begin
-      phase_coefficients <= fetched_coefficients;
-    end else if (span_end) begin
-      phase_coefficients <= head_out0;
-    end else begin
-      phase_coefficients <= head_out1;
-    end
-  end
-
-  // FILTER OPERANDS
-  // Span 0 starts in the cycle its completing column arrives, before the window holds it.
-  logic [TAPS*32-1:0]    operand_values;
-  logic [63:0]           operand_slopes;
-  logic [COEF_WIDTH-1:0] operand_coefficients;
+  logic                  coefficient_load;
+  logic                  coefficient_clock;
+  logic                  operand_clock;
+  logic                  operand_valid;
+  logic                  operand_branch;
+  logic [12:0]           operand_carrier;
+  logic [9:0]            operand_angle;
   logic                  operand_fit_order;
   logic                  operand_ici_order;
   logic [2:0]            operand_doppler_class;
+  logic [COEF_WIDTH-1:0] operand_coefficients;
+  logic [TAPS*32-1:0]    operand_values;
+  logic [63:0]           operand_slopes;
+
+  assign direct           = active & ~branch & (phase >= 5'd2);
+  assign coefficient_load = span_start | (active & ~branch);
+
+  che_clock_gate u_operand_gate (.clk(clk), .enable(active | span_start), .test_enable(test_enable), .gated_clk(operand_clock));
+  che_clock_gate u_coefficient_gate (.clk(clk), .enable(coefficient_load), .test_enable(test_enable), .gated_clk(coefficient_clock));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_valid <= 1'b0;
+    end else begin
+      operand_valid <= active | span_start;
+    end
+  end
+
+  always_ff @(posedge operand_clock) begin
+    operand_branch        <= branch & ~span_start;
+    operand_carrier       <= span_zero_start ? 13'd0 : carrier;
+    operand_angle         <= span_zero_start ? 10'd0 : angle;
+    operand_fit_order     <= span_start ? window_settings.fit_order     : output_settings.fit_order;
+    operand_ici_order     <= span_start ? window_settings.ici_order     : output_settings.ici_order;
+    operand_doppler_class <= span_start ? window_settings.doppler_class : output_settings.doppler_class;
+  end
+
+  always_ff @(posedge coefficient_clock) begin
+    if (span_zero_start) begin
+      operand_coefficients <= head_next0;
+    end else if (direct) begin
+      operand_coefficients <= fetched_coefficients;
+    end else if (active & ~branch & (phase == 5'd1)) begin
+      operand_coefficients <= head_out1;
+    end else begin
+      operand_coefficients <= head_out0;
+    end
+  end
 
   for (genvar position = 0; position < TAPS; position++) begin : g_operand_value
-    assign operand_values[32*position +: 32] = span_zero_start ? start_value0[position]
-                                             : branch          ? window_value1[position]
-                                             :                   window_value0[position];
+    assign operand_values[32*position +: 32] = operand_branch ? window_value1[position] : window_value0[position];
   end
 
   for (genvar position = 0; position < 2; position++) begin : g_operand_slope
-    assign operand_slopes[32*position +: 32] = span_zero_start ? start_slope0[position]
-                                             : branch          ? window_slope1[position]
-                                             :                   window_slope0[position];
+    assign operand_slopes[32*position +: 32] = operand_branch ? window_slope1[position] : window_slope0[position];
   end
-
-  assign operand_coefficients = span_zero_start ? head_next0
-                              : direct          ? fetched_coefficients
-                              :                   phase_coefficients;
-  assign operand_fit_order      = span_start ? window_settings.fit_order     : output_settings.fit_order;
-  assign operand_ici_order      = span_start ? window_settings.ici_order     : output_settings.ici_order;
-  assign operand_doppler_class  = span_start ? window_settings.doppler_class : output_settings.doppler_class;
 
   che_interp_datapath #(
     .TAPS (TAPS)
@@ -633,13 +650,13 @@ module che_freq_interp #(
     .clk               (clk),
     .rst_n             (rst_n),
     .test_enable       (test_enable),
-    .in_valid          (active | span_start),
+    .in_valid          (operand_valid),
     .in_values         (operand_values),
     .in_slopes         (operand_slopes),
     .in_coefficients   (operand_coefficients),
-    .in_branch         (branch & ~span_start),
-    .in_carrier        (span_zero_start ? 13'd0 : carrier),
-    .in_angle          (span_zero_start ? 10'd0 : angle),
+    .in_branch         (operand_branch),
+    .in_carrier        (operand_carrier),
+    .in_angle          (operand_angle),
     .in_fit_order      (operand_fit_order),
     .in_ici_order      (operand_ici_order),
     .in_doppler_class  (operand_doppler_class),
