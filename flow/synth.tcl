@@ -44,7 +44,10 @@ yosys opt
 # COMBINATIONAL MAPPING
 # ABC's default script without dc2 and dretime, which rewrite the prefix trees back into near-ripple
 # chains (a registered 32-bit add came out 19 cells deep with them and 8 without).
-set abc_script "+strash;&get,-n;&fraig,-x;&put;scorr;strash;&get,-n;&dch,-f;&nf,-D,$period_ps;&put"
+# The delay target is the logic left in a period after clock-to-Q, scan mux, setup, uncertainty and
+# derate at the slow corner (about 2.4 ns), because ABC otherwise spends the whole period on logic.
+set logic_ps [expr {$period_ps - 2400}]
+set abc_script "+strash;&get,-n;&fraig,-x;&put;scorr;strash;&get,-n;&dch,-f;&nf,-D,$logic_ps;&put"
 yosys abc -script $abc_script -liberty $liberty {*}$dont_use_args
 yosys opt_clean -purge
 
