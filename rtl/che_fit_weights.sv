@@ -26,7 +26,7 @@ module che_fit_weights (
   output logic [63:0] set_slope_weights
 );
 
-  localparam int SLOTS = 3;
+  localparam int DIVIDERS = 4;
 
   // SYMBOL CONSTANTS
   logic       previous_data;
@@ -45,6 +45,23 @@ module che_fit_weights (
       previous_data  <= data_symbol;
       previous_phase <= pilot_phase;
       previous_time  <= sym_time;
+    end
+  end
+
+  // Local copies of the symbol record, valid from the cycle after sym_valid
+  logic       symbol_data;
+  logic [3:0] symbol_phase;
+  logic [7:0] symbol_time;
+  logic       symbol_order;
+  logic [1:0] symbol_boost;
+
+  always_ff @(posedge clk) begin
+    if (sym_valid) begin
+      symbol_data  <= data_symbol;
+      symbol_phase <= pilot_phase;
+      symbol_time  <= sym_time;
+      symbol_order <= sym_fit_order;
+      symbol_boost <= sym_boost;
     end
   end
 
@@ -87,7 +104,7 @@ module che_fit_weights (
   logic [9:0] launch_column;
   logic [1:0] launch_slot;
   logic       launch;
-  logic [2:0] slot_busy;
+  logic [DIVIDERS-1:0] slot_busy;
 
   assign launch_column = sym_valid ? 10'd0 : walk_column;
   assign launch_slot   = sym_valid ? 2'd0 : walk_slot;
@@ -101,19 +118,21 @@ module che_fit_weights (
     end else if (launch) begin
       walking     <= launch_column != sym_cmax;
       walk_column <= launch_column + 10'd1;
-      walk_slot   <= (launch_slot == 2'(SLOTS - 1)) ? 2'd0 : launch_slot + 2'd1;
+      walk_slot   <= (launch_slot == 2'(DIVIDERS - 1)) ? 2'd0 : launch_slot + 2'd1;
     end
   end
 
-  // POINTS
-  // Point 0 is the new observation of a pilot column, then the valid slots newest first.
+  // LOOKUP
+  // The record of the launched column is registered first, and its ages are formed in the next cycle.
   logic [4:0] record_index;
-  logic       column_pilot;
-  logic [1:0] newest;
-  logic [1:0] count;
-  logic [7:0] age [3];              // by rank, newest first
-  logic [2:0] rank_valid;
-  logic [1:0] valid_slots;
+  logic       lookup_valid;
+  logic [9:0] lookup_column;
+  logic [1:0] lookup_slot;
+  logic       lookup_edge;
+  logic [3:0] lookup_phase;
+  logic [1:0] lookup_newest;
+  logic [1:0] lookup_count;
+  logic [7:0] lookup_time [3];
 
   always_comb begin
     if (launch_column == 10'd0) begin
@@ -125,6 +144,34 @@ module che_fit_weights (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= launch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lookup_column <= launch_column;
+    lookup_slot   <= launch_slot;
+    lookup_edge   <= record_index[4];
+    lookup_phase  <= launch_column[3:0] & dy_mask;
+    lookup_newest <= record_newest[record_index];
+    lookup_count  <= record_count[record_index];
+    for (int slot = 0; slot < 3; slot++) begin
+      lookup_time[slot] <= record_time[record_index][slot];
+    end
+  end
+
+  // POINTS
+  // Point 0 is the new observation of a pilot column, then the valid slots newest first.
+  logic       column_pilot;
+  logic [1:0] newest;
+  logic [1:0] count;
+  logic [7:0] age [3];              // by rank, newest first
+  logic [2:0] rank_valid;
+  logic [1:0] valid_slots;
   logic [7:0] slot_time [3];
 
   // (value - step) mod 3 for values 0 to 2
@@ -134,19 +181,14 @@ module che_fit_weights (
     back_mod3  = (difference >= 3'd3) ? 2'(difference - 3'd3) : difference[1:0];
   endfunction
 
-  assign column_pilot = data_symbol & ((record_index[4]) | ((launch_column[3:0] & dy_mask) == pilot_phase));
-  assign newest       = record_newest[record_index];
-  assign count        = record_count[record_index];
-
-  always_comb begin
-    for (int slot = 0; slot < 3; slot++) begin
-      slot_time[slot] = record_time[record_index][slot];
-    end
-  end
+  assign column_pilot = symbol_data & (lookup_edge | (lookup_phase == symbol_phase));
+  assign newest       = lookup_newest;
+  assign count        = lookup_count;
+  assign slot_time    = lookup_time;
 
   always_comb begin
     for (int rank = 0; rank < 3; rank++) begin
-      age[rank] = sym_time - slot_time[back_mod3(newest, 2'(rank))];
+      age[rank] = symbol_time - slot_time[back_mod3(newest, 2'(rank))];
     end
     rank_valid[0] = (count >= 2'd1) & (age[0] <= 8'd63);
     rank_valid[1] = rank_valid[0] & (count >= 2'd2) & (age[1] <= 8'd63);
@@ -171,12 +213,12 @@ module che_fit_weights (
   descriptor_t launch_descriptor;
 
   always_comb begin
-    launch_descriptor.column      = launch_column;
+    launch_descriptor.column      = lookup_column;
     launch_descriptor.pilot       = column_pilot;
     launch_descriptor.newest      = newest;
     launch_descriptor.valid_slots = valid_slots;
     launch_descriptor.points      = {2'd0, column_pilot} + {1'b0, valid_slots};
-    launch_descriptor.quadratic   = sym_fit_order & (launch_descriptor.points >= 3'd3);
+    launch_descriptor.quadratic   = symbol_order & (launch_descriptor.points >= 3'd3);
     launch_descriptor.age0        = column_pilot ? 6'd0 : age[0][5:0];
     launch_descriptor.age1        = column_pilot ? age[0][5:0] : age[1][5:0];
     launch_descriptor.age2        = column_pilot ? age[1][5:0] : age[2][5:0];
@@ -208,14 +250,14 @@ module che_fit_weights (
       first_valid  <= 1'b0;
       second_valid <= 1'b0;
     end else begin
-      first_valid  <= launch;
+      first_valid  <= lookup_valid & ~sym_valid;
       second_valid <= first_valid & ~sym_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     first_descriptor <= launch_descriptor;
-    first_slot       <= launch_slot;
+    first_slot       <= lookup_slot;
   end
 
   assign difference10 = first_descriptor.age1 - first_descriptor.age0;
@@ -277,13 +319,13 @@ module che_fit_weights (
   end
 
   // RECIPROCAL
-  // Three dividers work on consecutive columns, so that the first columns of a symbol are ready in time.
+  // Four dividers work on consecutive columns, so that the first four columns of a symbol are ready in time.
   // Each gives R = floor(P_A / D) by restoring division, two radix-4 digits a cycle.
   logic        slot_take;
   logic [1:0]  take_slot;
-  logic [2:0]  slot_done;
-  logic [30:0] slot_reciprocal [SLOTS];
-  descriptor_t slot_descriptor [SLOTS];
+  logic [DIVIDERS-1:0] slot_done;
+  logic [30:0] slot_reciprocal [DIVIDERS];
+  descriptor_t slot_descriptor [DIVIDERS];
 
   // The new remainder is below D, so bits 17:16 of each difference are not needed.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -319,9 +361,9 @@ module che_fit_weights (
 
   logic [31:0] dividend;
 
-  assign dividend = boost_numerator(sym_boost);
+  assign dividend = boost_numerator(symbol_boost);
 
-  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_divider
+  for (genvar slot = 0; slot < DIVIDERS; slot++) begin : g_divider
     logic        divider_clock;
     logic        loading;
     logic        running;
@@ -331,7 +373,7 @@ module che_fit_weights (
     logic [15:0] remainder;
     logic [30:0] quotient;          // P_A is below 2^31
     descriptor_t descriptor;
-    logic [3:0]  dividend_bits;
+    logic [31:0] dividend_rest;     // dividend bits still to come, next digits on top
     logic [17:0] high_step;
     logic [17:0] low_step;
 
@@ -371,28 +413,21 @@ module che_fit_weights (
       .gated_clk   (divider_clock)
     );
 
-    always_comb begin
-      dividend_bits = 4'd0;
-      for (int index = 1; index <= 8; index++) begin
-        if (step == 4'(index)) begin
-          dividend_bits = dividend[35 - 4 * index -: 4];
-        end
-      end
-    end
-
-    assign high_step = radix4_step(remainder, dividend_bits[3:2], divisor, divisor3);
-    assign low_step  = radix4_step(high_step[15:0], dividend_bits[1:0], divisor, divisor3);
+    assign high_step = radix4_step(remainder, dividend_rest[31:30], divisor, divisor3);
+    assign low_step  = radix4_step(high_step[15:0], dividend_rest[29:28], divisor, divisor3);
 
     always_ff @(posedge divider_clock) begin
       if (loading) begin
-        step       <= 4'd1;
-        divisor    <= denominator;
-        divisor3   <= denominator3;
-        remainder  <= 16'd0;
-        descriptor <= second_descriptor;
+        step          <= 4'd1;
+        divisor       <= denominator;
+        divisor3      <= denominator3;
+        remainder     <= 16'd0;
+        dividend_rest <= dividend;
+        descriptor    <= second_descriptor;
       end else begin
-        step      <= step + 4'd1;
-        remainder <= low_step[15:0];
+        step          <= step + 4'd1;
+        remainder     <= low_step[15:0];
+        dividend_rest <= {dividend_rest[27:0], 4'd0};
         quotient  <= {quotient[26:0], high_step[17:16], low_step[17:16]};
       end
     end
@@ -406,12 +441,13 @@ module che_fit_weights (
   logic        numerator_valid;
   logic [30:0] numerator_reciprocal;
   logic        point_valid;
+  logic        point_advance;
+  logic        source_valid;
   logic        weight_start;
-  logic        weight_busy;
   logic        numerator_advance;
 
   assign slot_take         = slot_done[take_slot] & (~numerator_valid | numerator_advance);
-  assign numerator_advance = numerator_valid & (~point_valid | weight_start);
+  assign numerator_advance = numerator_valid & (~point_valid | point_advance);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -422,7 +458,7 @@ module che_fit_weights (
       numerator_valid <= 1'b0;
     end else begin
       if (slot_take) begin
-        take_slot <= (take_slot == 2'(SLOTS - 1)) ? 2'd0 : take_slot + 2'd1;
+        take_slot <= (take_slot == 2'(DIVIDERS - 1)) ? 2'd0 : take_slot + 2'd1;
       end
       if (slot_take) begin
         numerator_valid <= 1'b1;
@@ -483,6 +519,7 @@ module che_fit_weights (
   logic [6:0]  point_sum01;
   logic [7:0]  point_sum;
   logic [13:0] point_square_sum;
+  assign point_advance = point_valid & (~source_valid | weight_start);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -491,7 +528,7 @@ module che_fit_weights (
       point_valid <= 1'b0;
     end else if (numerator_advance) begin
       point_valid <= 1'b1;
-    end else if (weight_start) begin
+    end else if (point_advance) begin
       point_valid <= 1'b0;
     end
   end
@@ -550,6 +587,39 @@ module che_fit_weights (
     end
   end
 
+  // Third numerator stage, numerators registered before they are put in source order
+  logic signed [16:0] numerator_value [4];
+  logic signed [14:0] numerator_slope [4];
+  logic               source_pilot;
+  logic [1:0]         source_newest;
+  logic [1:0]         source_valid_slots;
+  logic [9:0]         source_column;
+  logic [30:0]        source_reciprocal;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      source_valid <= 1'b0;
+    end else if (sym_valid) begin
+      source_valid <= 1'b0;
+    end else if (point_advance) begin
+      source_valid <= 1'b1;
+    end else if (weight_start) begin
+      source_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (point_advance) begin
+      numerator_value    <= point_value;
+      numerator_slope    <= point_slope;
+      source_pilot       <= point_descriptor.pilot;
+      source_newest      <= point_descriptor.newest;
+      source_valid_slots <= point_descriptor.valid_slots;
+      source_column      <= point_descriptor.column;
+      source_reciprocal  <= point_reciprocal;
+    end
+  end
+
   // Source order: new observation, then slots 0 to 2. Slot s has rank (newest - s) mod 3.
   logic signed [16:0] source_value [4];
   logic signed [14:0] source_slope [4];
@@ -558,20 +628,21 @@ module che_fit_weights (
   logic [2:0]         slot_point [3];
 
   always_comb begin
-    source_value[0] = point_descriptor.pilot ? point_value[0] : 17'sd0;
-    source_slope[0] = point_descriptor.pilot ? point_slope[0] : 15'sd0;
-    source_mask[0]  = point_descriptor.pilot;
+    source_value[0] = source_pilot ? numerator_value[0] : 17'sd0;
+    source_slope[0] = source_pilot ? numerator_slope[0] : 15'sd0;
+    source_mask[0]  = source_pilot;
     for (int slot = 0; slot < 3; slot++) begin
-      slot_rank[slot]       = back_mod3(point_descriptor.newest, 2'(slot));
-      slot_point[slot]      = {1'b0, slot_rank[slot]} + {2'd0, point_descriptor.pilot};
-      source_mask[slot + 1] = slot_rank[slot] < point_descriptor.valid_slots;
-      source_value[slot + 1] = source_mask[slot + 1] ? point_value[slot_point[slot][1:0]] : 17'sd0;
-      source_slope[slot + 1] = source_mask[slot + 1] ? point_slope[slot_point[slot][1:0]] : 15'sd0;
+      slot_rank[slot]        = back_mod3(source_newest, 2'(slot));
+      slot_point[slot]       = {1'b0, slot_rank[slot]} + {2'd0, source_pilot};
+      source_mask[slot + 1]  = slot_rank[slot] < source_valid_slots;
+      source_value[slot + 1] = source_mask[slot + 1] ? numerator_value[slot_point[slot][1:0]] : 17'sd0;
+      source_slope[slot + 1] = source_mask[slot + 1] ? numerator_slope[slot_point[slot][1:0]] : 15'sd0;
     end
   end
 
   // WEIGHTS
   // Two multipliers form the value and slope weights of one source a cycle, w = sat16((num*R + 2^18) >>> 19).
+  // The sources shift down, so that the multipliers always read the first one. Sets follow back to back.
   logic signed [16:0] weight_value [4];
   logic signed [14:0] weight_slope [4];
   logic [3:0]         weight_mask;
@@ -580,12 +651,16 @@ module che_fit_weights (
   logic [30:0]        weight_reciprocal;
   logic [1:0]         issue_index;
   logic               issue_valid;
+  logic               issue_free;
   logic [1:0]         queue_count;
   logic [1:0]         queue_head;
   logic [1:0]         queue_tail;
+  logic [1:0]         weight_sets;      // sets started and not yet in the queue
+  logic               round_last;
 
   // A set reserves its queue entry when its weights start.
-  assign weight_start = point_valid & ~issue_valid & (3'(queue_count) + 3'(weight_busy) < 3'd3);
+  assign issue_free   = ~issue_valid | (issue_index == 2'd3);
+  assign weight_start = source_valid & issue_free & (3'(queue_count) + 3'(weight_sets) < 3'd3);
 
   always_ff @(posedge clk) begin
     if (weight_start) begin
@@ -594,30 +669,38 @@ module che_fit_weights (
         weight_slope[point] <= source_slope[point];
       end
       weight_mask       <= source_mask;
-      weight_write_slot <= (point_descriptor.newest == 2'd2) ? 2'd0 : point_descriptor.newest + 2'd1;
-      weight_column     <= point_descriptor.column;
-      weight_reciprocal <= point_reciprocal;
+      weight_write_slot <= (source_newest == 2'd2) ? 2'd0 : source_newest + 2'd1;
+      weight_column     <= source_column;
+      weight_reciprocal <= source_reciprocal;
+    end else if (issue_valid) begin
+      for (int point = 0; point < 3; point++) begin
+        weight_value[point] <= weight_value[point + 1];
+        weight_slope[point] <= weight_slope[point + 1];
+      end
     end
   end
 
   logic       product_valid;
   logic [1:0] product_index;
+  logic       round_valid;
+  logic [1:0] round_index;
   logic [1:0] product_entry;
-  logic       product_last;
 
-  assign product_last = product_valid & (product_index == 2'd3);
+  assign round_last = round_valid & (round_index == 2'd3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      weight_busy   <= 1'b0;
+      weight_sets   <= 2'd0;
       issue_valid   <= 1'b0;
       issue_index   <= 2'd0;
       product_valid <= 1'b0;
+      round_valid   <= 1'b0;
     end else if (sym_valid) begin
-      weight_busy   <= 1'b0;
+      weight_sets   <= 2'd0;
       issue_valid   <= 1'b0;
       issue_index   <= 2'd0;
       product_valid <= 1'b0;
+      round_valid   <= 1'b0;
     end else begin
       if (weight_start) begin
         issue_valid <= 1'b1;
@@ -628,17 +711,15 @@ module che_fit_weights (
           issue_valid <= 1'b0;
         end
       end
-      if (weight_start) begin
-        weight_busy <= 1'b1;
-      end else if (product_last) begin
-        weight_busy <= 1'b0;
-      end
+      weight_sets   <= weight_sets + 2'(weight_start) - 2'(round_last);
       product_valid <= issue_valid;
+      round_valid   <= product_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     product_index <= issue_index;
+    round_index   <= product_index;
   end
 
   logic signed [33:0] value_low;
@@ -647,29 +728,45 @@ module che_fit_weights (
   logic signed [30:0] slope_high;
 
   always_ff @(posedge clk) begin
-    value_low  <= weight_value[issue_index] * $signed({1'b0, weight_reciprocal[15:0]});
-    value_high <= weight_value[issue_index] * $signed({1'b0, weight_reciprocal[30:16]});
-    slope_low  <= weight_slope[issue_index] * $signed({1'b0, weight_reciprocal[15:0]});
-    slope_high <= weight_slope[issue_index] * $signed({1'b0, weight_reciprocal[30:16]});
+    value_low  <= weight_value[0] * $signed({1'b0, weight_reciprocal[15:0]});
+    value_high <= weight_value[0] * $signed({1'b0, weight_reciprocal[30:16]});
+    slope_low  <= weight_slope[0] * $signed({1'b0, weight_reciprocal[15:0]});
+    slope_high <= weight_slope[0] * $signed({1'b0, weight_reciprocal[30:16]});
   end
 
-  function automatic logic [15:0] round_weight(input logic signed [47:0] product);
-    logic signed [47:0] rounded;
-    rounded = (product + 48'sd262144) >>> 19;
-    if (rounded > 48'sd32767) begin
-      round_weight = 16'h7fff;
-    end else if (rounded < -48'sd32768) begin
-      round_weight = 16'h8000;
+  // ROUNDING
+  // Only bits 47:19 of num*R + 2^18 are kept, and saturation follows in the next stage.
+  // The low 19 bits only carry into bit 19.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [47:0] value_sum;
+  logic signed [47:0] slope_sum;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [28:0] value_rounded;
+  logic signed [28:0] slope_rounded;
+
+  assign value_sum = (48'(value_high) <<< 16) + 48'(value_low) + 48'sd262144;
+  assign slope_sum = (48'(slope_high) <<< 16) + 48'(slope_low) + 48'sd262144;
+
+  always_ff @(posedge clk) begin
+    value_rounded <= value_sum[47:19];
+    slope_rounded <= slope_sum[47:19];
+  end
+
+  function automatic logic [15:0] saturate_weight(input logic signed [28:0] rounded);
+    if (rounded > 29'sd32767) begin
+      saturate_weight = 16'h7fff;
+    end else if (rounded < -29'sd32768) begin
+      saturate_weight = 16'h8000;
     end else begin
-      round_weight = rounded[15:0];
+      saturate_weight = rounded[15:0];
     end
   endfunction
 
   logic [15:0] value_weight;
   logic [15:0] slope_weight;
 
-  assign value_weight = round_weight((48'(value_high) <<< 16) + 48'(value_low));
-  assign slope_weight = round_weight((48'(slope_high) <<< 16) + 48'(slope_low));
+  assign value_weight = saturate_weight(value_rounded);
+  assign slope_weight = saturate_weight(slope_rounded);
 
   // SET QUEUE
   // Three sets: the head serves the current column, the others wait, so that the weights keep running
@@ -691,7 +788,7 @@ module che_fit_weights (
     logic [63:0] value_weights;
     logic [63:0] slope_weights;
 
-    assign entry_write = product_valid & (product_entry == 2'(entry));
+    assign entry_write = round_valid & (product_entry == 2'(entry));
 
     che_clock_gate u_entry_gate (
       .clk         (clk),
@@ -704,12 +801,12 @@ module che_fit_weights (
     // negative offset, which Verilator reads as offset zero.
     always_ff @(posedge entry_clock) begin
       for (int word = 0; word < 4; word++) begin
-        if (product_index == 2'(word)) begin
+        if (round_index == 2'(word)) begin
           value_weights[16 * word +: 16] <= value_weight;
           slope_weights[16 * word +: 16] <= slope_weight;
         end
       end
-      if (product_index == 2'd0) begin
+      if (round_index == 2'd0) begin
         mask       <= weight_mask;
         write_slot <= weight_write_slot;
         column     <= weight_column;
@@ -733,8 +830,8 @@ module che_fit_weights (
       queue_head  <= 2'd0;
       queue_tail  <= 2'd0;
     end else begin
-      queue_count <= queue_count + 2'(product_last) - 2'(set_take);
-      if (product_last) begin
+      queue_count <= queue_count + 2'(round_last) - 2'(set_take);
+      if (round_last) begin
         queue_tail <= (queue_tail == 2'd2) ? 2'd0 : queue_tail + 2'd1;
       end
       if (set_take) begin

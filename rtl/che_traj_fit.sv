@@ -175,18 +175,24 @@ module che_traj_fit #(
   end
 
   // OPERANDS
+  // A replayed observation is picked one cycle early, so that the operand stage sees registers only.
   logic        operand_valid;
   logic        operand_tag;
   logic        operand_branch;
   logic [9:0]  operand_column;
   logic [31:0] operand_observation;
+  logic [31:0] replay_observation;
   logic [31:0] source [4];
+
+  always_ff @(posedge clk) begin
+    replay_observation <= early_observation[replay_delayed_position];
+  end
 
   assign operand_valid       = live_valid | replay_valid;
   assign operand_tag         = replay_valid ? early_tag : live_tag;
   assign operand_branch      = replay_valid ? replay_position[0] : live_branch;
   assign operand_column      = replay_valid ? 10'(replay_position[2:1]) : live_column;
-  assign operand_observation = replay_valid ? early_observation[replay_position] : {obs_i, obs_q};
+  assign operand_observation = replay_valid ? replay_observation : {obs_i, obs_q};
   assign set_take            = operand_valid & operand_branch;
 
   assign write_valid = operand_valid & set_mask[0];
@@ -199,63 +205,127 @@ module che_traj_fit #(
   assign source[2] = slot_data1 & {32{set_mask[2]}};
   assign source[3] = slot_data2 & {32{set_mask[3]}};
 
-  // MULTIPLY
-  // Each product is split at bit 8 of the observation, so that one stage holds a 16x8 multiply.
-  // Accumulators: 0 value I, 1 value Q, 2 slope I, 3 slope Q.
-  logic                      multiply_clock;
-  logic                      multiply_valid;
-  logic                      multiply_tag;
-  logic                      multiply_branch;
-  logic [9:0]                multiply_column;
-  logic signed [23:0]        product_low [4][4];
-  logic signed [23:0]        product_high [4][4];
+  // OPERAND REGISTERS
+  // Weights 0 value and 1 slope, samples 0 I and 1 Q, each by point.
+  logic        operand_clock;
+  logic        multiply_valid;
+  logic        multiply_tag;
+  logic        multiply_branch;
+  logic [9:0]  multiply_column;
+  logic [15:0] multiply_weight [2][4];
+  logic [15:0] multiply_sample [2][4];
 
-  che_clock_gate u_multiply_gate (
+  che_clock_gate u_operand_gate (
     .clk         (clk),
     .enable      (operand_valid),
     .test_enable (test_enable),
-    .gated_clk   (multiply_clock)
+    .gated_clk   (operand_clock)
   );
 
-  always_ff @(posedge multiply_clock) begin
+  always_ff @(posedge operand_clock) begin
     multiply_tag    <= operand_tag;
     multiply_branch <= operand_branch;
     multiply_column <= operand_column;
     for (int point = 0; point < 4; point++) begin
-      for (int accumulator = 0; accumulator < 4; accumulator++) begin
-        product_low[accumulator][point]  <= $signed(accumulator < 2 ? set_value_weights[16 * point +: 16] : set_slope_weights[16 * point +: 16]) *
-                                            $signed({1'b0, source[point][16 * (1 - accumulator % 2) +: 8]});
-        product_high[accumulator][point] <= $signed(accumulator < 2 ? set_value_weights[16 * point +: 16] : set_slope_weights[16 * point +: 16]) *
-                                            $signed(source[point][16 * (1 - accumulator % 2) + 8 +: 8]);
-      end
+      multiply_weight[0][point] <= set_value_weights[16 * point +: 16];
+      multiply_weight[1][point] <= set_slope_weights[16 * point +: 16];
+      multiply_sample[0][point] <= source[point][31:16];
+      multiply_sample[1][point] <= source[point][15:0];
     end
   end
 
-  // SUM
-  logic               sum_clock;
-  logic               sum_valid;
-  logic               sum_tag;
-  logic               sum_branch;
-  logic [9:0]         sum_column;
-  logic signed [25:0] sum_low [4];
-  logic signed [25:0] sum_high [4];
+  // PARTIAL PRODUCTS
+  // Each accumulator sums four 16x16 products as 32 radix-4 Booth rows, the sign bits of the last digits
+  // and one constant row that carries every sign extension. Accumulators: 0 value I, 1 value Q, 2 slope I,
+  // 3 slope Q. The rows are reduced by carry-save adders, five levels in this stage and three in the next.
+  localparam int ROWS       = 37;
+  localparam int WIDTH      = 34;
+  localparam int HELD_ROWS  = 6;
 
-  che_clock_gate u_sum_gate (
+  typedef logic [ROWS-1:0][WIDTH-1:0] rows_t;
+
+  // Each 17-bit row is written as its low 16 bits and the inverted sign at bit 16, less 2^16, so that
+  // all the sign extensions add up to this constant: -4 * 2^16 * (4^8 - 1) / 3.
+  localparam logic [WIDTH-1:0] ROW_CONSTANT = WIDTH'(64'd17179869184 - 64'd5726535680);
+
+  function automatic rows_t booth_rows(input logic [15:0] weight [4], input logic [15:0] sample [4]);
+    logic [2:0]  digit;
+    logic        one;
+    logic        two;
+    logic        negative;
+    logic        last_negative;
+    logic [16:0] magnitude;
+    logic [16:0] row;
+    booth_rows = '0;
+    for (int point = 0; point < 4; point++) begin
+      last_negative = 1'b0;
+      for (int position = 0; position < 8; position++) begin
+        digit     = {weight[point][2 * position +: 2], (position == 0) ? 1'b0 : weight[point][2 * position - 1]};
+        one       = digit[1] ^ digit[0];
+        two       = (digit == 3'b100) | (digit == 3'b011);
+        negative  = digit[2];
+        magnitude = ({17{one}} & {sample[point][15], sample[point]}) | ({17{two}} & {sample[point], 1'b0});
+        row       = magnitude ^ {17{negative}};
+        booth_rows[8 * point + position] = (WIDTH'({~row[16], row[15:0]}) << (2 * position)) |
+                                           (WIDTH'(last_negative) << (2 * position - 2 + ((position == 0) ? 2 : 0)));
+        last_negative = negative;
+      end
+      booth_rows[32 + point] = WIDTH'(last_negative) << 14;
+    end
+    booth_rows[36] = ROW_CONSTANT;
+  endfunction
+
+  // One level of 3:2 adders over the first count rows
+  function automatic rows_t compress(input rows_t rows, input int count);
+    logic [WIDTH-1:0] first;
+    logic [WIDTH-1:0] second;
+    logic [WIDTH-1:0] third;
+    compress = '0;
+    for (int group = 0; group < ROWS / 3; group++) begin
+      if (group < count / 3) begin
+        first  = rows[3 * group];
+        second = rows[3 * group + 1];
+        third  = rows[3 * group + 2];
+        compress[2 * group]     = first ^ second ^ third;
+        compress[2 * group + 1] = ((first & second) | (first & third) | (second & third)) << 1;
+      end
+    end
+    for (int rest = 0; rest < 2; rest++) begin
+      if (rest < count % 3) begin
+        compress[2 * (count / 3) + rest] = rows[3 * (count / 3) + rest];
+      end
+    end
+  endfunction
+
+  logic                            partial_clock;
+  logic                            sum_valid;
+  logic                            sum_tag;
+  logic                            sum_branch;
+  logic [9:0]                      sum_column;
+  logic [HELD_ROWS-1:0][WIDTH-1:0] partial [4];
+  rows_t                           multiply_rows [4];
+
+  always_comb begin
+    for (int accumulator = 0; accumulator < 4; accumulator++) begin
+      multiply_rows[accumulator] = compress(compress(compress(compress(compress(
+                                     booth_rows(multiply_weight[accumulator / 2], multiply_sample[accumulator % 2]),
+                                     37), 25), 17), 12), 8);
+    end
+  end
+
+  che_clock_gate u_partial_gate (
     .clk         (clk),
     .enable      (multiply_valid),
     .test_enable (test_enable),
-    .gated_clk   (sum_clock)
+    .gated_clk   (partial_clock)
   );
 
-  always_ff @(posedge sum_clock) begin
+  always_ff @(posedge partial_clock) begin
     sum_tag    <= multiply_tag;
     sum_branch <= multiply_branch;
     sum_column <= multiply_column;
     for (int accumulator = 0; accumulator < 4; accumulator++) begin
-      sum_low[accumulator]  <= 26'(product_low[accumulator][0]) + 26'(product_low[accumulator][1]) +
-                               26'(product_low[accumulator][2]) + 26'(product_low[accumulator][3]);
-      sum_high[accumulator] <= 26'(product_high[accumulator][0]) + 26'(product_high[accumulator][1]) +
-                               26'(product_high[accumulator][2]) + 26'(product_high[accumulator][3]);
+      partial[accumulator] <= multiply_rows[accumulator][HELD_ROWS-1:0];
     end
   end
 
@@ -266,12 +336,21 @@ module che_traj_fit #(
   logic                                accumulate_tag;
   logic                                accumulate_branch;
   logic [9:0]                          accumulate_column;
+  logic signed [WIDTH-1:0]             total [4];
+  rows_t                               sum_rows [4];
   /* verilator lint_off UNUSEDSIGNAL */
   (* keep *) logic signed [33:0]       accumulator_value_i;
   (* keep *) logic signed [33:0]       accumulator_value_q;
   (* keep *) logic signed [33:0]       accumulator_slope_i;
   (* keep *) logic signed [33:0]       accumulator_slope_q;
   /* verilator lint_on UNUSEDSIGNAL */
+
+  always_comb begin
+    for (int accumulator = 0; accumulator < 4; accumulator++) begin
+      sum_rows[accumulator] = compress(compress(compress(rows_t'(partial[accumulator]), 6), 4), 3);
+      total[accumulator]    = sum_rows[accumulator][0] + sum_rows[accumulator][1];
+    end
+  end
 
   che_clock_gate u_accumulate_gate (
     .clk         (clk),
@@ -281,13 +360,13 @@ module che_traj_fit #(
   );
 
   always_ff @(posedge accumulate_clock) begin
-    accumulate_tag    <= sum_tag;
-    accumulate_branch <= sum_branch;
-    accumulate_column <= sum_column;
-    accumulator_value_i <= (34'(sum_high[0]) <<< 8) + 34'(sum_low[0]);
-    accumulator_value_q <= (34'(sum_high[1]) <<< 8) + 34'(sum_low[1]);
-    accumulator_slope_i <= (34'(sum_high[2]) <<< 8) + 34'(sum_low[2]);
-    accumulator_slope_q <= (34'(sum_high[3]) <<< 8) + 34'(sum_low[3]);
+    accumulate_tag      <= sum_tag;
+    accumulate_branch   <= sum_branch;
+    accumulate_column   <= sum_column;
+    accumulator_value_i <= total[0];
+    accumulator_value_q <= total[1];
+    accumulator_slope_i <= total[2];
+    accumulator_slope_q <= total[3];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
