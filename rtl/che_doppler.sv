@@ -529,8 +529,9 @@ module che_doppler (
 
   // DECISION SEQUENCE
   // Steps count from the trigger sample (Kmax - 16, branch 1). The last job can
-  // start with it, so its sums are complete at step 10. The class is committed
-  // at the end of step 21, two cycles before the limit.
+  // start with it, so its sums are complete at step 10. rho is registered at
+  // the end of step 21 and the class at the end of step 22, ten samples before
+  // the symbol's last sample can arrive.
   logic [4:0] step;
   logic       decision_clk;
 
@@ -541,7 +542,7 @@ module che_doppler (
       step <= 5'd0;
     end else if (trigger && symbol_pairs) begin
       step <= 5'd1;
-    end else if (step == 5'd21) begin
+    end else if (step == 5'd22) begin
       step <= 5'd0;
     end else if (step != 5'd0) begin
       step <= step + 5'd1;
@@ -610,7 +611,11 @@ module che_doppler (
   logic [7:0] rho;
   logic [2:0] new_class;
 
-  assign rho = quotient[7] ? 8'd255 : {quotient[6:0], ~remainder[32]};
+  always_ff @(posedge decision_clk) begin
+    if (step == 5'd21) begin
+      rho <= quotient[7] ? 8'd255 : {quotient[6:0], ~remainder[32]};
+    end
+  end
 
   always_comb begin
     new_class = 3'd0;
@@ -632,7 +637,7 @@ module che_doppler (
       pending_valid <= 1'b0;
     end else if (new_symbol || (samp_valid && samp_last)) begin
       pending_valid <= 1'b0;
-    end else if (step == 5'd21 && power != 31'd0) begin
+    end else if (step == 5'd22 && power != 31'd0) begin
       pending_class <= new_class;
       pending_valid <= 1'b1;
     end
