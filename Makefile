@@ -1,7 +1,7 @@
 PYTHON ?= python3
 SIGNOFF_CONFIG ?= signoff/hagen_che.toml
 
-.PHONY: all test function xcheck
+.PHONY: all test function xcheck format-slack
 
 all: test
 
@@ -17,4 +17,9 @@ xcheck:
 	bash scripts/xcheck.sh
 
 # CONTINUOUS INTEGRATION
-test: model-test function xcheck ci-flow
+test: model-test function xcheck ci-flow format-slack
+
+# FIT FORMAT STAGE
+# The later rounding change needs at least 7.5 ns of setup slack on the fit's format stage.
+format-slack: $(FLOW_BUILD)/4_place.odb
+	env DATABASE=$< PLATFORM=$(PLATFORM) LIMIT_NS=7.5 $(OPENROAD) scripts/format_slack.tcl

@@ -6,7 +6,7 @@ import numpy as np
 import che_model
 from che_model import (CENTRING, CLOSING, COEF_CLASS, CP_TABLE_BASE, CP_VALID, DATA, DOPPLER_BOUND0,
                        DOPPLER_BOUND1, INFO, MODE_ERR_BIT, ORDER_THRESHOLD, OVERRUN_BIT, P2, RESET_ERR_BIT,
-                       STATUS, STATUS_CLEAR, STREAM_ERR_BIT, Mode, make_mode)
+                       STATUS, STATUS_CLEAR, STREAM_ERR_BIT, Mode, make_mode, pilot_bit)
 from channel import Channel, coefficient_writes, continual_table, receive, table_words, transmit
 
 CASES = Path(__file__).resolve().parent.parent / 'tests' / 'cases'
@@ -56,8 +56,8 @@ class Case:
             else:
                 self.write(address, data, at=at)
 
-    def table(self, kmax, count, at=None):
-        self.continual = continual_table(self.rng, kmax, count)
+    def table(self, kmax, count, at=None, positions=None):
+        self.continual = continual_table(self.rng, kmax, count) if positions is None else list(positions)
         for word, data in enumerate(table_words(self.continual)):
             if at is None:
                 self.setup(CP_TABLE_BASE + word, data)
@@ -221,8 +221,9 @@ def gaps():
     case.standard_setup([(0, 12, 0.45)], 852, table_size=20)
     rng = case.rng
 
+    # The branch 1 sample of carrier 0 follows the start at once here, and after a gap in the other two symbols.
     def random_gaps(index, sample):
-        return 0 if index == 0 or rng.uniform() < 0.6 else int(rng.integers(1, 4))
+        return 0 if index <= 1 or rng.uniform() < 0.6 else int(rng.integers(1, 4))
 
     def branch_gaps(index, sample):
         branch, carrier = sample[2], sample[3]
@@ -254,6 +255,11 @@ def frame():
         for number in range(count):
             index = number % len(layout)
             case.symbol(data_mode(FFT_1K, pattern, index, pn=number % 2, kind=layout[index]), doppler=0.01)
+
+    # Symbols lost in a fade make the index jump, so phases 1 and 12 fill their records and advance a fourth
+    # time while the other phases stay empty.
+    for index in (12, 1, 28, 17, 44, 33, 60, 49, 50):
+        case.symbol(data_mode(FFT_1K, PP8, index), doppler=0.01)
     return case
 
 
@@ -308,7 +314,39 @@ def coef_load():
     return case
 
 
-def table():
+# Continual pilots x on a grid of 16, so that bits 3:0 are clear. A share of them keeps the previous
+# symbol's value, turned by 90 degrees if asked, and the rest are negated, which sets rho.
+def pilot_grid(rng, carriers, previous, keep, turn=False):
+    values = {}
+    for carrier in carriers:
+        pair = []
+        for branch in (0, 1):
+            if previous is None:
+                x = (16 * int(rng.integers(1, 3)), 16 * int(rng.integers(-1, 2)))
+            else:
+                last_i, last_q = previous[carrier][branch]
+                if turn:
+                    last_i, last_q = -last_q, last_i
+                sign = 1 if rng.uniform() < keep else -1
+                x = tuple(sign * value + 16 * int(rng.integers(-1, 2)) for value in (last_i, last_q))
+            pair.append(x)
+        values[carrier] = pair
+    return values
+
+
+def with_pilots(values):
+    def mutate(samples):
+        mode = Mode(samples[0][4])
+        for sample in samples:
+            pair = values.get(sample[3])
+            if pair is not None:
+                sign = 1 - 2 * pilot_bit(mode, sample[3])
+                sample[5], sample[6] = (sign * value for value in pair[sample[2]])
+        return samples
+    return mutate
+
+
+def table_case(bounds):
     case = Case('table', 110, spread_for(12, 0.3))
     case.standard_setup([(0, 6, 0.4), (1, 12, 0.4)], 852, table_size=24)
     case.setup(DOPPLER_BOUND0, 0xE0F0F8FC)
@@ -318,13 +356,55 @@ def table():
     case.write(CP_VALID, 0, at=start + 300)
     case.write(COEF_CLASS, 1, at=start + 300)
     start = case.symbol(data_mode(FFT_1K, PP4, 2), doppler=0.2)
-    case.table(852, 16, at=start + 100)
+    reload = continual_table(case.rng, 852, 16) + [842, 848]     # the list ends above Kmax - 16
+    case.table(852, 16, at=start + 100, positions=reload)
     case.write(CP_VALID, 1, at=start + 100)
     case.idle(4000)
     for index in range(3, 7):
         start = case.symbol(data_mode(FFT_1K, PP4, index), doppler=0.2)
         case.read_status(None, 0x0700, at=start + 800)
+
+    # A full table from carrier 0 with small pilots on a grid, and boundaries in pairs around each rho, so
+    # that a change of one unit in any rho changes the class. The pattern changes, so the first of these
+    # symbols restarts and does not pair with the old table.
+    case.symbol(data_mode(FFT_1K, PP4, 7), doppler=0.2)
+    carriers = range(0, 96 * 8, 8)
+    case.write(CP_VALID, 0)
+    case.table(852, 96, at=case.cycle, positions=carriers)
+    case.write(CP_VALID, 1)
+    case.write(DOPPLER_BOUND0, bounds[0])
+    case.write(DOPPLER_BOUND1, bounds[1])
+    case.idle(22000)
+    rng = case.rng
+    previous = None
+    # The third symbol turns the pilots, so that Im outweighs Re.
+    for index, keep, turn in zip(range(8, 12), (1.0, 0.75, 0.95, 0.65), (False, False, True, False)):
+        values = pilot_grid(rng, carriers, previous, keep, turn)
+        case.symbol(data_mode(FFT_1K, PP2, index), doppler=0.2, mutate=with_pilots(values))
+        previous = values
+    case.symbol(data_mode(FFT_1K, PP2, 12), doppler=0.2)
     return case
+
+
+DRILL_SYMBOLS = (9, 10, 11)
+
+
+def table():
+    trial = table_case((0xE0F0F8FC, 0x00A0C0D0))
+    model = che_model.run(trial.config, trial.stim, trial.events)
+    rho = {}
+    for _, text in model.notes:
+        words = text.split()
+        if words[0] == 'symbol' and 'rho' in words:
+            rho[int(words[1])] = int(words[3])
+    values = []
+    for symbol in DRILL_SYMBOLS:
+        if not 2 <= rho.get(symbol, 255) <= 250:
+            raise ValueError('Doppler drill symbol %d has rho %s' % (symbol, rho.get(symbol)))
+        values += [rho[symbol], rho[symbol] + 1]
+    values.append(0)
+    bounds = sum(value << (8 * position) for position, value in enumerate(values))
+    return table_case((bounds & 0xFFFFFFFF, bounds >> 32))
 
 
 def resets():

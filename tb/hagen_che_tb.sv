@@ -47,7 +47,9 @@ module hagen_che_tb;
     FRAME_POLL_PENDING,
     FRAME_POLL_CORE,
     FRAME_EARLY,         // sent right after a ring reset release, must not come back
-    FRAME_FOREIGN        // not for this node, passes through
+    FRAME_FOREIGN,       // not for this node, passes through
+    FRAME_REFUSED,       // write that must come back done with the error bit
+    FRAME_PROBE          // write whose error bit is kept in last_error
   } frame_kind_t;
 
   typedef struct packed {
@@ -424,6 +426,7 @@ module hagen_che_tb;
   bit [7:0]  returned_mask = '0;
   bit        frame_cut = 1'b0;
   bit        frame_in_core_reset = 1'b0;  // core_rst_n low from the first byte to the return
+  bit        last_error = 1'b0;
 
   function automatic bit ring_idle();
     return ring_queue.size() == 0 && !host_busy;
@@ -503,7 +506,17 @@ module hagen_che_tb;
             ring_queue.push_front(make_frame(FRAME_POLL_PENDING, 1, 16'h0001, 0, 0, -1));
           end
         end
-        FRAME_WRITE, FRAME_WRITE_NOWAIT: begin
+        FRAME_REFUSED: begin
+          if (!done || !error) begin
+            mismatch($sformatf("%s returned done %b error %b, expected a refusal", frame_name(host_frame), done,
+                               error));
+          end
+        end
+        FRAME_WRITE, FRAME_WRITE_NOWAIT, FRAME_PROBE: begin
+          last_error = error;
+          if (host_frame.kind == FRAME_PROBE && !done) begin
+            mismatch($sformatf("%s returned without done", frame_name(host_frame)));
+          end
           if (frame_in_core_reset && core_bound(host_frame.address) && !error) begin
             mismatch($sformatf("%s was sent during a core reset and returned without error", frame_name(host_frame)));
           end
@@ -801,6 +814,8 @@ module hagen_che_tb;
   // Reads of the register map after the configuration, and frames for other nodes that must pass unexecuted.
   task automatic check_register_map();
     bit [31:0] image[int];
+    bit [15:0] flipped;
+    bit [31:0] expected;
     frame_t frame;
     image[16'h0010] = 32'h0000_0000;
     image[16'h0011] = 32'h0000_0000;
@@ -824,6 +839,27 @@ module hagen_che_tb;
     frame.head = 8'h81;
     ring_queue.push_back(frame);
 
+    // every address bit flipped: writes that decode to no register are ignored, reads return 0 there
+    foreach (image[address]) begin
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        flipped = address[15:0] ^ (16'd1 << bit_index);
+        if (!core_bound(flipped)) begin
+          ring_queue.push_back(make_frame(FRAME_WRITE, 0, flipped, ~image[address], 0, -1));
+        end
+      end
+    end
+    foreach (image[address]) begin
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        flipped = address[15:0] ^ (16'd1 << bit_index);
+        if (flipped == 16'h0000) expected = 32'h0000_0006;
+        else if (image.exists(flipped)) expected = image[flipped];
+        else expected = 32'h0000_0000;
+        if (flipped != 16'h0001 && (address == 16'h0013 || address == 16'h0014 || !image.exists(flipped))) begin
+          ring_queue.push_back(make_frame(FRAME_READ_CHECK, 1, flipped, expected, 32'hffff_ffff, -1));
+        end
+      end
+    end
+
     ring_queue.push_back(make_frame(FRAME_READ_CHECK, 1, 16'h0000, 32'h0000_0006, 32'hffff_ffff, -1));
     foreach (image[address]) begin
       ring_queue.push_back(make_frame(FRAME_READ_CHECK, 1, address[15:0], image[address], 32'hffff_ffff, -1));
@@ -832,6 +868,70 @@ module hagen_che_tb;
     ring_queue.push_back(make_frame(FRAME_READ_CHECK, 1, 16'h0140, 0, 32'hffff_ffff, -1));
     ring_queue.push_back(make_frame(FRAME_READ_CHECK, 1, 16'h0210, 0, 32'hffff_ffff, -1));
     ring_queue.push_back(make_frame(FRAME_READ_CHECK, 1, 16'h0001, 0, 32'h0000_003f, -1));
+    wait_ring();
+  endtask
+
+  // RESET DRILLS
+  // The core reset falls once between the first two bytes of a write, which must then be refused, and is then
+  // released at several ring phases against a stream of probe writes. A refused write must leave the register
+  // map unchanged even when the core became ready before the frame ended.
+  localparam int        DRILLS       = 10;
+  localparam bit [31:0] BOUND0_RESET = 32'hc0e0_f0fa;
+
+  task automatic release_core_after(int ring_cycles);
+    fork
+      begin
+        repeat (ring_cycles) @(posedge ring_clk);
+        @(posedge core_clk);
+        #(INPUT_DELAY_NS);
+        core_rst_n = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic probe_core_ready(int drill);
+    bit [31:0] value;
+    for (int attempt = 1; attempt <= 40; attempt++) begin
+      value = {8'h5a, 8'(drill), 16'(attempt)};
+      ring_queue.push_back(make_frame(FRAME_PROBE, 0, 16'h0013, value, 0, -1));
+      wait_ring();
+      if (!last_error) begin
+        $display("reset drill %0d: write accepted at attempt %0d", drill, attempt);
+        ring_queue.push_back(make_frame(FRAME_POLL_PENDING, 1, 16'h0001, 0, 0, -1));
+        ring_queue.push_back(make_frame(FRAME_READ_CHECK, 1, 16'h0013, value, 32'hffff_ffff, -1));
+        ring_queue.push_back(make_frame(FRAME_CONFIG, 0, 16'h0013, BOUND0_RESET, 0, -1));
+        wait_ring();
+        return;
+      end
+      ring_queue.push_back(make_frame(FRAME_READ_CHECK, 1, 16'h0013, BOUND0_RESET, 32'hffff_ffff, -1));
+      wait_ring();
+    end
+    mismatch($sformatf("reset drill %0d: no write accepted after the core reset", drill));
+  endtask
+
+  task automatic reset_drills();
+    for (int drill = 0; drill < DRILLS; drill++) begin
+      if (drill == 0) begin
+        ring_queue.push_back(make_frame(FRAME_REFUSED, 0, 16'h0013, 32'h5a5a_0000, 0, -1));
+        wait (host_busy);
+        @(posedge ring_clk);
+        #(ring_period_ns / 4.0);
+        core_rst_n = 1'b0;
+        wait_ring();
+        ring_queue.push_back(make_frame(FRAME_READ_CHECK, 1, 16'h0013, BOUND0_RESET, 32'hffff_ffff, -1));
+      end else begin
+        @(posedge core_clk);
+        #(INPUT_DELAY_NS);
+        core_rst_n = 1'b0;
+      end
+      release_core_after(4 + 2 * drill);
+      probe_core_ready(drill);
+    end
+
+    // RESET_ERR set by the refusals, then cleared
+    ring_queue.push_back(make_frame(FRAME_READ_CHECK, 1, 16'h0001, 32'h0000_0008, 32'h0000_000f, -1));
+    ring_queue.push_back(make_frame(FRAME_CONFIG, 0, 16'h0002, 32'h0000_003c, 0, -1));
+    ring_queue.push_back(make_frame(FRAME_READ_CHECK, 1, 16'h0001, 32'h0000_0000, 32'h0000_000f, -1));
     wait_ring();
   endtask
 
@@ -915,6 +1015,7 @@ module hagen_che_tb;
     // configuration, accepted only once the core is out of reset
     ring_queue.push_back(make_frame(FRAME_POLL_CORE, 1, 16'h0001, 0, 0, -1));
     wait_ring();
+    reset_drills();
     foreach (config_writes[index]) begin
       ring_queue.push_back(make_frame(FRAME_CONFIG, 0, config_writes[index][47:32], config_writes[index][31:0], 0, -1));
       wait_ring();
@@ -998,7 +1099,7 @@ module hagen_che_tb;
   // WATCHDOG
   initial begin
     #1;
-    #(200_000.0 + 5_000.0 * config_writes.size());
+    #(300_000.0 + 5_000.0 * config_writes.size());
     if (!running) give_up("watchdog: the configuration did not finish");
   end
 
