@@ -1,10 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it
-and worked concrete cases through it. Each fault below has the case that
-broke the plan, the fix now in the plan, and the test or run that covers it.
-A cover marked open has not run yet.
+The plan was worked through with concrete cases before design work. Each
+fault below has the case that broke the plan, the fix now in the plan, and
+the test or run that covers it.
+A cover marked open has not run yet or does not pass. The bench results are
+those of the 12 runs at the commit named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ A cover marked open has not run yet.
        current and next settings and switches when the tag of its sample
        changes.
      - bench run ``changes`` (back-to-back symbols that change mode, class,
-       centring delay and orders, tail compared with the model)
+       centring delay and orders, tail compared with the model): passes
    * - R2
      - high
      - 8K PP7 with two P2 symbols and 63 symbols a frame: the symbol index
@@ -36,7 +37,8 @@ A cover marked open has not run yet.
        each slot, edge-column records, and least-squares weights from the
        actual ages. P2 and frame-closing symbols add no observation.
      - bench run ``frame`` (P2 and frame-closing symbols, frame lengths not a
-       multiple of Dy, Dy of 2, 4 and 16) and the model's weight tests
+       multiple of Dy, Dy of 2, 4 and 16, index jumps): passes, and the
+       model's weight tests pass
    * - R3
      - high
      - 8K normal carriers: the reference sequence is defined over the
@@ -44,7 +46,7 @@ A cover marked open has not run yet.
        Seeding at carrier 0 inverts about half of the pilot signs.
      - The reference index is k + 48 in normal-carrier 8K.
      - model test of the first PRBS outputs typed from the register
-       definition, and bench run ``pp4_8k_normal``
+       definition, and bench run ``pp4_8k_normal``: both pass
    * - R4
      - high
      - ring_rst_n alone after an odd number of transfers: the request toggle
@@ -57,7 +59,8 @@ A cover marked open has not run yet.
        the core is in reset, and the ring node sends the whole register map
        after a core reset before the core accepts a symbol.
      - bench run ``resets`` (each reset alone mid-traffic and mid-transfer,
-       and an access in the first cycle after each reset ends)
+       and an access in the first cycle after each reset ends) and the reset
+       drills that start every run: pass
    * - R5
      - high
      - 8K PP4: both coefficient ports read in every output cycle for 13,634
@@ -67,8 +70,11 @@ A cover marked open has not run yet.
      - Coefficients packed at 12 bits (3 words a phase at 6 taps, 4 at 8),
        TAPS even, one held write, WRITE_PENDING in STATUS and a sticky
        OVERRUN flag for a dropped write.
-     - bench run ``coef_load`` (a class loaded during a burst, the pending
-       bit and the overrun flag read back)
+     - bench run ``coef_load`` (a class loaded during a burst, then
+       switched): passes. The pending bit and the overrun flag are not
+       provoked: at 6 taps port 0 is free every other output cycle, so a
+       held write is applied within about 3 ring cycles, before the next
+       frame can arrive. Open
    * - R6
      - high
      - Doppler memory at R90 in the north band: its 68 data pins face east
@@ -76,8 +82,9 @@ A cover marked open has not run yet.
        signals.
      - A 60 um gap between the Doppler memory and TS0, and the ring node at
        the east end of the channel.
-     - floorplan check script (pin sides, gaps) and global route without
-       overflow at that gap (open)
+     - floorplan check script (pin sides, gaps): passes. A global route
+       probe (run r06) has no overflow at the gap but 30,819 elsewhere, so
+       routing is open
    * - R7
      - high
      - South band in plain R90: TS3 and TS5 put their address corner on the
@@ -86,8 +93,9 @@ A cover marked open has not run yet.
      - TS3 and TS5 in MYR90, TS4 and TS6 in R270, the core 10 um inside the
        die, port 1 ties routed through that margin from cells in the nearest
        gap or slot.
-     - floorplan check script (macro orientation) and a routed design with
-       no open or unread macro input (open)
+     - floorplan check script (macro orientation): passes. Routed design
+       with no open or unread macro input: open, and the port 1 ties are not
+       yet placed beside their pins
    * - R8
      - high
      - The rotation of the new observation in one cycle: a complex multiply
@@ -96,7 +104,8 @@ A cover marked open has not run yet.
      - The pilot sign is folded into the per-column phasor, and the rotation
        starts from the input register and spans two stages beside the SRAM
        read.
-     - placed timing at ss_100C_1v60 on the rotation paths
+     - placed timing at ss_100C_1v60 on the rotation paths: 1.1 ns of slack
+       or more after the re-pipelining (run t_front flow3)
    * - R9
      - medium
      - ECO 2's rounding carry across 16 bits with saturation from spare
@@ -105,8 +114,8 @@ A cover marked open has not run yet.
      - The fit format stage carries no logic in the base and keeps at least
        7.5 ns of setup slack at ss. The order selector sits on an ungated
        leaf with ECO 1's spare flops on it.
-     - base timing report of the format stage, ECO runs and their sign-off
-       (open)
+     - format stage slack by scripts/format_slack.tcl: 7.82 ns at placement
+       in run r07 against 7.5 ns. ECO runs and their sign-off: open
    * - R10
      - medium
      - Both ECO scripts apply to the base and share one spare cluster, so
@@ -115,7 +124,7 @@ A cover marked open has not run yet.
      - Revision eco1 is the base with ECO 1, revision eco2 is eco1 with
        ECO 2, with separate spare clusters beside the order selector and the
        format registers.
-     - sign-off of hagen_che_eco1 and hagen_che_eco2 (open)
+     - sign-off of hagen_che_eco1 and hagen_che_eco2: open
    * - R11
      - medium
      - 8K PP7 with in_valid low between the two branch samples of the
@@ -125,7 +134,7 @@ A cover marked open has not run yet.
        starts when both branches of its completing column are fitted, and
        latency counts from that sample.
      - bench run ``gaps`` (gaps at every position, latency measured per
-       span)
+       span): passes with 14 cycles on every span
    * - R12
      - medium
      - A pilot-pattern change needs a new continual-pilot table, written
@@ -133,4 +142,4 @@ A cover marked open has not run yet.
        from mismatched carriers.
      - A table-valid bit taken at a symbol start, and the class held while
        the table is not valid and for one symbol after.
-     - bench run ``table`` (pattern change with a table reload)
+     - bench run ``table`` (pattern change with a table reload): passes
