@@ -534,6 +534,24 @@ order, with the fit at its middle. The carrier input pins are on the west
 edge at the channel mouth, the estimate pins on the east edge, and the clock,
 reset, ring and scan pins on the north edge.
 
+The sizes follow from the macros. A bank is 683.1 x 416.5 um and the
+Doppler and coefficient memories 479.8 x 397.5 um. The north band is
+397.5 + 60 + 3 x 683.1 + 2 x 40 = 2,587 um long, and the core height stacks
+the north band (416.5 um), the main channel and the rotated south band
+(683.1 um). The die is twice as wide as it is high, so the channel height
+sets the whole outline. The macros with their halos take about 2.50 mm2 of
+the core whatever the channel, and every um of channel adds about
+6,000 um2 of free area.
+
+The channel is sized for 44% at placement, where the cell area is about
+1.43 times the synthesized area (scan flops, taps and repair buffers, run
+r07). The 640,000 um2 of run r07 therefore need 2.08 mm2 of free area, which
+a channel of 410 um gives, with a die of about 3,060 x 1,530 um. The planned
+channel of 210 um leaves about 0.86 mm2, less than the placed cell area,
+because the cells came out at about 1.7 times the planned 36,000. The outline is
+fixed at RTL freeze from the routed cell area, and the channel setting
+(MAIN_CHANNEL in flow/flow.mk) follows it until then.
+
 The grid has met1 rails and met4 stripes, which are the block's supply pins.
 The top's met5 straps cross the met4 stripes, and the static drop limit is
 3% per rail with 5 mW per SRAM.

@@ -38,7 +38,7 @@ CORE_MARGIN = 10
 MACRO_HALO = 10
 # The main channel is 400 um rather than 250, since the synthesized cell area is about 1.6 times the
 # planned one and the narrower outline cannot hold it.
-MAIN_CHANNEL = 400
+MAIN_CHANNEL = 410
 DOPPLER_GAP = 60
 NORTH_GAP = 40
 SOUTH_SLOT = 80
