@@ -225,33 +225,30 @@ module che_fit_weights (
     launch_descriptor.age3        = column_pilot ? age[2][5:0] : 6'd0;
   end
 
-  // DENOMINATOR
+  // AGE TERMS
+  // Denominator and numerators are formed side by side over three stages, so that a weight set is
+  // complete when its division ends.
   descriptor_t first_descriptor;
   logic        first_valid;
   logic [1:0]  first_slot;
-  descriptor_t second_descriptor;
-  logic        second_valid;
-  logic [1:0]  second_slot;
-  logic [11:0] second_product;      // (a1-a0)*(a2-a0)
-  logic [13:0] second_product3;     // 3*(a1-a0)*(a2-a0)
-  logic [5:0]  second_difference;   // a2-a1
-  logic [7:0]  second_sum;          // S1
-  logic [9:0]  second_sum3;         // 3*S1
-  logic [13:0] second_square_sum;   // S2
-
+  logic [5:0]  first_ages [4];
   logic [5:0]  difference10;
   logic [5:0]  difference20;
   logic [5:0]  difference21;
   logic [7:0]  age_sum;
-  logic [13:0] square_sum;
+  logic [11:0] age_square [4];
+  logic        second_valid;
+  logic        third_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_valid  <= 1'b0;
       second_valid <= 1'b0;
+      third_valid  <= 1'b0;
     end else begin
       first_valid  <= lookup_valid & ~sym_valid;
       second_valid <= first_valid & ~sym_valid;
+      third_valid  <= second_valid & ~sym_valid;
     end
   end
 
@@ -260,124 +257,263 @@ module che_fit_weights (
     first_slot       <= lookup_slot;
   end
 
-  assign difference10 = first_descriptor.age1 - first_descriptor.age0;
-  assign difference20 = first_descriptor.age2 - first_descriptor.age0;
-  assign difference21 = first_descriptor.age2 - first_descriptor.age1;
+  assign first_ages[0] = first_descriptor.age0;
+  assign first_ages[1] = first_descriptor.age1;
+  assign first_ages[2] = first_descriptor.age2;
+  assign first_ages[3] = first_descriptor.age3;
+  assign difference10  = first_ages[1] - first_ages[0];
+  assign difference20  = first_ages[2] - first_ages[0];
+  assign difference21  = first_ages[2] - first_ages[1];
 
+  // Points beyond the count add nothing to S1 and S2
   always_comb begin
-    age_sum    = 8'd0;
-    square_sum = 14'd0;
-    if (first_descriptor.points >= 3'd1) begin
-      age_sum    = age_sum + 8'(first_descriptor.age0);
-      square_sum = square_sum + 14'(first_descriptor.age0) * 14'(first_descriptor.age0);
-    end
-    if (first_descriptor.points >= 3'd2) begin
-      age_sum    = age_sum + 8'(first_descriptor.age1);
-      square_sum = square_sum + 14'(first_descriptor.age1) * 14'(first_descriptor.age1);
-    end
-    if (first_descriptor.points >= 3'd3) begin
-      age_sum    = age_sum + 8'(first_descriptor.age2);
-      square_sum = square_sum + 14'(first_descriptor.age2) * 14'(first_descriptor.age2);
-    end
-    if (first_descriptor.points >= 3'd4) begin
-      age_sum    = age_sum + 8'(first_descriptor.age3);
-      square_sum = square_sum + 14'(first_descriptor.age3) * 14'(first_descriptor.age3);
+    age_sum = 8'd0;
+    for (int point = 0; point < 4; point++) begin
+      age_square[point] = 12'd0;
+      if (first_descriptor.points > 3'(point)) begin
+        age_sum           = age_sum + 8'(first_ages[point]);
+        age_square[point] = first_ages[point] * first_ages[point];
+      end
     end
   end
+
+  // Second stage, products of two ages
+  descriptor_t second_descriptor;
+  logic [1:0]  second_slot;
+  logic [5:0]  second_ages [4];
+  logic [11:0] second_square [4];
+  logic [7:0]  second_sum;
+  logic [11:0] second_product12;
+  logic [11:0] second_product02;
+  logic [11:0] second_product01;
+  logic [11:0] second_product;      // (a1-a0)*(a2-a0)
+  logic [6:0]  second_sum12;
+  logic [6:0]  second_sum02;
+  logic [6:0]  second_sum01;
+  logic [5:0]  second_difference10;
+  logic [5:0]  second_difference20;
+  logic [5:0]  second_difference21;
+
+  assign second_ages[0] = second_descriptor.age0;
+  assign second_ages[1] = second_descriptor.age1;
+  assign second_ages[2] = second_descriptor.age2;
+  assign second_ages[3] = second_descriptor.age3;
 
   always_ff @(posedge clk) begin
-    second_descriptor <= first_descriptor;
-    second_slot       <= first_slot;
-    second_product    <= difference10 * difference20;
-    second_product3   <= 14'(difference10) * (14'(difference20) + 14'({difference20, 1'b0}));
-    second_difference <= difference21;
-    second_sum        <= age_sum;
-    second_sum3       <= 10'(age_sum) + 10'({age_sum, 1'b0});
-    second_square_sum <= square_sum;
+    second_descriptor   <= first_descriptor;
+    second_slot         <= first_slot;
+    second_square       <= age_square;
+    second_sum          <= age_sum;
+    second_product12    <= first_ages[1] * first_ages[2];
+    second_product02    <= first_ages[0] * first_ages[2];
+    second_product01    <= first_ages[0] * first_ages[1];
+    second_product      <= difference10 * difference20;
+    second_sum12        <= 7'(first_ages[1]) + 7'(first_ages[2]);
+    second_sum02        <= 7'(first_ages[0]) + 7'(first_ages[2]);
+    second_sum01        <= 7'(first_ages[0]) + 7'(first_ages[1]);
+    second_difference10 <= difference10;
+    second_difference20 <= difference20;
+    second_difference21 <= difference21;
   end
 
-  // D and 3D are formed side by side, so that the division starts with its first digits.
-  logic [15:0] denominator;
-  logic [17:0] denominator3;
-  logic [15:0] scaled_square_sum;
-  logic [17:0] scaled_square_sum3;
+  // Third stage, products of three ages, S2 and S1 products
+  logic [9:0]         third_column;
+  logic               third_pilot;
+  logic [1:0]         third_newest;
+  logic [1:0]         third_valid_slots;
+  logic [2:0]         third_points;
+  logic               third_quadratic;
+  logic [1:0]         third_slot;
+  logic [13:0]        third_square_sum;         // S2
+  logic [7:0]         third_sum;                // S1
+  logic [15:0]        third_sum_square;         // S1^2
+  logic [15:0]        third_quadratic_divisor;
+  logic [16:0]        third_value_product [3];  // quadratic value numerators, unsigned
+  logic [14:0]        third_slope_product [3];
+  logic [16:0]        third_sum_age [4];        // S1*a_j
+  logic [14:0]        third_count_age [4];      // m*a_j
 
-  assign scaled_square_sum  = 16'(second_square_sum) * 16'(second_descriptor.points);
-  assign scaled_square_sum3 = 18'(second_square_sum) * (18'(second_descriptor.points) * 18'd3);
+  always_ff @(posedge clk) begin
+    third_column            <= second_descriptor.column;
+    third_pilot             <= second_descriptor.pilot;
+    third_newest            <= second_descriptor.newest;
+    third_valid_slots       <= second_descriptor.valid_slots;
+    third_points            <= second_descriptor.points;
+    third_quadratic         <= second_descriptor.quadratic;
+    third_slot              <= second_slot;
+    third_square_sum        <= 14'(second_square[0]) + 14'(second_square[1]) + 14'(second_square[2]) +
+                               14'(second_square[3]);
+    third_sum               <= second_sum;
+    third_sum_square        <= 16'(second_sum) * 16'(second_sum);
+    third_quadratic_divisor <= 16'(second_product) * 16'(second_difference21);
+    third_value_product[0]  <= 17'(second_product12) * 17'(second_difference21);
+    third_value_product[1]  <= 17'(second_product02) * 17'(second_difference20);
+    third_value_product[2]  <= 17'(second_product01) * 17'(second_difference10);
+    third_slope_product[0]  <= 15'(second_sum12) * 15'(second_difference21);
+    third_slope_product[1]  <= 15'(second_sum02) * 15'(second_difference20);
+    third_slope_product[2]  <= 15'(second_sum01) * 15'(second_difference10);
+    for (int point = 0; point < 4; point++) begin
+      third_sum_age[point]   <= 17'(second_sum) * 17'(second_ages[point]);
+      third_count_age[point] <= 15'(second_descriptor.points) * 15'(second_ages[point]);
+    end
+  end
+
+  // DENOMINATOR AND NUMERATORS
+  logic [15:0]        denominator;
+  logic [15:0]        scaled_square_sum;
+  logic signed [16:0] point_value [4];
+  logic signed [14:0] point_slope [4];
+
+  assign scaled_square_sum = 16'(third_square_sum) * 16'(third_points);
 
   always_comb begin
-    if (second_descriptor.quadratic) begin
-      denominator  = 16'(second_product) * 16'(second_difference);
-      denominator3 = 18'(second_product3) * 18'(second_difference);
-    end else if (second_descriptor.points >= 3'd2) begin
-      denominator  = scaled_square_sum - 16'(second_sum) * 16'(second_sum);
-      denominator3 = scaled_square_sum3 - 18'(second_sum) * 18'(second_sum3);
+    if (third_quadratic) begin
+      denominator = third_quadratic_divisor;
+    end else if (third_points >= 3'd2) begin
+      denominator = scaled_square_sum - third_sum_square;
     end else begin
-      denominator  = 16'd1;
-      denominator3 = 18'd3;
+      denominator = 16'd1;
+    end
+  end
+
+  always_comb begin
+    for (int point = 0; point < 4; point++) begin
+      point_value[point] = 17'sd0;
+      point_slope[point] = 15'sd0;
+    end
+    if (third_quadratic) begin
+      point_value[0] = $signed(third_value_product[0]);
+      point_value[1] = -$signed(third_value_product[1]);
+      point_value[2] = $signed(third_value_product[2]);
+      point_slope[0] = $signed(third_slope_product[0]);
+      point_slope[1] = -$signed(third_slope_product[1]);
+      point_slope[2] = $signed(third_slope_product[2]);
+    end else if (third_points >= 3'd2) begin
+      for (int point = 0; point < 4; point++) begin
+        if (third_points > 3'(point)) begin
+          point_value[point] = $signed(17'(third_square_sum) - third_sum_age[point]);
+          point_slope[point] = $signed(15'(third_sum) - third_count_age[point]);
+        end
+      end
+    end else if (third_points == 3'd1) begin
+      point_value[0] = 17'sd1;
+    end
+  end
+
+  // Source order: new observation, then slots 0 to 2. Slot s has rank (newest - s) mod 3.
+  logic signed [16:0] source_value [4];
+  logic signed [14:0] source_slope [4];
+  logic [3:0]         source_mask;
+  logic [1:0]         slot_rank [3];
+  logic [2:0]         slot_point [3];
+
+  always_comb begin
+    source_value[0] = third_pilot ? point_value[0] : 17'sd0;
+    source_slope[0] = third_pilot ? point_slope[0] : 15'sd0;
+    source_mask[0]  = third_pilot;
+    for (int slot = 0; slot < 3; slot++) begin
+      slot_rank[slot]        = back_mod3(third_newest, 2'(slot));
+      slot_point[slot]       = {1'b0, slot_rank[slot]} + {2'd0, third_pilot};
+      source_mask[slot + 1]  = slot_rank[slot] < third_valid_slots;
+      source_value[slot + 1] = source_mask[slot + 1] ? point_value[slot_point[slot][1:0]] : 17'sd0;
+      source_slope[slot + 1] = source_mask[slot + 1] ? point_slope[slot_point[slot][1:0]] : 15'sd0;
     end
   end
 
   // RECIPROCAL
   // Four dividers work on consecutive columns, so that the first four columns of a symbol are ready in time.
-  // Each gives R = floor(P_A / D) by restoring division, two radix-4 digits a cycle.
-  logic        slot_take;
-  logic [1:0]  take_slot;
+  // Each gives R = floor(P_A / D) by restoring division, one radix-8 digit a cycle. The first cycle takes
+  // bit 30 alone, which needs no multiple of D, and registers 3D, 5D and 7D for the ten digits that follow.
+  logic                slot_take;
+  logic [1:0]          take_slot;
   logic [DIVIDERS-1:0] slot_done;
-  logic [30:0] slot_reciprocal [DIVIDERS];
-  descriptor_t slot_descriptor [DIVIDERS];
+  logic [30:0]         slot_reciprocal [DIVIDERS];
+  logic signed [16:0]  slot_value [DIVIDERS][4];
+  logic signed [14:0]  slot_slope [DIVIDERS][4];
+  logic [3:0]          slot_mask [DIVIDERS];
+  logic [1:0]          slot_write_slot [DIVIDERS];
+  logic [9:0]          slot_column [DIVIDERS];
 
-  // The new remainder is below D, so bits 17:16 of each difference are not needed.
-  /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [17:0] radix4_step(input logic [15:0] remainder, input logic [1:0] bits,
-                                              input logic [15:0] divisor, input logic [17:0] divisor3);
-    logic [18:0] partial;
-    logic [18:0] minus1;
-    logic [18:0] minus2;
-    logic [18:0] minus3;
-    partial = {1'b0, remainder, bits};
-    minus1  = partial - {3'd0, divisor};
-    minus2  = partial - {2'd0, divisor, 1'b0};
-    minus3  = partial - {1'b0, divisor3};
-    if (!minus3[18]) begin
-      radix4_step = {2'd3, minus3[15:0]};
-    end else if (!minus2[18]) begin
-      radix4_step = {2'd2, minus2[15:0]};
-    end else if (!minus1[18]) begin
-      radix4_step = {2'd1, minus1[15:0]};
-    end else begin
-      radix4_step = {2'd0, remainder[13:0], bits};
-    end
-  endfunction
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  function automatic logic [31:0] boost_numerator(input logic [1:0] boost);
+  function automatic logic [30:0] boost_numerator(input logic [1:0] boost);
     case (boost)
-      2'd0:    boost_numerator = 32'd1610612736;
-      2'd1:    boost_numerator = 32'd1227133513;
-      default: boost_numerator = 32'd920350135;
+      2'd0:    boost_numerator = 31'd1610612736;
+      2'd1:    boost_numerator = 31'd1227133513;
+      default: boost_numerator = 31'd920350135;
     endcase
   endfunction
 
-  logic [31:0] dividend;
+  // Dividend bits of digit step, 1 to 10
+  function automatic logic [2:0] dividend_digit(input logic [1:0] boost, input logic [3:0] step);
+    logic [30:0] numerator;
+    numerator      = boost_numerator(boost);
+    dividend_digit = 3'd0;
+    for (int position = 1; position <= 10; position++) begin
+      if (step == 4'(position)) begin
+        dividend_digit = numerator[3 * (10 - position) +: 3];
+      end
+    end
+  endfunction
 
-  assign dividend = boost_numerator(symbol_boost);
+  // Quotient digit and new remainder, the remainder staying below D
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [18:0] radix8_step(input logic [15:0] remainder, input logic [2:0] bits,
+                                              input logic [15:0] divisor, input logic [17:0] divisor3,
+                                              input logic [18:0] divisor5, input logic [18:0] divisor7);
+    logic [19:0] partial;
+    logic [19:0] difference [8];
+    logic [7:0]  fits;
+    logic [15:0] rest;
+    logic [2:0]  digit;
+    partial       = {1'b0, remainder, bits};
+    difference[0] = partial;
+    difference[1] = partial - {4'd0, divisor};
+    difference[2] = partial - {3'd0, divisor, 1'b0};
+    difference[3] = partial - {2'd0, divisor3};
+    difference[4] = partial - {2'd0, divisor, 2'b0};
+    difference[5] = partial - {1'b0, divisor5};
+    difference[6] = partial - {1'b0, divisor3, 1'b0};
+    difference[7] = partial - {1'b0, divisor7};
+    fits[0] = 1'b1;
+    for (int multiple = 1; multiple < 8; multiple++) begin
+      fits[multiple] = ~difference[multiple][19];
+    end
+    rest  = 16'd0;
+    digit = 3'd0;
+    for (int multiple = 0; multiple < 8; multiple++) begin
+      if (fits[multiple] && (multiple == 7 || !fits[(multiple + 1) % 8])) begin
+        rest  = rest | difference[multiple][15:0];
+        digit = digit | 3'(multiple);
+      end
+    end
+    radix8_step = {digit, rest};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic dividend_top;                 // bit 30 of P_A
+
+  assign dividend_top = boost_numerator(symbol_boost) >= 31'h40000000;
 
   for (genvar slot = 0; slot < DIVIDERS; slot++) begin : g_divider
-    logic        divider_clock;
-    logic        loading;
-    logic        running;
-    logic [3:0]  step;              // 1 to 8, four quotient bits each
-    logic [15:0] divisor;
-    logic [17:0] divisor3;
-    logic [15:0] remainder;
-    logic [30:0] quotient;          // P_A is below 2^31
-    descriptor_t descriptor;
-    logic [31:0] dividend_rest;     // dividend bits still to come, next digits on top
-    logic [17:0] high_step;
-    logic [17:0] low_step;
+    logic               divider_clock;
+    logic               loading;
+    logic               running;
+    logic [3:0]         step;       // 0 for bit 30, then 1 to 10, three quotient bits each
+    logic [15:0]        divisor;
+    logic [17:0]        divisor3;
+    logic [18:0]        divisor5;
+    logic [18:0]        divisor7;
+    logic [15:0]        remainder;
+    logic [30:0]        quotient;
+    logic [2:0]         digit_bits;
+    logic [18:0]        digit_step;
+    logic               first_bit;
+    logic signed [16:0] value [4];
+    logic signed [14:0] slope [4];
+    logic [3:0]         mask;
+    logic [1:0]         write_slot;
+    logic [9:0]         column;
 
-    assign loading = second_valid & ~sym_valid & (second_slot == 2'(slot));
+    assign loading = third_valid & ~sym_valid & (third_slot == 2'(slot));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -399,7 +535,7 @@ module che_fit_weights (
         // A divider stopped by a symbol start keeps its step count, so only a running divider may finish.
         if (loading) begin
           running <= 1'b1;
-        end else if (running && step == 4'd8) begin
+        end else if (running && step == 4'd10) begin
           running         <= 1'b0;
           slot_done[slot] <= 1'b1;
         end
@@ -413,230 +549,50 @@ module che_fit_weights (
       .gated_clk   (divider_clock)
     );
 
-    assign high_step = radix4_step(remainder, dividend_rest[31:30], divisor, divisor3);
-    assign low_step  = radix4_step(high_step[15:0], dividend_rest[29:28], divisor, divisor3);
+    // Bit 30 of the quotient is 1 for D of 0, and for D of 1 when bit 30 of P_A is set
+    assign first_bit  = (divisor == 16'd0) | ((divisor == 16'd1) & dividend_top);
+    assign digit_step = radix8_step(remainder, digit_bits, divisor, divisor3, divisor5, divisor7);
 
     always_ff @(posedge divider_clock) begin
       if (loading) begin
-        step          <= 4'd1;
-        divisor       <= denominator;
-        divisor3      <= denominator3;
-        remainder     <= 16'd0;
-        dividend_rest <= dividend;
-        descriptor    <= second_descriptor;
+        step       <= 4'd0;
+        divisor    <= denominator;
+        remainder  <= 16'd0;
+        value      <= source_value;
+        slope      <= source_slope;
+        mask       <= source_mask;
+        write_slot <= (third_newest == 2'd2) ? 2'd0 : third_newest + 2'd1;
+        column     <= third_column;
+      end else if (step == 4'd0) begin
+        step       <= 4'd1;
+        divisor3   <= 18'(divisor) + {1'b0, divisor, 1'b0};
+        divisor5   <= 19'(divisor) + {1'b0, divisor, 2'b0};
+        divisor7   <= {divisor, 3'b0} - 19'(divisor);
+        remainder  <= {15'd0, dividend_top & (divisor != 16'd1)};
+        quotient   <= {30'd0, first_bit};
       end else begin
-        step          <= step + 4'd1;
-        remainder     <= low_step[15:0];
-        dividend_rest <= {dividend_rest[27:0], 4'd0};
-        quotient  <= {quotient[26:0], high_step[17:16], low_step[17:16]};
+        step       <= step + 4'd1;
+        remainder  <= digit_step[15:0];
+        quotient   <= {quotient[27:0], digit_step[18:16]};
       end
+      digit_bits <= dividend_digit(symbol_boost, loading ? 4'd1 : step + 4'd1);
     end
 
     assign slot_reciprocal[slot] = quotient;
-    assign slot_descriptor[slot] = descriptor;
+    assign slot_value[slot]      = value;
+    assign slot_slope[slot]      = slope;
+    assign slot_mask[slot]       = mask;
+    assign slot_write_slot[slot] = write_slot;
+    assign slot_column[slot]     = column;
   end
-
-  // NUMERATORS
-  descriptor_t numerator_descriptor;
-  logic        numerator_valid;
-  logic [30:0] numerator_reciprocal;
-  logic        point_valid;
-  logic        point_advance;
-  logic        source_valid;
-  logic        weight_start;
-  logic        numerator_advance;
-
-  assign slot_take         = slot_done[take_slot] & (~numerator_valid | numerator_advance);
-  assign numerator_advance = numerator_valid & (~point_valid | point_advance);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      take_slot       <= 2'd0;
-      numerator_valid <= 1'b0;
+      take_slot <= 2'd0;
     end else if (sym_valid) begin
-      take_slot       <= 2'd0;
-      numerator_valid <= 1'b0;
-    end else begin
-      if (slot_take) begin
-        take_slot <= (take_slot == 2'(DIVIDERS - 1)) ? 2'd0 : take_slot + 2'd1;
-      end
-      if (slot_take) begin
-        numerator_valid <= 1'b1;
-      end else if (numerator_advance) begin
-        numerator_valid <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (slot_take) begin
-      numerator_descriptor <= slot_descriptor[take_slot];
-      numerator_reciprocal <= slot_reciprocal[take_slot];
-    end
-  end
-
-  // Products of ages, for the quadratic and the linear numerators
-  logic [5:0]  ages [4];
-  logic [11:0] product12;
-  logic [11:0] product02;
-  logic [11:0] product01;
-  logic [6:0]  sum12;
-  logic [6:0]  sum02;
-  logic [6:0]  sum01;
-  logic [7:0]  numerator_sum;
-  logic [13:0] numerator_square_sum;
-
-  assign ages[0]   = numerator_descriptor.age0;
-  assign ages[1]   = numerator_descriptor.age1;
-  assign ages[2]   = numerator_descriptor.age2;
-  assign ages[3]   = numerator_descriptor.age3;
-  assign product12 = ages[1] * ages[2];
-  assign product02 = ages[0] * ages[2];
-  assign product01 = ages[0] * ages[1];
-  assign sum12     = 7'(ages[1]) + 7'(ages[2]);
-  assign sum02     = 7'(ages[0]) + 7'(ages[2]);
-  assign sum01     = 7'(ages[0]) + 7'(ages[1]);
-
-  always_comb begin
-    numerator_sum        = 8'd0;
-    numerator_square_sum = 14'd0;
-    for (int point = 0; point < 4; point++) begin
-      if (numerator_descriptor.points > 3'(point)) begin
-        numerator_sum        = numerator_sum + 8'(ages[point]);
-        numerator_square_sum = numerator_square_sum + 14'(ages[point]) * 14'(ages[point]);
-      end
-    end
-  end
-
-  // Second numerator stage, point order
-  descriptor_t point_descriptor;
-  logic [30:0] point_reciprocal;
-  logic [11:0] point_product12;
-  logic [11:0] point_product02;
-  logic [11:0] point_product01;
-  logic [6:0]  point_sum12;
-  logic [6:0]  point_sum02;
-  logic [6:0]  point_sum01;
-  logic [7:0]  point_sum;
-  logic [13:0] point_square_sum;
-  assign point_advance = point_valid & (~source_valid | weight_start);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      point_valid <= 1'b0;
-    end else if (sym_valid) begin
-      point_valid <= 1'b0;
-    end else if (numerator_advance) begin
-      point_valid <= 1'b1;
-    end else if (point_advance) begin
-      point_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (numerator_advance) begin
-      point_descriptor <= numerator_descriptor;
-      point_reciprocal <= numerator_reciprocal;
-      point_product12  <= product12;
-      point_product02  <= product02;
-      point_product01  <= product01;
-      point_sum12      <= sum12;
-      point_sum02      <= sum02;
-      point_sum01      <= sum01;
-      point_sum        <= numerator_sum;
-      point_square_sum <= numerator_square_sum;
-    end
-  end
-
-  logic signed [16:0] point_value [4];
-  logic signed [14:0] point_slope [4];
-  logic [5:0]         point_ages [4];
-  logic [5:0]         point_difference10;
-  logic [5:0]         point_difference20;
-  logic [5:0]         point_difference21;
-
-  assign point_ages[0]      = point_descriptor.age0;
-  assign point_ages[1]      = point_descriptor.age1;
-  assign point_ages[2]      = point_descriptor.age2;
-  assign point_ages[3]      = point_descriptor.age3;
-  assign point_difference10 = point_ages[1] - point_ages[0];
-  assign point_difference20 = point_ages[2] - point_ages[0];
-  assign point_difference21 = point_ages[2] - point_ages[1];
-
-  always_comb begin
-    for (int point = 0; point < 4; point++) begin
-      point_value[point] = 17'sd0;
-      point_slope[point] = 15'sd0;
-    end
-    if (point_descriptor.quadratic) begin
-      point_value[0] = $signed(17'(point_product12) * 17'(point_difference21));
-      point_value[1] = -$signed(17'(point_product02) * 17'(point_difference20));
-      point_value[2] = $signed(17'(point_product01) * 17'(point_difference10));
-      point_slope[0] = $signed(15'(point_sum12) * 15'(point_difference21));
-      point_slope[1] = -$signed(15'(point_sum02) * 15'(point_difference20));
-      point_slope[2] = $signed(15'(point_sum01) * 15'(point_difference10));
-    end else if (point_descriptor.points >= 3'd2) begin
-      for (int point = 0; point < 4; point++) begin
-        if (point_descriptor.points > 3'(point)) begin
-          point_value[point] = $signed(17'(point_square_sum) - 17'(point_sum) * 17'(point_ages[point]));
-          point_slope[point] = $signed(15'(point_sum) - 15'(point_descriptor.points) * 15'(point_ages[point]));
-        end
-      end
-    end else if (point_descriptor.points == 3'd1) begin
-      point_value[0] = 17'sd1;
-    end
-  end
-
-  // Third numerator stage, numerators registered before they are put in source order
-  logic signed [16:0] numerator_value [4];
-  logic signed [14:0] numerator_slope [4];
-  logic               source_pilot;
-  logic [1:0]         source_newest;
-  logic [1:0]         source_valid_slots;
-  logic [9:0]         source_column;
-  logic [30:0]        source_reciprocal;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      source_valid <= 1'b0;
-    end else if (sym_valid) begin
-      source_valid <= 1'b0;
-    end else if (point_advance) begin
-      source_valid <= 1'b1;
-    end else if (weight_start) begin
-      source_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (point_advance) begin
-      numerator_value    <= point_value;
-      numerator_slope    <= point_slope;
-      source_pilot       <= point_descriptor.pilot;
-      source_newest      <= point_descriptor.newest;
-      source_valid_slots <= point_descriptor.valid_slots;
-      source_column      <= point_descriptor.column;
-      source_reciprocal  <= point_reciprocal;
-    end
-  end
-
-  // Source order: new observation, then slots 0 to 2. Slot s has rank (newest - s) mod 3.
-  logic signed [16:0] source_value [4];
-  logic signed [14:0] source_slope [4];
-  logic [3:0]         source_mask;
-  logic [1:0]         slot_rank [3];
-  logic [2:0]         slot_point [3];
-
-  always_comb begin
-    source_value[0] = source_pilot ? numerator_value[0] : 17'sd0;
-    source_slope[0] = source_pilot ? numerator_slope[0] : 15'sd0;
-    source_mask[0]  = source_pilot;
-    for (int slot = 0; slot < 3; slot++) begin
-      slot_rank[slot]        = back_mod3(source_newest, 2'(slot));
-      slot_point[slot]       = {1'b0, slot_rank[slot]} + {2'd0, source_pilot};
-      source_mask[slot + 1]  = slot_rank[slot] < source_valid_slots;
-      source_value[slot + 1] = source_mask[slot + 1] ? numerator_value[slot_point[slot][1:0]] : 17'sd0;
-      source_slope[slot + 1] = source_mask[slot + 1] ? numerator_slope[slot_point[slot][1:0]] : 15'sd0;
+      take_slot <= 2'd0;
+    end else if (slot_take) begin
+      take_slot <= (take_slot == 2'(DIVIDERS - 1)) ? 2'd0 : take_slot + 2'd1;
     end
   end
 
@@ -659,19 +615,17 @@ module che_fit_weights (
   logic               round_last;
 
   // A set reserves its queue entry when its weights start.
-  assign issue_free   = ~issue_valid | (issue_index == 2'd3);
-  assign weight_start = source_valid & issue_free & (3'(queue_count) + 3'(weight_sets) < 3'd3);
+  assign issue_free = ~issue_valid | (issue_index == 2'd3);
+  assign slot_take  = slot_done[take_slot] & issue_free & (3'(queue_count) + 3'(weight_sets) < 3'd3);
 
   always_ff @(posedge clk) begin
-    if (weight_start) begin
-      for (int point = 0; point < 4; point++) begin
-        weight_value[point] <= source_value[point];
-        weight_slope[point] <= source_slope[point];
-      end
-      weight_mask       <= source_mask;
-      weight_write_slot <= (source_newest == 2'd2) ? 2'd0 : source_newest + 2'd1;
-      weight_column     <= source_column;
-      weight_reciprocal <= source_reciprocal;
+    if (slot_take) begin
+      weight_value      <= slot_value[take_slot];
+      weight_slope      <= slot_slope[take_slot];
+      weight_mask       <= slot_mask[take_slot];
+      weight_write_slot <= slot_write_slot[take_slot];
+      weight_column     <= slot_column[take_slot];
+      weight_reciprocal <= slot_reciprocal[take_slot];
     end else if (issue_valid) begin
       for (int point = 0; point < 3; point++) begin
         weight_value[point] <= weight_value[point + 1];
@@ -702,7 +656,7 @@ module che_fit_weights (
       product_valid <= 1'b0;
       round_valid   <= 1'b0;
     end else begin
-      if (weight_start) begin
+      if (slot_take) begin
         issue_valid <= 1'b1;
         issue_index <= 2'd0;
       end else if (issue_valid) begin
@@ -711,7 +665,7 @@ module che_fit_weights (
           issue_valid <= 1'b0;
         end
       end
-      weight_sets   <= weight_sets + 2'(weight_start) - 2'(round_last);
+      weight_sets   <= weight_sets + 2'(slot_take) - 2'(round_last);
       product_valid <= issue_valid;
       round_valid   <= product_valid;
     end
@@ -722,30 +676,101 @@ module che_fit_weights (
     round_index   <= product_index;
   end
 
-  logic signed [33:0] value_low;
-  logic signed [32:0] value_high;
-  logic signed [31:0] slope_low;
-  logic signed [30:0] slope_high;
+  // WEIGHT PRODUCTS
+  // Each product num*R + 2^18 is a radix-4 Booth array over the numerator, reduced to a sum and a carry
+  // row here and added in the next stage. Rows are written as in the fit multiply: the inverted sign of
+  // each 33-bit row, the increment of a negative digit in the next row, and one constant for the sign
+  // extensions and the rounding bit.
+  localparam int PRODUCT_WIDTH = 48;
+
+  typedef logic [10:0][PRODUCT_WIDTH-1:0] product_rows_t;
+
+  function automatic product_rows_t weight_rows(input logic [17:0] numerator, input logic [30:0] reciprocal,
+                                                input int digits);
+    logic [2:0]  digit;
+    logic        one;
+    logic        two;
+    logic        negative;
+    logic        last_negative;
+    logic [32:0] magnitude;
+    logic [32:0] row;
+    logic [47:0] constant;
+    weight_rows   = '0;
+    last_negative = 1'b0;
+    constant      = 48'd262144;
+    for (int position = 0; position < 9; position++) begin
+      if (position < digits) begin
+        digit     = {numerator[2 * position +: 2], (position == 0) ? 1'b0 : numerator[2 * position - 1]};
+        one       = digit[1] ^ digit[0];
+        two       = (digit == 3'b100) | (digit == 3'b011);
+        negative  = digit[2];
+        magnitude = ({33{one}} & {2'b0, reciprocal}) | ({33{two}} & {1'b0, reciprocal, 1'b0});
+        row       = magnitude ^ {33{negative}};
+        weight_rows[position] = (PRODUCT_WIDTH'({~row[32], row[31:0]}) << (2 * position)) |
+                                (PRODUCT_WIDTH'(last_negative) << ((position == 0) ? 0 : 2 * position - 2));
+        constant      = constant - (48'd1 << (32 + 2 * position));
+        last_negative = negative;
+      end
+    end
+    weight_rows[9]  = PRODUCT_WIDTH'(last_negative) << (2 * digits - 2);
+    weight_rows[10] = constant;
+  endfunction
+
+  function automatic product_rows_t reduce_rows(input product_rows_t rows, input int row_count);
+    logic [PRODUCT_WIDTH-1:0] first;
+    logic [PRODUCT_WIDTH-1:0] second;
+    logic [PRODUCT_WIDTH-1:0] third;
+    reduce_rows = '0;
+    for (int group = 0; group < 3; group++) begin
+      if (group < row_count / 3) begin
+        first  = rows[3 * group];
+        second = rows[3 * group + 1];
+        third  = rows[3 * group + 2];
+        reduce_rows[2 * group]     = first ^ second ^ third;
+        reduce_rows[2 * group + 1] = ((first & second) | (first & third) | (second & third)) << 1;
+      end
+    end
+    for (int rest = 0; rest < 2; rest++) begin
+      if (rest < row_count % 3) begin
+        reduce_rows[2 * (row_count / 3) + rest] = rows[3 * (row_count / 3) + rest];
+      end
+    end
+  endfunction
+
+  // Only rows 0 and 1 are left after the last reduction.
+  /* verilator lint_off UNUSEDSIGNAL */
+  product_rows_t            value_rows;
+  product_rows_t            slope_rows;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [PRODUCT_WIDTH-1:0] value_partial [2];
+  logic [PRODUCT_WIDTH-1:0] slope_partial [2];
+
+  // The slope numerator has 15 bits and eight digits. Rows 9 and 10 are the last increment and the constant.
+  always_comb begin
+    value_rows = reduce_rows(reduce_rows(reduce_rows(reduce_rows(reduce_rows(
+                   weight_rows(18'(weight_value[0]), weight_reciprocal, 9), 11), 8), 6), 4), 3);
+    slope_rows = reduce_rows(reduce_rows(reduce_rows(reduce_rows(reduce_rows(
+                   weight_rows(18'(weight_slope[0]), weight_reciprocal, 8), 11), 8), 6), 4), 3);
+  end
 
   always_ff @(posedge clk) begin
-    value_low  <= weight_value[0] * $signed({1'b0, weight_reciprocal[15:0]});
-    value_high <= weight_value[0] * $signed({1'b0, weight_reciprocal[30:16]});
-    slope_low  <= weight_slope[0] * $signed({1'b0, weight_reciprocal[15:0]});
-    slope_high <= weight_slope[0] * $signed({1'b0, weight_reciprocal[30:16]});
+    value_partial[0] <= value_rows[0];
+    value_partial[1] <= value_rows[1];
+    slope_partial[0] <= slope_rows[0];
+    slope_partial[1] <= slope_rows[1];
   end
 
   // ROUNDING
   // Only bits 47:19 of num*R + 2^18 are kept, and saturation follows in the next stage.
-  // The low 19 bits only carry into bit 19.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [47:0] value_sum;
-  logic signed [47:0] slope_sum;
+  logic [PRODUCT_WIDTH-1:0] value_sum;
+  logic [PRODUCT_WIDTH-1:0] slope_sum;
   /* verilator lint_on UNUSEDSIGNAL */
   logic signed [28:0] value_rounded;
   logic signed [28:0] slope_rounded;
 
-  assign value_sum = (48'(value_high) <<< 16) + 48'(value_low) + 48'sd262144;
-  assign slope_sum = (48'(slope_high) <<< 16) + 48'(slope_low) + 48'sd262144;
+  assign value_sum = value_partial[0] + value_partial[1];
+  assign slope_sum = slope_partial[0] + slope_partial[1];
 
   always_ff @(posedge clk) begin
     value_rounded <= value_sum[47:19];

@@ -212,8 +212,22 @@ module che_traj_fit #(
   logic        multiply_tag;
   logic        multiply_branch;
   logic [9:0]  multiply_column;
-  logic [15:0] multiply_weight [2][4];
+  logic [7:0]  multiply_one [2][4];       // Booth digits of each weight
+  logic [7:0]  multiply_two [2][4];
+  logic [7:0]  multiply_negative [2][4];
   logic [15:0] multiply_sample [2][4];
+  logic [15:0] operand_weight [2][4];
+
+  // The weights are recoded to radix-4 Booth digits before the register, so that the multiply stage
+  // starts with its row selects.
+  function automatic logic [2:0] booth_digit(input logic [15:0] weight, input int position);
+    booth_digit = {weight[2 * position +: 2], (position == 0) ? 1'b0 : weight[2 * position - 1]};
+  endfunction
+
+  for (genvar point = 0; point < 4; point++) begin : g_operand_weight
+    assign operand_weight[0][point] = set_value_weights[16 * point +: 16];
+    assign operand_weight[1][point] = set_slope_weights[16 * point +: 16];
+  end
 
   che_clock_gate u_operand_gate (
     .clk         (clk),
@@ -227,20 +241,27 @@ module che_traj_fit #(
     multiply_branch <= operand_branch;
     multiply_column <= operand_column;
     for (int point = 0; point < 4; point++) begin
-      multiply_weight[0][point] <= set_value_weights[16 * point +: 16];
-      multiply_weight[1][point] <= set_slope_weights[16 * point +: 16];
       multiply_sample[0][point] <= source[point][31:16];
       multiply_sample[1][point] <= source[point][15:0];
+    end
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int point = 0; point < 4; point++) begin
+        for (int position = 0; position < 8; position++) begin
+          multiply_one[kind][point][position]      <= booth_digit(operand_weight[kind][point], position) inside {3'b001, 3'b010, 3'b101, 3'b110};
+          multiply_two[kind][point][position]      <= booth_digit(operand_weight[kind][point], position) inside {3'b011, 3'b100};
+          multiply_negative[kind][point][position] <= booth_digit(operand_weight[kind][point], position) >= 3'b100;
+        end
+      end
     end
   end
 
   // PARTIAL PRODUCTS
   // Each accumulator sums four 16x16 products as 32 radix-4 Booth rows, the sign bits of the last digits
   // and one constant row that carries every sign extension. Accumulators: 0 value I, 1 value Q, 2 slope I,
-  // 3 slope Q. The rows are reduced by carry-save adders, five levels in this stage and three in the next.
+  // 3 slope Q. The rows are reduced by carry-save adders, six levels in this stage and two in the next.
   localparam int ROWS       = 37;
   localparam int WIDTH      = 34;
-  localparam int HELD_ROWS  = 6;
+  localparam int HELD_ROWS  = 4;
 
   typedef logic [ROWS-1:0][WIDTH-1:0] rows_t;
 
@@ -248,8 +269,8 @@ module che_traj_fit #(
   // all the sign extensions add up to this constant: -4 * 2^16 * (4^8 - 1) / 3.
   localparam logic [WIDTH-1:0] ROW_CONSTANT = WIDTH'(64'd17179869184 - 64'd5726535680);
 
-  function automatic rows_t booth_rows(input logic [15:0] weight [4], input logic [15:0] sample [4]);
-    logic [2:0]  digit;
+  function automatic rows_t booth_rows(input logic [7:0] digit_one [4], input logic [7:0] digit_two [4],
+                                       input logic [7:0] digit_negative [4], input logic [15:0] sample [4]);
     logic        one;
     logic        two;
     logic        negative;
@@ -260,10 +281,9 @@ module che_traj_fit #(
     for (int point = 0; point < 4; point++) begin
       last_negative = 1'b0;
       for (int position = 0; position < 8; position++) begin
-        digit     = {weight[point][2 * position +: 2], (position == 0) ? 1'b0 : weight[point][2 * position - 1]};
-        one       = digit[1] ^ digit[0];
-        two       = (digit == 3'b100) | (digit == 3'b011);
-        negative  = digit[2];
+        one       = digit_one[point][position];
+        two       = digit_two[point][position];
+        negative  = digit_negative[point][position];
         magnitude = ({17{one}} & {sample[point][15], sample[point]}) | ({17{two}} & {sample[point], 1'b0});
         row       = magnitude ^ {17{negative}};
         booth_rows[8 * point + position] = (WIDTH'({~row[16], row[15:0]}) << (2 * position)) |
@@ -307,9 +327,10 @@ module che_traj_fit #(
 
   always_comb begin
     for (int accumulator = 0; accumulator < 4; accumulator++) begin
-      multiply_rows[accumulator] = compress(compress(compress(compress(compress(
-                                     booth_rows(multiply_weight[accumulator / 2], multiply_sample[accumulator % 2]),
-                                     37), 25), 17), 12), 8);
+      multiply_rows[accumulator] = compress(compress(compress(compress(compress(compress(
+                                     booth_rows(multiply_one[accumulator / 2], multiply_two[accumulator / 2],
+                                                multiply_negative[accumulator / 2], multiply_sample[accumulator % 2]),
+                                     37), 25), 17), 12), 8), 6);
     end
   end
 
@@ -347,7 +368,7 @@ module che_traj_fit #(
 
   always_comb begin
     for (int accumulator = 0; accumulator < 4; accumulator++) begin
-      sum_rows[accumulator] = compress(compress(compress(rows_t'(partial[accumulator]), 6), 4), 3);
+      sum_rows[accumulator] = compress(compress(rows_t'(partial[accumulator]), 4), 3);
       total[accumulator]    = sum_rows[accumulator][0] + sum_rows[accumulator][1];
     end
   end

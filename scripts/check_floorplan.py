@@ -116,7 +116,7 @@ for prefix, orient in ORIENTATIONS.items():
     if box.xMin() < core.xMin() or box.yMin() < core.yMin() or box.xMax() > core.xMax() or box.yMax() > core.yMax():
         fail(f"{inst.getName()} lies outside the core")
 if failures:
-    print("\n".join(f"FAIL {message}" for message in failures))
+    print("\n".join(f"FAIL {message}" for _, message in failures))
     sys.exit(1)
 
 boxes = {prefix: inst.getBBox() for prefix, inst in macros.items()}
