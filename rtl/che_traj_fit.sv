@@ -224,6 +224,16 @@ module che_traj_fit #(
     booth_digit = {weight[2 * position +: 2], (position == 0) ? 1'b0 : weight[2 * position - 1]};
   endfunction
 
+  // Digit selects one times the sample for 001, 010, 101 and 110
+  function automatic logic booth_single(input logic [2:0] digit);
+    booth_single = digit[0] ^ digit[1];
+  endfunction
+
+  // Digit selects two times the sample for 011 and 100
+  function automatic logic booth_double(input logic [2:0] digit);
+    booth_double = (digit == 3'b011) | (digit == 3'b100);
+  endfunction
+
   for (genvar point = 0; point < 4; point++) begin : g_operand_weight
     assign operand_weight[0][point] = set_value_weights[16 * point +: 16];
     assign operand_weight[1][point] = set_slope_weights[16 * point +: 16];
@@ -247,8 +257,8 @@ module che_traj_fit #(
     for (int kind = 0; kind < 2; kind++) begin
       for (int point = 0; point < 4; point++) begin
         for (int position = 0; position < 8; position++) begin
-          multiply_one[kind][point][position]      <= booth_digit(operand_weight[kind][point], position) inside {3'b001, 3'b010, 3'b101, 3'b110};
-          multiply_two[kind][point][position]      <= booth_digit(operand_weight[kind][point], position) inside {3'b011, 3'b100};
+          multiply_one[kind][point][position]      <= booth_single(booth_digit(operand_weight[kind][point], position));
+          multiply_two[kind][point][position]      <= booth_double(booth_digit(operand_weight[kind][point], position));
           multiply_negative[kind][point][position] <= booth_digit(operand_weight[kind][point], position) >= 3'b100;
         end
       end
