@@ -115,25 +115,6 @@ module che_freq_interp #(
     end
   end
 
-  // Span 0 loads every window flop, so each window word has its own copy of the arm flag to keep
-  // that select off one high-fanout net. The copies carry keep so that synthesis does not merge them.
-  localparam int WINDOW_WORDS = TAPS + HALF + 1;  // value and slope words of one window
-
-  logic [2*WINDOW_WORDS-1:0] armed_copy;
-  logic [2*WINDOW_WORDS-1:0] window_load;  // span 0 start, per window word
-
-  for (genvar word = 0; word < 2 * WINDOW_WORDS; word++) begin : g_armed_copy
-    (* keep *) always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        armed_copy[word] <= 1'b0;
-      end else if (fit_valid) begin
-        armed_copy[word] <= entry_arm;
-      end
-    end
-
-    assign window_load[word] = armed_copy[word] & fit_valid & fit_branch;
-  end
-
   always_ff @(posedge clk) begin
     if (entry_first) begin
       window_settings <= fit_tag ? record1 : record0;
@@ -313,48 +294,48 @@ module che_freq_interp #(
     .gated_clk   (window1_clock)
   );
 
-  // Window 0 words take selects 0 to TAPS-1 (values) and TAPS to TAPS+HALF (slopes), window 1 the
-  // next WINDOW_WORDS.
   always_ff @(posedge window0_clock) begin
-    for (int position = 0; position < TAPS - 1; position++) begin
-      window_value0[position] <= window_load[position] ? start_value0[position] : window_value0[position+1];
-    end
-    for (int position = 0; position < HALF; position++) begin
-      window_slope0[position] <= window_load[TAPS+position] ? start_slope0[position] : window_slope0[position+1];
-    end
-
-    // A tail span repeats column Cmax at the top.
-    if (window_load[TAPS-1]) begin
-      window_value0[TAPS-1] <= start_value0[TAPS-1];
-    end else if (!dup0_pending) begin
-      window_value0[TAPS-1] <= entry[63:32];
-    end
-    if (window_load[TAPS+HALF]) begin
-      window_slope0[HALF] <= start_slope0[HALF];
-    end else if (!dup0_pending) begin
-      window_slope0[HALF] <= entry[31:0];
+    if (span_zero_start) begin
+      for (int position = 0; position < TAPS; position++) begin
+        window_value0[position] <= start_value0[position];
+      end
+      for (int position = 0; position <= HALF; position++) begin
+        window_slope0[position] <= start_slope0[position];
+      end
+    end else begin
+      for (int position = 0; position < TAPS - 1; position++) begin
+        window_value0[position] <= window_value0[position+1];
+      end
+      for (int position = 0; position < HALF; position++) begin
+        window_slope0[position] <= window_slope0[position+1];
+      end
+      // A tail span repeats column Cmax at the top.
+      if (!dup0_pending) begin
+        window_value0[TAPS-1] <= entry[63:32];
+        window_slope0[HALF]   <= entry[31:0];
+      end
     end
   end
 
   always_ff @(posedge window1_clock) begin
-    for (int position = 0; position < TAPS - 1; position++) begin
-      window_value1[position] <= window_load[WINDOW_WORDS+position] ? start_value1[position]
-                                                                      : window_value1[position+1];
-    end
-    for (int position = 0; position < HALF; position++) begin
-      window_slope1[position] <= window_load[WINDOW_WORDS+TAPS+position] ? start_slope1[position]
-                                                                           : window_slope1[position+1];
-    end
-
-    if (window_load[WINDOW_WORDS+TAPS-1]) begin
-      window_value1[TAPS-1] <= start_value1[TAPS-1];
-    end else if (!dup1_pending) begin
-      window_value1[TAPS-1] <= entry[63:32];
-    end
-    if (window_load[2*WINDOW_WORDS-1]) begin
-      window_slope1[HALF] <= start_slope1[HALF];
-    end else if (!dup1_pending) begin
-      window_slope1[HALF] <= entry[31:0];
+    if (span_zero_start) begin
+      for (int position = 0; position < TAPS; position++) begin
+        window_value1[position] <= start_value1[position];
+      end
+      for (int position = 0; position <= HALF; position++) begin
+        window_slope1[position] <= start_slope1[position];
+      end
+    end else begin
+      for (int position = 0; position < TAPS - 1; position++) begin
+        window_value1[position] <= window_value1[position+1];
+      end
+      for (int position = 0; position < HALF; position++) begin
+        window_slope1[position] <= window_slope1[position+1];
+      end
+      if (!dup1_pending) begin
+        window_value1[TAPS-1] <= entry[63:32];
+        window_slope1[HALF]   <= entry[31:0];
+      end
     end
   end
 
@@ -382,12 +363,8 @@ module che_freq_interp #(
   // PHASE FETCH
   // Phases 0 and 1 of a span come from the head registers. Phase f >= 2 is read in two parts, in the
   // cycles of phase f-2 branch 1 and phase f-1 branch 0, and is used straight from the read data in
-  // phase f branch 0. Port controls are registered, so the next cycle's reads are planned here, from
-  // the registered schedule, or from the window's settings when a span starts.
-  logic       plan_reads;
-  logic [3:0] plan_slot;
-  logic [3:0] start_slot;
-  logic [1:0] plan_class;
+  // phase f branch 0. Port controls are registered, so the next cycle's reads are planned here.
+  logic       next_final;
   logic       fetch_first;
   logic       fetch_second;
   logic [3:0] first_slot;
@@ -397,25 +374,25 @@ module che_freq_interp #(
   logic [7:0] fetch0_address;
   logic [7:0] fetch1_address;
 
-  assign plan_reads   = active & ~final_span & (phase + 5'd3 <= output_settings.dx);
-  assign plan_slot    = phase_slot(phase + 5'd2, output_settings.dx);
-  assign start_slot   = phase_slot(5'd2, window_settings.dx);
-  assign plan_class   = span_start ? window_settings.coef_class : output_settings.coef_class;
-  assign fetch_first  = span_start ? (window_settings.dx >= 5'd3) : plan_reads & ~branch;
-  assign fetch_second = ~span_start & plan_reads & branch;
-  assign first_slot   = span_start ? start_slot : plan_slot;
-  assign second_slot  = plan_slot;
+  assign next_final   = next_in_tail & (next_tail_left == 3'd0);
+  assign fetch_first  = next_active & next_branch & (next_phase + 5'd3 <= next_settings.dx) & ~next_final;
+  assign fetch_second = next_active & ~next_branch & (next_phase != 5'd0) & (next_phase + 5'd2 <= next_settings.dx);
+  assign first_slot   = phase_slot(next_phase + 5'd2, next_settings.dx);
+  assign second_slot  = phase_slot(next_phase + 5'd1, next_settings.dx);
 
   if (TAPS == 8) begin : g_fetch_four
     assign fetch0         = fetch_first | fetch_second;
     assign fetch1         = fetch_first | fetch_second;
-    assign fetch0_address = fetch_first ? {plan_class, first_slot, 2'd0} : {plan_class, second_slot, 2'd2};
-    assign fetch1_address = fetch_first ? {plan_class, first_slot, 2'd1} : {plan_class, second_slot, 2'd3};
+    assign fetch0_address = fetch_first ? {next_settings.coef_class, first_slot, 2'd0}
+                                        : {next_settings.coef_class, second_slot, 2'd2};
+    assign fetch1_address = fetch_first ? {next_settings.coef_class, first_slot, 2'd1}
+                                        : {next_settings.coef_class, second_slot, 2'd3};
   end else begin : g_fetch_three
     assign fetch0         = fetch_second;
     assign fetch1         = fetch_first | fetch_second;
-    assign fetch0_address = {plan_class, second_slot, 2'd1};
-    assign fetch1_address = fetch_first ? {plan_class, first_slot, 2'd0} : {plan_class, second_slot, 2'd2};
+    assign fetch0_address = {next_settings.coef_class, second_slot, 2'd1};
+    assign fetch1_address = fetch_first ? {next_settings.coef_class, first_slot, 2'd0}
+                                        : {next_settings.coef_class, second_slot, 2'd2};
   end
 
   // HEAD LOADER
@@ -659,24 +636,12 @@ module che_freq_interp #(
     end
   end
 
-  // Each operand word has its own copy of the branch select, kept apart from synthesis merging, so
-  // that no one register drives every operand mux.
-  logic [TAPS+1:0] operand_select;
-
-  for (genvar word = 0; word < TAPS + 2; word++) begin : g_operand_select
-    (* keep *) always_ff @(posedge operand_clock) begin
-      operand_select[word] <= branch & ~span_start;
-    end
-  end
-
   for (genvar position = 0; position < TAPS; position++) begin : g_operand_value
-    assign operand_values[32*position +: 32] = operand_select[position] ? window_value1[position]
-                                                                        : window_value0[position];
+    assign operand_values[32*position +: 32] = operand_branch ? window_value1[position] : window_value0[position];
   end
 
   for (genvar position = 0; position < 2; position++) begin : g_operand_slope
-    assign operand_slopes[32*position +: 32] = operand_select[TAPS+position] ? window_slope1[position]
-                                                                               : window_slope0[position];
+    assign operand_slopes[32*position +: 32] = operand_branch ? window_slope1[position] : window_slope0[position];
   end
 
   che_interp_datapath #(

@@ -266,7 +266,10 @@ module che_interp_datapath #(
   // DE-ROTATION TREES
   // Trees 0 to 3 give Hw_i*C + Hw_q*S, Hw_q*C - Hw_i*S and the same with Gw. The sine's digits are
   // negated for the second term of the imaginary parts.
-  logic [14:0] rotated [4];
+  logic [14:0] rotated_first  [4];
+  logic [14:0] rotated_second [4];
+  logic        rotated_carry  [4];
+  logic [14:0] rotated        [4];
 
   for (genvar tree = 0; tree < 4; tree++) begin : g_rotation
     localparam int WIDTH = ROTATION_WIDTH;
@@ -373,10 +376,15 @@ module che_interp_datapath #(
       end
     end
 
-    // The whole add is done here, so that the estimate register's stage only saturates.
+    // The carry out of the dropped bits is taken here and the upper add is left to the estimate
+    // register's stage.
     always_ff @(posedge stage5_clock) begin
-      rotated[tree] <= 15'((g_late[LATE].rows[WIDTH-1:0] + g_late[LATE].rows[2*WIDTH-1:WIDTH]) >> 13);
+      rotated_first[tree]  <= g_late[LATE].rows[WIDTH-1:13];
+      rotated_second[tree] <= g_late[LATE].rows[2*WIDTH-1:WIDTH+13];
+      rotated_carry[tree]  <= 1'((14'(g_late[LATE].rows[12:0]) + 14'(g_late[LATE].rows[WIDTH+12:WIDTH])) >> 13);
     end
+
+    assign rotated[tree] = 15'(({rotated_first[tree], 1'b1} + {rotated_second[tree], rotated_carry[tree]}) >> 1);
   end
 
   // ESTIMATE REGISTER
