@@ -6,3 +6,4 @@ r04_prefix_adders,76eb9d5,global placement,-6.356,-7587.4,0.320,not routed,not r
 r06_global_route_probe,76eb9d5,global route (probe),-8.70,,,30819,not routed,
 r07_abc_target,8e1b1a4 (working tree),global placement,-3.391,-428.4,0.375,not routed,not routed,3286932
 r08_placement_met,9cd55f7,global placement,0.091,0.0,0.422,not routed,not routed,3256802
+r09_interp_second_pass,cfd1a02,global placement,-2.581,-12.4,0.434,not routed,not routed,3276030
