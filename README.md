@@ -18,8 +18,8 @@ interface, both in `doc/`.
 ## Status
 
 The design is placed and meets its slow-corner timing at placement. It is not routed and not
-signed off. Figures come from commit `9cd55f7` (RTL, constraints and flow) and the runs named
-below; runs are listed in `runs/runs.csv`.
+signed off. Figures come from commit `9cd55f7`, whose RTL, constraints and flow are those of this
+commit, and the runs named below; runs are listed in `runs/runs.csv`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -46,6 +46,10 @@ Closed:
 
 Open:
 
+- Placement margin: the SRAM read registers are free to move, and in run r09 (the interpolator's
+  second pass, taken back out) placement pulled bank 4's registers away from the macro for a
+  2.58 ns miss on paths without logic. They need a fence or a pre-placement in front of their
+  data pins.
 - Size: 74,480 cells against the planned 36,000. The fit (about 35,800 cells with its weight
   engine) and the interpolator (about 23,500) are each about three times their estimates. TAPS 4
   would save about 5,600 cells but breaks the fit's catch-up at Dx 6, so TAPS stays at 6
