@@ -5,7 +5,7 @@ Hagen-CHE takes the FFT output of both antenna branches as one stream of
 carrier samples and returns one channel estimate per carrier and branch. A
 byte-wide register ring on its own clock programs it. This note gives what is
 seen at the ports and registers. The arithmetic behind each estimate is in
-the plan (doc/plan.rst).
+the Hagen-CHE plan and specification.
 
 Ports
 -----
@@ -150,6 +150,14 @@ in_carrier are ignored while in_valid is low.
 The block counts carriers and branches itself and checks in_carrier and
 in_branch against its count.
 
+Symbols may follow back to back while Dx stays the same or grows. When a
+symbol has a smaller Dx than the symbol before it, the source must leave at
+least TAPS*(Dx_old - Dx_new) cycles with in_valid low between the last
+sample of the previous symbol and the new in_symbol_start (72 cycles at
+TAPS 6 from 8K PP7 to 8K PP5). TAPS is read from INFO. With that gap the
+whole tail of the previous symbol leaves and no error is set. The plan
+derives the figure (Output order and timing).
+
 Estimate output
 ---------------
 
@@ -277,7 +285,7 @@ unknown or read-only addresses are ignored.
      - meaning
    * - 0
      - CORE_RESET
-     - the core is in reset or has not yet received the register map
+     - the core is in reset or still needs the register map
    * - 1
      - WRITE_PENDING
      - a core-bound write is held and not yet applied
@@ -333,19 +341,53 @@ through a two-flop synchronizer in its own domain and in the other domain.
 
 While core_rst_n is active or its release is being synchronized, in_ samples
 are ignored and est_valid is low. The core's settings return to their reset
-values and its error flags clear. After the release the ring node sends the
-whole register map to the core again, and the core accepts no in_symbol_start
-until it has received it. The first symbol then starts with a restart, so
-stored observations are kept but not used. A core-bound write held when the
-core reset asserts is dropped, and RESET_ERR is set.
+values and its error flags clear. The core then needs the whole register map
+again and accepts no in_symbol_start until it has received it. The first
+symbol after that starts with a restart, so stored observations are kept
+but not used. A core-bound write held when the core reset asserts is dropped, or
+applied already when it is a memory write that has reached its SRAM port,
+and RESET_ERR is set. SRAM contents survive a core reset, so the
+coefficients and the continual-pilot table need not be loaded again, except
+a word whose write was reported lost.
+
+The core reset sets a map-needed level in the core, and only the arrival of
+the whole map clears it. The ring node sees the level through a
+synchronizer and sends the whole map whenever the level is set, the core
+reset is released in the ring domain and no core-bound transfer is running.
+This includes the time just after its own reset. After a reset of either
+side it first waits two ring_clk cycles, so that the level has settled. It
+never sends the map while the level is clear. CORE_RESET reads 1 from the
+core reset until the node has seen the map taken. Core-bound writes are
+refused while it is set.
 
 While ring_rst_n is active, and for two ring_clk cycles after its release,
 ring bytes are neither taken nor forwarded. The register map returns to its
-reset values, while the core runs on with the settings it holds. The next
-register write then sends the whole image, so the host must rewrite every
-register after a ring reset. A core-bound write in flight when the ring
-reset asserts has either been applied by the core already or is dropped on
-both sides.
+reset values. A core that holds its map runs on with the settings it holds,
+and the next register write sends the whole image, so the host must rewrite
+every register after a ring reset. A core-bound write in flight when the
+ring reset asserts has either been applied by the core already or is
+dropped on both sides.
+
+The two resets may be released in either order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - core_rst_n released before ring_rst_n
+     - the core waits with CORE_RESET set, and after the ring reset the
+       node sends the map with the ring's reset values
+   * - ring_rst_n released before core_rst_n
+     - writes are refused with RESET_ERR, and the node sends the map once
+       the core reset is released
+   * - ring reset during the map transfer, map not yet taken by the core
+     - the transfer is dropped, and after the ring reset the node sends the
+       map again, with the ring's reset values
+   * - ring reset during the map transfer, map already taken by the core
+     - nothing is sent again, and the core runs on with the map it took
+   * - ring reset alone while the core holds its map
+     - nothing is sent, and the core keeps its settings
 
 Both transfers (settings and memory writes to the core, status to the ring)
 have both ends and their held data cleared by either reset. A reset of
@@ -389,8 +431,9 @@ Outcomes where requests meet
      - MODE_ERR set. No estimate, observation or Doppler update comes from
        the symbol, its samples are ignored, and the next supported symbol
        starts with a restart
-   * - Dx shrinks at a symbol start and a span of the new symbol falls due
-       while the previous tail is leaving
+   * - Dx shrinks at a symbol start with fewer idle cycles than Carrier
+       input asks, and a span of the new symbol falls due while the
+       previous tail is leaving
      - the rest of the tail is dropped and STREAM_ERR is set
    * - in_ samples before the first symbol start after a reset
      - ignored, no error

@@ -9,7 +9,7 @@ by ``core_clk`` at 91.43 MHz (10.937 ns) with a register ring on ``ring_clk`` at
 symbol's continual pilots and the interpolation coefficients.
 
 The ports, the ring protocol, the register map and the outcome of every
-conflict are in the interface specification (doc/interface.rst). This note
+conflict are in the Hagen-CHE interface. This note
 defines the arithmetic exactly, so that the reference model in ``model/`` and
 the RTL agree bit for bit, and derives the pipeline, the memories, the clocks
 and the floorplan.
@@ -124,11 +124,35 @@ Column c is carrier k = c*Dx, for c = 0 to Cmax = Kmax/Dx, so there are at
 most 577 columns. Column c spans carriers c*Dx to c*Dx+Dx-1 for the frequency
 interpolator, and column Cmax spans Kmax alone.
 
-In a data symbol with index l, column c carries a scattered pilot when
-c mod Dy equals l mod Dy. The two edge columns 0 and Cmax carry a pilot in
-every data symbol. Interior column c belongs to phase p = c mod Dy, and all
-columns of a phase share their observation times. P2 and frame-closing
+Interior column c belongs to phase p = c mod Dy, except in 8K extended
+carrier mode, where p = (c - 48/Dx) mod Dy. In a data symbol with index l,
+an interior column carries a scattered pilot when its phase equals l mod Dy,
+and all columns of a phase share their observation times. The two edge
+columns 0 and Cmax carry a pilot in every data symbol. P2 and frame-closing
 symbols are estimated like data symbols but add no observation.
+
+The extended-mode phase follows ETSI EN 302 755 (section on scattered pilot
+locations), which places a pilot where (k - Kext) mod (Dx*Dy) equals
+Dx*(l mod Dy), with Kext = 48 in 8K. Of the supported 8K patterns only PP7
+moves, because 48/Dx = 2 is not a multiple of Dy = 4 there. In PP4, PP5 and
+PP6 the offset 48/Dx is a multiple of Dy, and normal-carrier modes have no
+offset.
+
+.. list-table:: Scattered pilots in 8K extended mode
+   :header-rows: 1
+
+   * - pattern
+     - l mod Dy
+     - first scattered pilots, carriers (columns)
+   * - PP7
+     - 0
+     - 48, 144, 240 (2, 6, 10)
+   * - PP7
+     - 2
+     - 0, 96, 192 (0, 4, 8)
+   * - PP5
+     - 0
+     - 0, 48, 96 (0, 4, 8)
 
 Reference sequence
 ------------------
@@ -184,8 +208,10 @@ is entry n = 3*(2*c + b) + s, in bank n mod 7 at address n div 7. The three
 slots of one column and branch are therefore in three different banks and
 are read in one cycle.
 
-The fit keeps a record for each phase p = 0 to 15 and one for each edge
-column (E0 for column 0, E1 for column Cmax). A record holds the newest slot
+The fit keeps a record for each column phase p = 0 to 15, as defined in
+the section Pilot columns, and one for each edge column (E0 for column 0, E1
+for column Cmax). In 8K extended PP7, interior column c therefore uses the
+record of phase (c - 2) mod 4. A record holds the newest slot
 (0 to 2), the valid count (0 to 3) and the symbol time of each slot (8 bits).
 
 The symbol time t is an 8-bit counter that advances at every accepted symbol
@@ -307,13 +333,26 @@ per cycle with no gap. This holds with or without gaps in in_valid, and it
 holds for every span of every supported symbol.
 
 Because the latency is constant and a symbol's spans complete at least 2*Dx
-input cycles apart, spans never overlap inside a symbol. Across a symbol
-start they do not overlap either when Dx does not shrink, since span 0 of the
-next symbol completes at least 2*(TAPS/2*Dx + 1) samples after the last
-column of the previous one. Back-to-back 8K extended PP7 symbols therefore
-leave no idle output cycle. When Dx shrinks at a symbol start, the source
-must leave enough idle cycles, or the tail is cut as the interface
-specification states.
+input cycles apart, spans never overlap inside a symbol.
+
+Across a symbol start, let the last sample of the previous symbol (column
+Cmax, branch 1) be on in_ in cycle T, and the first sample of the next
+symbol in cycle S. The tail of the previous symbol then leaves in cycles
+T + 14 to T + 14 + 2*(TAPS/2*Dx_old + 1) - 1 = T + TAPS*Dx_old + 15. Span 0
+of the next symbol completes with column TAPS/2, whose branch 1 sample is
+sample TAPS*Dx_new + 1 of the symbol (counting from 0), so its first
+estimate is due in cycle S + TAPS*Dx_new + 15 at the earliest. The two never
+meet when
+
+* S - T - 1 >= TAPS*(Dx_old - Dx_new)
+
+that is, when the source leaves at least TAPS*(Dx_old - Dx_new) cycles with
+in_valid low between the two symbols. Gaps in the new symbol before its
+column TAPS/2 add to this margin. When Dx does not shrink no gap is needed,
+so back-to-back 8K extended PP7 symbols leave no idle output cycle. From 8K
+PP7 to 8K PP5 at TAPS 6 the gap is 6*(24 - 12) = 72 cycles. With a shorter
+gap, span 0 of the new symbol falls due while the tail is leaving, and the
+tail is cut as the interface specification states.
 
 Symbol settings
 ---------------
@@ -507,6 +546,48 @@ acknowledged back. Each reset is released in its own domain by che_reset_sync
 and also synchronized into the other domain, so that both ends of every
 transfer and its held data are cleared together.
 
+The core keeps a map-needed level. A core reset sets it, and only the
+arrival of the whole register map clears it. The level reaches the ring
+domain through a two-flop synchronizer that only the core reset clears, so
+a ring reset never changes what the ring node sees of it. Whenever the ring
+node sees the level set, no transfer is running and the core reset is
+released in the ring domain, it sends the whole map. It never sends the map
+while the level is clear, because that would replace the settings of a
+running core with the ring's reset values. After a reset of either side the
+node waits two ring_clk cycles before it sends the map. A map taken by the
+core just before a ring reset has then come through the synchronizer, even
+when its first stage resolved late. STATUS.CORE_RESET is set while the
+synchronized level is set and the node has not yet seen the map
+acknowledged.
+
+The level gives these outcomes:
+
+* Core reset released before the ring reset. The core waits with the level
+  set. When its own reset is released, the ring node sends the map, with the
+  ring's reset values.
+* Ring reset released before the core reset. Writes are refused while
+  CORE_RESET is set. The node sends the map once the core reset is released
+  in the ring domain.
+* Ring reset during the map transfer. The transfer is cleared on both sides.
+  If the core had not taken the map, the level is still set and the node
+  sends the map again after the ring reset. If it had, the level is clear,
+  nothing is sent, and the core runs on with the map it took.
+* Ring reset alone while the core runs. The level is clear, so the core
+  keeps its settings.
+
+A core reset must never corrupt an SRAM word, in particular the ring-loaded
+continual-pilot table and coefficients. Every SRAM input pin therefore
+changes only just after a core_clk rising edge, in reset entry too. The
+core reset synchronizer gives a second reset, registered at the first
+core_clk edge after the core reset asserts and released with the first one.
+From that edge it holds the chip select of every port in use inactive, and it
+is the only reset of the flops that drive SRAM address, data, mask, write
+enable and chip select pins. The access at the first edge after the
+assertion is therefore still a complete one, and no pin changes between
+edges. Note that a ring write to the coefficient or Doppler memory that
+has reached its port by then is applied, although RESET_ERR reports it as
+lost. In scan_mode this reset also comes straight from core_rst_n.
+
 In mode ``shift`` both clocks run at 25 MHz with scan_en and scan_mode high.
 In scan_mode the reset synchronizers pass the reset port through, and the
 clock gates (sky130_fd_sc_hd__sdlclkp through che_clock_gate) are opened by
@@ -567,7 +648,9 @@ threshold minus one.
 ECO 2 (fit rounding). The fit format stage rounds half up and saturates:
 H = sat16((acc + 2048) >>> 12), and the same for G. The base design keeps at
 least 7.5 ns of setup slack at the slow corner on this stage for the
-rounding carry.
+rounding carry. The rounding bit acc[11] and the guard bits acc[33:28] of the
+four accumulators are kept in flip-flops through synthesis, and a netlist
+check confirms them in the synthesized, placed and routed databases.
 
 Both changes are scripts on the routed database of the revision before them.
 Revision eco1 is the base with ECO 1, and revision eco2 is eco1 with ECO 2.

@@ -137,6 +137,14 @@ class Mode:
         return 48 if self.fft == 3 and not self.extended else 0
 
     @property
+    def pilot_origin(self):
+        # extended-mode pilots count from Kext = 48, so the phase starts 48/Dx columns in
+        return 48 // self.dx if self.fft == 3 and self.extended else 0
+
+    def column_phase(self, column):
+        return (column - self.pilot_origin) % self.dy
+
+    @property
     def boost_reciprocal(self):
         return BOOST_RECIPROCAL[self.pattern]
 
@@ -375,7 +383,7 @@ class Symbol:
             return False
         if column == 0 or column == self.mode.cmax:
             return True
-        return column % self.mode.dy == self.mode.index % self.mode.dy
+        return self.mode.column_phase(column) == self.mode.index % self.mode.dy
 
 
 # CORE
@@ -397,8 +405,10 @@ class HagenChe:
         self.symbol_count = 0
         self.time = 0
         self.in_reset = False
+        self.ring_in_reset = False
         self.ready_cycle = 0
         self.release_cycle = None
+        self.settings_unknown = False
         self.reset_core_state()
 
     def reset_core_state(self):
@@ -428,6 +438,8 @@ class HagenChe:
     # RING SIDE
     def write_effect(self, address, data):
         if address in REGISTER_FIELDS or address == STATUS_CLEAR:
+            if self.settings_unknown:
+                return True
             registers = dict(self.ring_map)
             if address in REGISTER_FIELDS:
                 registers[address] = data & REGISTER_FIELDS[address][0]
@@ -443,8 +455,10 @@ class HagenChe:
             mask, _ = REGISTER_FIELDS[address]
             self.ring_map[address] = data & mask
             self.settings = Settings.from_map(self.ring_map)
+            self.settings_unknown = False
         elif address == STATUS_CLEAR:
             self.settings = Settings.from_map(self.ring_map)
+            self.settings_unknown = False
             for bit, name in ((STREAM_ERR_BIT, 'stream_error'), (MODE_ERR_BIT, 'mode_error')):
                 if data & bit and getattr(self, name):
                     setattr(self, name, False)
@@ -464,8 +478,25 @@ class HagenChe:
             self.doppler_memory[address & 0x3F] = data & 0xFFFFFFFF
 
     def ring_reset(self, cycle):
+        # A ring reset while the map may be on its way leaves the core with either the map that was sent
+        # or, after the ring's release, the reset map. Only a register write settles which.
+        waiting = not self.in_reset and cycle < self.ready_cycle
+        if waiting and Settings.from_map(reset_map()) != self.settings:
+            self.settings_unknown = True
+            self.note(cycle, 'ring reset during the map transfer, core settings unknown')
         self.ring_map = reset_map()
+        self.ring_in_reset = True
         self.note(cycle, 'ring reset, core keeps its settings')
+
+    def ring_release(self, cycle):
+        # The map that a waiting core still needs is sent after the release, as fast as a write frame.
+        self.ring_in_reset = False
+        if self.in_reset or cycle >= self.ready_cycle:
+            return
+        if self.ready_cycle == math.inf:
+            self.ready_cycle = cycle + FRAME_BOUND['W']
+        else:
+            self.ready_cycle = max(self.ready_cycle, cycle + FRAME_BOUND['W'])
 
     def status(self, cycle):
         value = 0
@@ -496,10 +527,12 @@ class HagenChe:
         self.reset_core_state()
 
     def core_release(self, cycle):
+        # A core released into a ring reset waits for the ring's release before the map is sent.
         self.in_reset = False
-        self.ready_cycle = cycle + MAP_RESEND_BOUND
+        self.ready_cycle = math.inf if self.ring_in_reset else cycle + MAP_RESEND_BOUND
         self.release_cycle = cycle
         self.settings = Settings.from_map(self.ring_map)
+        self.settings_unknown = False
 
     # CARRIER INPUT
     def step(self, cycle, valid, start, branch, carrier, mode_word, sample_i, sample_q):
@@ -524,6 +557,8 @@ class HagenChe:
         self.take_sample(cycle, symbol, branch, carrier, sample_i, sample_q)
 
     def accept_start(self, cycle, mode_word):
+        if self.settings_unknown:
+            raise TimingHazard('cycle %d: symbol start while the core may hold either register map' % cycle)
         previous = self.symbol
         if previous is not None and not previous.finished:
             previous.stream_error = True
@@ -626,7 +661,7 @@ class HagenChe:
             return 'E0'
         if column == symbol.mode.cmax:
             return 'E1'
-        return column % symbol.mode.dy
+        return symbol.mode.column_phase(column)
 
     def fit(self, symbol, column):
         record = self.records[self.record_key(symbol, column)]
@@ -832,6 +867,8 @@ def run(config, stim, events, taps=TAPS, eco1=False, eco2=False):
                     model.core_release(cycle)
             elif kind == 'RR' and args[0] == 1:
                 model.ring_reset(cycle)
+            elif kind == 'RR' and args[0] == 0:
+                model.ring_release(cycle)
         if cycle < len(stim):
             model.step(cycle, *stim[cycle])
     check_windows(model, windows, intervals)

@@ -7,7 +7,7 @@ from che_model import (BOOST_RECIPROCAL, PHASOR_COS, PHASOR_SIN, Mode, fit_colum
                        make_mode, pilot_bit, prbs_sequence)
 from channel import coefficient_writes
 
-PP2, PP4, PP7 = 1, 3, 6
+PP2, PP4, PP5, PP7 = 1, 3, 4, 6
 
 
 def flat_symbol(mode_word, gaps=None, level=(400, -200)):
@@ -45,6 +45,84 @@ class ReferenceSequence(unittest.TestCase):
             self.assertEqual(pilot_bit(small, carrier), sequence[carrier])
         inverted = Mode(make_mode(3, PP4, pn=1))
         self.assertEqual(pilot_bit(inverted, 0), 1 - sequence[48])
+
+
+class ScatteredPilots(unittest.TestCase):
+    # Carriers from (k - Kext) mod (Dx*Dy) = Dx*(l mod Dy), Kext = 48 in 8K extended mode
+    def pilot_carriers(self, mode_word, top):
+        model = che_model.HagenChe()
+        mode = Mode(mode_word)
+        symbol = che_model.Symbol(ordinal=0, start_cycle=0, mode=mode, settings=None, time=0, restart=False,
+                                  fit_order=0, ici_order=0, doppler_class=0, pairs=False, continual={})
+        carriers = [column * mode.dx for column in range(mode.cmax + 1)
+                    if symbol.is_pilot_column(column) and column * mode.dx <= top]
+        records = {model.record_key(symbol, column) for column in range(1, mode.cmax)
+                   if symbol.is_pilot_column(column)}
+        return carriers, records
+
+    def test_pp7_8k_extended(self):
+        expected = {0: [0, 48, 144, 240], 1: [0, 72, 168], 2: [0, 96, 192], 3: [0, 24, 120, 216]}
+        for index, carriers in expected.items():
+            found, records = self.pilot_carriers(make_mode(3, PP7, extended=1, index=index), 240)
+            self.assertEqual(found, carriers, index)
+            self.assertEqual(records, {index % 4}, index)
+
+    def test_pp7_8k_normal_unchanged(self):
+        found, records = self.pilot_carriers(make_mode(3, PP7, extended=0, index=0), 240)
+        self.assertEqual(found, [0, 96, 192])
+        self.assertEqual(records, {0})
+
+    def test_pp5_8k_extended_unchanged(self):
+        expected = {0: [0, 48, 96, 144], 1: [0, 12, 60, 108], 2: [0, 24, 72, 120], 3: [0, 36, 84, 132]}
+        for index, carriers in expected.items():
+            found, records = self.pilot_carriers(make_mode(3, PP5, extended=1, index=index), 144)
+            self.assertEqual(found, carriers, index)
+            self.assertEqual(records, {index % 4}, index)
+
+    def test_edges_in_every_data_symbol(self):
+        for index in range(4):
+            mode = Mode(make_mode(3, PP7, extended=1, index=index))
+            symbol = che_model.Symbol(ordinal=0, start_cycle=0, mode=mode, settings=None, time=0, restart=False,
+                                      fit_order=0, ici_order=0, doppler_class=0, pairs=False, continual={})
+            self.assertTrue(symbol.is_pilot_column(0))
+            self.assertTrue(symbol.is_pilot_column(mode.cmax))
+            self.assertEqual(mode.cmax * mode.dx, 6912)
+
+
+class ResetOrder(unittest.TestCase):
+    def test_core_released_before_ring(self):
+        model = che_model.HagenChe()
+        model.core_reset(100)
+        model.ring_reset(150)
+        model.core_release(200)
+        self.assertEqual(model.status(2500) & 1, 1)
+        with self.assertRaises(che_model.TimingHazard):
+            model.step(2500, 1, 1, 0, 0, make_mode(0, PP4), 0, 0)
+        model.ring_release(3000)
+        self.assertEqual(model.status(3000 + che_model.FRAME_BOUND['W'] - 1) & 1, 1)
+        self.assertEqual(model.status(3000 + che_model.FRAME_BOUND['W']) & 1, 0)
+
+    def test_ring_reset_during_map_transfer(self):
+        model = che_model.HagenChe()
+        model.ring_write(-1, che_model.CENTRING, 5)
+        model.core_reset(100)
+        model.core_release(200)
+        model.ring_reset(230)
+        model.ring_release(330)
+        with self.assertRaises(che_model.TimingHazard):
+            model.accept_start(2000, make_mode(0, PP4))
+        model.ring_write(1500, che_model.CENTRING, 5)
+        model.accept_start(2000, make_mode(0, PP4))
+        self.assertEqual(model.symbol.settings.centring, 5)
+
+    def test_ring_reset_alone_keeps_settings(self):
+        model = che_model.HagenChe()
+        model.ring_write(-1, che_model.CENTRING, 5)
+        model.ring_reset(100)
+        model.ring_release(200)
+        self.assertEqual(model.status(300) & 1, 0)
+        model.accept_start(300, make_mode(0, PP4))
+        self.assertEqual(model.symbol.settings.centring, 5)
 
 
 class Phasor(unittest.TestCase):

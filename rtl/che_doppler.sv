@@ -2,6 +2,7 @@
 module che_doppler (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sram_rst_n,         // registered core reset for the memory port registers
   input  logic        test_enable,
 
   input  logic        samp_valid,
@@ -225,8 +226,8 @@ module che_doppler (
   logic [7:0]  port_address;
   logic [31:0] port_data;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge sram_rst_n) begin
+    if (!sram_rst_n) begin
       port_enable  <= 1'b0;
       port_write   <= 1'b0;
       mw_done_cp   <= 1'b0;
@@ -279,6 +280,7 @@ module che_doppler (
   // Port 1 is not used, and its read data is left open.
   che_sram_256x32 u_mem (
     .clk         (clk),
+    .rst_n       (sram_rst_n),
     .enable0     (port_enable),
     .write0      (port_write),
     .address0    (port_address),

@@ -2,6 +2,7 @@
 module che_fit_weights (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sram_rst_n,         // registered core reset for the set queue, which steers replay reads
   input  logic        test_enable,
 
   // SYMBOL
@@ -9,7 +10,7 @@ module che_fit_weights (
   input  logic        sym_restart,
   input  logic        sym_valid,          // cycle S+3, fields below held for the symbol
   input  logic [1:0]  sym_type,
-  input  logic [3:0]  sym_index,          // l mod 16 is enough for every Dy
+  input  logic [3:0]  sym_pilot_phase,    // mod 16 is enough for every Dy
   input  logic [4:0]  sym_dy,
   input  logic [9:0]  sym_cmax,
   input  logic [1:0]  sym_boost,
@@ -37,7 +38,7 @@ module che_fit_weights (
   logic       data_symbol;
 
   assign dy_mask     = 4'(sym_dy - 5'd1);
-  assign pilot_phase = sym_index & dy_mask;
+  assign pilot_phase = sym_pilot_phase & dy_mask;
   assign data_symbol = sym_type == 2'd0;
 
   always_ff @(posedge clk) begin
@@ -66,7 +67,9 @@ module che_fit_weights (
   end
 
   // PHASE RECORDS
-  // Records 0 to 15 are the phases, 16 is E0 and 17 is E1.
+  // Records 0 to 15 are kept by c mod Dy, 16 is E0 and 17 is E1. In 8K extended mode the column phase
+  // is (c - 48/Dx) mod Dy, so the pilot phase is moved by 48/Dx instead. The records then pair the same
+  // columns, because a change of mode restarts them.
   logic       record_clock;
   logic [1:0] record_newest [18];
   logic [1:0] record_count [18];
@@ -845,8 +848,8 @@ module che_fit_weights (
     assign queue_slope_weights[entry] = slope_weights;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge sram_rst_n) begin
+    if (!sram_rst_n) begin
       queue_count <= 2'd0;
       queue_head  <= 2'd0;
       queue_tail  <= 2'd0;

@@ -4,6 +4,7 @@ module che_freq_interp #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sram_rst_n,         // registered core reset for the memory port registers
   input  logic        test_enable,
 
   // SYMBOL RECORD
@@ -350,6 +351,7 @@ module che_freq_interp #(
 
   che_sram_256x32 u_coef (
     .clk         (clk),
+    .rst_n       (sram_rst_n),
     .enable0     (port0_enable),
     .write0      (port0_write),
     .address0    (port0_address),
@@ -441,8 +443,8 @@ module che_freq_interp #(
 
   assign next_write = mw_valid & ~mw_target & ~fetch0 & ~loader_issue[0] & ~mw_done_coef & ~write_recent;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge sram_rst_n) begin
+    if (!sram_rst_n) begin
       port0_enable <= 1'b0;
       port0_write  <= 1'b0;
       port1_enable <= 1'b0;

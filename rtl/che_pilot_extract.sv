@@ -2,6 +2,7 @@
 module che_pilot_extract (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sram_rst_n,         // registered core reset for the flops that drive SRAM pins
 
   // CARRIER INPUT
   input  logic        in_valid,
@@ -46,7 +47,7 @@ module che_pilot_extract (
   output logic [2:0]  sym_pattern,
   output logic        sym_extended,
   output logic [1:0]  sym_type,
-  output logic [5:0]  sym_index,
+  output logic [3:0]  sym_pilot_phase,    // (l + 48/Dx) mod 16 in 8K extended, else l mod 16
   output logic        sym_pn,
   output logic [4:0]  sym_dx,
   output logic [4:0]  sym_dy,
@@ -118,7 +119,9 @@ module che_pilot_extract (
   endfunction
 
   // INPUT REGISTER
-  // The mode is checked on its way in, so that a start is accepted from registered bits alone.
+  // The mode is checked on its way in, so that a start is accepted from registered bits alone. The valid
+  // bit, the state and the symbol strobes reach the bank selects and addresses through logic, so they take
+  // the registered reset and never change between clock edges.
   logic        input_valid;
   logic [11:0] input_i;
   logic [11:0] input_q;
@@ -128,8 +131,8 @@ module che_pilot_extract (
   logic [15:0] input_mode;
   logic        input_supported;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge sram_rst_n) begin
+    if (!sram_rst_n) begin
       input_valid <= 1'b0;
     end else begin
       input_valid <= in_valid;
@@ -158,6 +161,7 @@ module che_pilot_extract (
   logic [12:0] mode_kmax;
   logic [9:0]  mode_cmax;
   logic        mode_offset;
+  logic [3:0]  mode_pilot_origin;   // 48/Dx in 8K extended
 
   assign mode_fft      = input_mode[2:0];
   assign mode_pattern  = input_mode[5:3];
@@ -196,6 +200,13 @@ module che_pilot_extract (
       {3'b111, 5'd24}: mode_cmax = 10'd288;
       default:         mode_cmax = 10'd0;
     endcase
+  end
+
+  always_comb begin
+    mode_pilot_origin = 4'd0;
+    if (mode_extended && mode_fft == 3'd3) begin
+      mode_pilot_origin = (mode_dx == 5'd24) ? 4'd2 : 4'd4;
+    end
   end
 
   // SYMBOL CONTROL
@@ -241,9 +252,18 @@ module che_pilot_extract (
   assign restart = ~history_ok | cut | (input_mode[6:0] != {sym_extended, sym_pattern, sym_fft}) |
                    (set_centring != sym_centring);
 
+  always_ff @(posedge clk or negedge sram_rst_n) begin
+    if (!sram_rst_n) begin
+      state <= IDLE;
+    end else if (start_taken) begin
+      state <= input_supported ? RUN : IDLE;
+    end else if (last_sample) begin
+      state <= DONE;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state       <= IDLE;
       history_ok  <= 1'b0;
       symbol_time <= 8'd0;
       symbol_tag  <= 1'b0;
@@ -255,12 +275,6 @@ module che_pilot_extract (
       end
       if (start_accept) begin
         symbol_tag <= ~symbol_tag;
-      end
-
-      if (start_taken) begin
-        state <= input_supported ? RUN : IDLE;
-      end else if (last_sample) begin
-        state <= DONE;
       end
 
       if (start_taken) begin
@@ -295,7 +309,7 @@ module che_pilot_extract (
       sym_pattern    <= mode_pattern;
       sym_extended   <= mode_extended;
       sym_type       <= mode_type;
-      sym_index      <= input_mode[15:10];
+      sym_pilot_phase <= input_mode[13:10] + mode_pilot_origin;
       sym_pn         <= mode_pn;
       sym_dx         <= mode_dx;
       sym_dy         <= mode_dy;
@@ -320,8 +334,8 @@ module che_pilot_extract (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge sram_rst_n) begin
+    if (!sram_rst_n) begin
       sym_begin <= 1'b0;
       sym_valid <= 1'b0;
     end else begin

@@ -3,11 +3,13 @@ module che_reset_sync (
   input  logic clk,
   input  logic rst_n_in,     // asynchronous, active low
   input  logic scan_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic rst_n_edge    // asserted at the first clk edge after rst_n_in falls, released with rst_n_out
 );
 
   logic first_stage;
   logic second_stage;
+  logic edge_stage;
 
   always_ff @(posedge clk or negedge rst_n_in) begin
     if (!rst_n_in) begin
@@ -19,7 +21,14 @@ module che_reset_sync (
     end
   end
 
+  // No reset here, so that this copy falls only at a clock edge. It samples the first stage like the second
+  // one does, and is therefore released in the same cycle.
+  always_ff @(posedge clk) begin
+    edge_stage <= first_stage;
+  end
+
   // Scan controls every reset from the port, so the synchronizer is bypassed in test mode.
-  assign rst_n_out = scan_mode ? rst_n_in : second_stage;
+  assign rst_n_out  = scan_mode ? rst_n_in : second_stage;
+  assign rst_n_edge = scan_mode ? rst_n_in : edge_stage;
 
 endmodule

@@ -310,12 +310,16 @@ module che_ring_node #(
   end
 
   // CORE READINESS
-  // settings_loaded rises once after each core reset, and its synchronizer is
-  // cleared by the core reset only, so a ring reset alone keeps the core ready.
-  logic loaded_in_ring;
-  logic image_flight;
-  logic image_sent;
-  logic start_image;
+  // settings_loaded is low while the core needs the register map. A core reset clears it and only an
+  // image taken by the core sets it. Its synchronizer is cleared by the core reset only, so that a ring
+  // reset alone never shows a running core as needing the map. After a link reset the node waits two
+  // cycles before it sends the map, so that an image taken just before a ring reset has come through
+  // the synchronizer even when its first stage resolved late.
+  logic       loaded_in_ring;
+  logic [1:0] level_settle;
+  logic       image_flight;
+  logic       image_sent;
+  logic       start_image;
 
   che_sync u_loaded_sync (
     .clk   (ring_clk),
@@ -324,8 +328,16 @@ module che_ring_node #(
     .q     (loaded_in_ring)
   );
 
+  always_ff @(posedge ring_clk or negedge ring_link_rst_n) begin
+    if (!ring_link_rst_n) begin
+      level_settle <= 2'b00;
+    end else begin
+      level_settle <= {level_settle[0], 1'b1};
+    end
+  end
+
   assign core_ready  = loaded_in_ring | image_sent;
-  assign start_image = core_rst_n_ring & ~core_ready & ~link_busy & ~image_flight;
+  assign start_image = core_rst_n_ring & level_settle[1] & ~core_ready & ~link_busy & ~image_flight;
 
   // WRITE TRANSFER, RING END
   logic        request_toggle;

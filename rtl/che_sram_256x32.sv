@@ -1,6 +1,7 @@
 // Dual-port view of a 256x32 SRAM macro, read-write port 0 and read port 1, with registered read data.
 module che_sram_256x32 (
   input  logic        clk,
+  input  logic        rst_n,        // registered core reset, selects held off while low
   input  logic        enable0,      // port 0 access in this cycle
   input  logic        write0,       // port 0 write when enabled, else read
   input  logic [7:0]  address0,
@@ -19,14 +20,14 @@ module che_sram_256x32 (
   // MACRO
   sky130_sram_1kbyte_1rw1r_32x256_8 u_sram (
     .clk0   (clk),
-    .csb0   (~enable0),
+    .csb0   (~(enable0 & rst_n)),
     .web0   (~write0),
     .wmask0 (4'b1111),
     .addr0  (address0),
     .din0   (write_data0),
     .dout0  (macro_dout0),
     .clk1   (clk),
-    .csb1   (~enable1),
+    .csb1   (~(enable1 & rst_n)),
     .addr1  (address1),
     .dout1  (macro_dout1)
   );

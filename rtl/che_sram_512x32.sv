@@ -1,6 +1,7 @@
 // Single-port view of a 512x32 SRAM macro with its read data registered beside the macro.
 module che_sram_512x32 (
   input  logic        clk,
+  input  logic        rst_n,       // registered core reset, select held off while low
   input  logic        enable,      // access in this cycle
   input  logic        write,       // write when enabled, else read
   input  logic [8:0]  address,
@@ -16,7 +17,7 @@ module che_sram_512x32 (
   // Port 1 is not used, so its select is tied off and its address tied low.
   sky130_sram_2kbyte_1rw1r_32x512_8 u_sram (
     .clk0   (clk),
-    .csb0   (~enable),
+    .csb0   (~(enable & rst_n)),
     .web0   (~write),
     .wmask0 (4'b1111),
     .addr0  (address),

@@ -4,6 +4,7 @@ module che_traj_fit #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sram_rst_n,         // registered core reset for the flops behind the replay reads
   input  logic        test_enable,
 
   // SYMBOL RECORD
@@ -11,7 +12,7 @@ module che_traj_fit #(
   input  logic        sym_valid,
   input  logic        sym_restart,
   input  logic [1:0]  sym_type,
-  input  logic [3:0]  sym_index,          // l mod 16
+  input  logic [3:0]  sym_pilot_phase,    // record phase of the pilot columns, mod 16
   input  logic [4:0]  sym_dy,
   input  logic [9:0]  sym_cmax,
   input  logic [1:0]  sym_boost,
@@ -64,12 +65,13 @@ module che_traj_fit #(
   che_fit_weights u_weights (
     .clk               (clk),
     .rst_n             (rst_n),
+    .sram_rst_n        (sram_rst_n),
     .test_enable       (test_enable),
     .sym_begin         (sym_begin),
     .sym_restart       (sym_restart),
     .sym_valid         (sym_valid),
     .sym_type          (sym_type),
-    .sym_index         (sym_index),
+    .sym_pilot_phase   (sym_pilot_phase),
     .sym_dy            (sym_dy),
     .sym_cmax          (sym_cmax),
     .sym_boost         (sym_boost),
@@ -125,8 +127,8 @@ module che_traj_fit #(
 
   assign live_position = {live_column[1:0], live_branch};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge sram_rst_n) begin
+    if (!sram_rst_n) begin
       early_arrived <= '0;
     end else begin
       if (sym_valid) begin
@@ -151,8 +153,8 @@ module che_traj_fit #(
                           (set_column == 10'(early_position[3:1])) & ~sym_valid;
   assign replay_read    = replay_request & replay_grant;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge sram_rst_n) begin
+    if (!sram_rst_n) begin
       early_position <= 4'd0;
       replay_delayed <= 1'b0;
       replay_valid   <= 1'b0;

@@ -3,7 +3,7 @@ module che_traj_store #(
   parameter int TAPS = 6
 ) (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_n,              // registered core reset, falls only at a clock edge
 
   // COLUMN READS, cycle T+1
   input  logic        column_read,        // column sample of a running symbol
@@ -207,6 +207,7 @@ module che_traj_store #(
 
   che_sram_512x32 u_bank0 (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (read_mask[0] | write_mask[0]),
     .write      (write_mask[0]),
     .address    (bank_address[0]),
@@ -216,6 +217,7 @@ module che_traj_store #(
 
   che_sram_512x32 u_bank1 (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (read_mask[1] | write_mask[1]),
     .write      (write_mask[1]),
     .address    (bank_address[1]),
@@ -225,6 +227,7 @@ module che_traj_store #(
 
   che_sram_512x32 u_bank2 (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (read_mask[2] | write_mask[2]),
     .write      (write_mask[2]),
     .address    (bank_address[2]),
@@ -234,6 +237,7 @@ module che_traj_store #(
 
   che_sram_512x32 u_bank3 (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (read_mask[3] | write_mask[3]),
     .write      (write_mask[3]),
     .address    (bank_address[3]),
@@ -243,6 +247,7 @@ module che_traj_store #(
 
   che_sram_512x32 u_bank4 (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (read_mask[4] | write_mask[4]),
     .write      (write_mask[4]),
     .address    (bank_address[4]),
@@ -252,6 +257,7 @@ module che_traj_store #(
 
   che_sram_512x32 u_bank5 (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (read_mask[5] | write_mask[5]),
     .write      (write_mask[5]),
     .address    (bank_address[5]),
@@ -261,6 +267,7 @@ module che_traj_store #(
 
   che_sram_512x32 u_bank6 (
     .clk        (clk),
+    .rst_n      (rst_n),
     .enable     (read_mask[6] | write_mask[6]),
     .write      (write_mask[6]),
     .address    (bank_address[6]),

@@ -38,38 +38,47 @@ module hagen_che #(
 );
 
   // RESETS
+  // core_rst_n_sram is the core reset registered at a core_clk edge. It holds the SRAM selects off and
+  // resets the flops that drive SRAM pins, so that no SRAM pin changes between clock edges.
   logic core_rst_n_core;
+  logic core_rst_n_sram;
   logic ring_rst_n_ring;
   logic core_rst_n_ring;
   logic ring_rst_n_core;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   che_reset_sync u_core_reset (
-    .clk       (core_clk),
-    .rst_n_in  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_rst_n_core)
+    .clk        (core_clk),
+    .rst_n_in   (core_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_n_out  (core_rst_n_core),
+    .rst_n_edge (core_rst_n_sram)
   );
 
   che_reset_sync u_ring_reset (
-    .clk       (ring_clk),
-    .rst_n_in  (ring_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (ring_rst_n_ring)
+    .clk        (ring_clk),
+    .rst_n_in   (ring_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_n_out  (ring_rst_n_ring),
+    .rst_n_edge ()
   );
 
   che_reset_sync u_core_reset_in_ring (
-    .clk       (ring_clk),
-    .rst_n_in  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_rst_n_ring)
+    .clk        (ring_clk),
+    .rst_n_in   (core_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_n_out  (core_rst_n_ring),
+    .rst_n_edge ()
   );
 
   che_reset_sync u_ring_reset_in_core (
-    .clk       (core_clk),
-    .rst_n_in  (ring_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (ring_rst_n_core)
+    .clk        (core_clk),
+    .rst_n_in   (ring_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_n_out  (ring_rst_n_core),
+    .rst_n_edge ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // SETTINGS AND STATUS
   logic        settings_loaded;
@@ -107,7 +116,7 @@ module hagen_che #(
   logic [2:0]  sym_pattern;
   logic        sym_extended;
   logic [1:0]  sym_type;
-  logic [5:0]  sym_index;
+  logic [3:0]  sym_pilot_phase;
   logic        sym_pn;
   logic [4:0]  sym_dx;
   logic [4:0]  sym_dy;
@@ -170,6 +179,7 @@ module hagen_che #(
   che_pilot_extract u_pilot_extract (
     .clk                (core_clk),
     .rst_n              (core_rst_n_core),
+    .sram_rst_n         (core_rst_n_sram),
     .in_valid           (in_valid),
     .in_i               (in_i),
     .in_q               (in_q),
@@ -206,7 +216,7 @@ module hagen_che #(
     .sym_pattern        (sym_pattern),
     .sym_extended       (sym_extended),
     .sym_type           (sym_type),
-    .sym_index          (sym_index),
+    .sym_pilot_phase    (sym_pilot_phase),
     .sym_pn             (sym_pn),
     .sym_dx             (sym_dx),
     .sym_dy             (sym_dy),
@@ -237,7 +247,7 @@ module hagen_che #(
 
   che_traj_store #(.TAPS (TAPS)) u_traj_store (
     .clk                (core_clk),
-    .rst_n              (core_rst_n_core),
+    .rst_n              (core_rst_n_sram),
     .column_read        (column_read),
     .column_read_first  (column_read_first),
     .column_read_branch (column_read_branch),
@@ -257,12 +267,13 @@ module hagen_che #(
   che_traj_fit #(.TAPS (TAPS)) u_traj_fit (
     .clk            (core_clk),
     .rst_n          (core_rst_n_core),
+    .sram_rst_n     (core_rst_n_sram),
     .test_enable    (scan_en),
     .sym_begin      (sym_begin),
     .sym_valid      (sym_valid),
     .sym_restart    (sym_restart),
     .sym_type       (sym_type),
-    .sym_index      (sym_index[3:0]),
+    .sym_pilot_phase (sym_pilot_phase),
     .sym_dy         (sym_dy),
     .sym_cmax       (sym_cmax),
     .sym_boost      (sym_boost),
@@ -297,6 +308,7 @@ module hagen_che #(
   che_doppler u_doppler (
     .clk            (core_clk),
     .rst_n          (core_rst_n_core),
+    .sram_rst_n     (core_rst_n_sram),
     .test_enable    (scan_en),
     .samp_valid     (samp_valid),
     .samp_branch    (samp_branch),
@@ -333,6 +345,7 @@ module hagen_che #(
   che_freq_interp #(.TAPS (TAPS)) u_freq_interp (
     .clk               (core_clk),
     .rst_n             (core_rst_n_core),
+    .sram_rst_n        (core_rst_n_sram),
     .test_enable       (scan_en),
     .sym_valid         (sym_valid),
     .sym_tag           (sym_tag),
