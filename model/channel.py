@@ -34,6 +34,26 @@ class Channel:
         return (gains[None, :] * np.exp(-2j * np.pi * carriers * self.delays[None, :])).sum(axis=1)
 
 
+# SCATTERED PILOTS
+# Dx and Dy of PP1 to PP8, and the extended-carrier offset Kext, as ETSI EN 302 755 gives them (scattered
+# pilot locations). Only 8K has an extended mode here. The rule is kept apart from the model's, so that a
+# pilot placed wrongly in either shows up as a channel error.
+PATTERN_SPACING = ((3, 4), (6, 2), (6, 4), (12, 2), (12, 4), (24, 2), (24, 4), (6, 16))
+EXTENDED_OFFSET = {3: 48}
+
+
+def scattered_pilots(mode):
+    dx, dy = PATTERN_SPACING[mode.pattern]
+    carriers = np.arange(mode.kmax + 1)
+    shifted = carriers - (EXTENDED_OFFSET[mode.fft] if mode.extended else 0)
+    if mode.kind == DATA:
+        pilots = shifted % (dx * dy) == dx * (mode.index % dy)
+    else:
+        pilots = shifted % dx == 0
+    pilots[0] = pilots[-1] = True
+    return pilots
+
+
 # TRANSMITTED SYMBOL
 def pilot_signs(mode):
     bits = np.array(PRBS[mode.offset:mode.offset + mode.kmax + 1]) ^ mode.pn
@@ -42,18 +62,13 @@ def pilot_signs(mode):
 
 def transmit(rng, mode, continual):
     kmax = mode.kmax
-    carriers = np.arange(kmax + 1)
     if rng.uniform() < 0.5:
         levels = np.array([-1.0, 1.0]) / np.sqrt(2)
     else:
         levels = np.array([-3.0, -1.0, 1.0, 3.0]) / np.sqrt(10)
     symbols = rng.choice(levels, kmax + 1) + 1j * rng.choice(levels, kmax + 1)
 
-    if mode.kind == DATA:
-        scattered = (carriers % mode.dx == 0) & ((carriers // mode.dx) % mode.dy == mode.index % mode.dy)
-    else:
-        scattered = carriers % mode.dx == 0
-    scattered[0] = scattered[kmax] = True
+    scattered = scattered_pilots(mode)
     signs = pilot_signs(mode)
     symbols[scattered] = PILOT_BOOST[mode.pattern] * signs[scattered]
     listed = np.array([carrier for carrier in continual if carrier <= kmax], dtype=int)

@@ -1,4 +1,5 @@
 import argparse
+import sys
 from pathlib import Path
 
 import numpy as np
@@ -7,7 +8,7 @@ import che_model
 from che_model import (CENTRING, CLOSING, COEF_CLASS, CP_TABLE_BASE, CP_VALID, DATA, DOPPLER_BOUND0,
                        DOPPLER_BOUND1, INFO, MODE_ERR_BIT, ORDER_THRESHOLD, OVERRUN_BIT, P2, RESET_ERR_BIT,
                        STATUS, STATUS_CLEAR, STREAM_ERR_BIT, Mode, make_mode, pilot_bit)
-from channel import Channel, coefficient_writes, continual_table, receive, table_words, transmit
+from channel import AMPLITUDE, Channel, coefficient_writes, continual_table, receive, table_words, transmit
 
 CASES = Path(__file__).resolve().parent.parent / 'tests' / 'cases'
 
@@ -21,15 +22,17 @@ PP2, PP3, PP4, PP5, PP6, PP7, PP8 = 1, 2, 3, 4, 5, 6, 7
 
 # CASE BUILDER
 class Case:
-    def __init__(self, name, seed, spread, first_delay=0.004, snr_db=30):
+    def __init__(self, name, seed, spread, first_delay=0.004, snr_db=30, error_bound_db=None):
         self.name = name
         self.rng = np.random.default_rng(seed)
         self.channels = [Channel(self.rng, first_delay, spread) for _ in range(2)]
         self.snr_db = snr_db
+        self.error_bound_db = error_bound_db
         self.config = []
         self.stim = []
         self.events = []
         self.continual = []
+        self.truth = {}                  # true channel of both branches by symbol start cycle
         self.centring = self.channels[0].centring_delay()
 
     @property
@@ -89,19 +92,22 @@ class Case:
         kmax = mode.kmax
         symbols = transmit(self.rng, mode, self.continual)
         received = []
+        truth = []
         for channel in self.channels:
             channel.advance(doppler)
-            received.append(receive(self.rng, symbols, channel.response(kmax), self.snr_db))
+            response = channel.response(kmax)
+            truth.append(AMPLITUDE * response)
+            received.append(receive(self.rng, symbols, response, self.snr_db))
         samples = []
         for carrier in range(kmax + 1):
             for branch in (0, 1):
                 samples.append([1, 0, branch, carrier, word, int(received[branch][0][carrier]),
                                 int(received[branch][1][carrier])])
         samples[0][1] = 1
-        return samples
+        return samples, truth
 
     def symbol(self, word, doppler=0.0, gaps=None, mutate=None, junk=False):
-        samples = self.samples(word, doppler)
+        samples, truth = self.samples(word, doppler)
         if mutate is not None:
             samples = mutate(samples)
         start = None
@@ -111,6 +117,7 @@ class Case:
             if start is None:
                 start = self.cycle
             self.stim.append(tuple(sample))
+        self.truth[start] = truth
         return start
 
     # output
@@ -132,6 +139,34 @@ class Case:
         write_lines(folder / 'figures.txt', ['symbol_first_cycle %d %d' % (symbol.ordinal, symbol.start_cycle)
                                              for symbol in model.symbols])
         return model
+
+
+# CHANNEL ERROR
+# Estimates against the true channel, for every data symbol by which all Dy pilot phases have been seen since
+# the last restart. The power sums run over every carrier and branch of the symbol.
+def channel_errors(case, model):
+    estimates = {}
+    for estimate in model.estimates:
+        estimates.setdefault(estimate.symbol, []).append(estimate)
+    errors = []
+    phases = set()
+    for symbol in model.symbols:
+        if symbol.restart:
+            phases = set()
+        if symbol.mode.kind != DATA:
+            continue
+        phases.add(symbol.mode.index % symbol.mode.dy)
+        truth = case.truth.get(symbol.start_cycle)
+        found = estimates.get(symbol.ordinal, [])
+        if len(phases) < symbol.mode.dy or truth is None or len(found) != 2 * (symbol.mode.kmax + 1):
+            continue
+        error = power = 0.0
+        for estimate in found:
+            true_value = truth[estimate.branch][estimate.carrier]
+            error += abs(complex(estimate.h_i, estimate.h_q) - true_value) ** 2
+            power += abs(true_value) ** 2
+        errors.append((symbol.ordinal, 10 * np.log10(error / power)))
+    return errors
 
 
 def write_lines(path, lines):
@@ -166,7 +201,7 @@ def spread_for(dx, fraction):
 
 # RUNS
 def workload():
-    case = Case('workload', 101, spread_for(24, 0.35))
+    case = Case('workload', 101, spread_for(24, 0.35), error_bound_db=-9.0)
     case.standard_setup([(0, 24, 0.45)], 6912, table_size=60)
     for index in range(4):
         case.symbol(data_mode(FFT_8K, PP7, index, extended=1), doppler=0.03)
@@ -185,7 +220,7 @@ def pp2_4k():
 
 
 def pp8_4k():
-    case = Case('pp8_4k', 103, spread_for(6, 0.4))
+    case = Case('pp8_4k', 103, spread_for(6, 0.4), error_bound_db=-13.0)
     case.standard_setup([(0, 6, 0.52)], 3408, table_size=40)
     for index in range(20):
         start = case.symbol(data_mode(FFT_4K, PP8, index), doppler=0.004)
@@ -195,7 +230,7 @@ def pp8_4k():
 
 
 def pp4_8k_normal():
-    case = Case('pp4_8k_normal', 104, spread_for(12, 0.4))
+    case = Case('pp4_8k_normal', 104, spread_for(12, 0.4), error_bound_db=-25.0)
     case.standard_setup([(1, 12, 0.52)], 6816, table_size=50)
     case.setup(COEF_CLASS, 1)
     case.symbol(data_mode(FFT_8K, PP4, 6), doppler=0.01)
@@ -411,6 +446,13 @@ def resets():
     case = Case('resets', 111, spread_for(12, 0.3))
     case.standard_setup([(0, 12, 0.4)], 852, table_size=20)
     registers = dict(case.config)
+
+    def rewrite_registers():
+        for address in (CENTRING, COEF_CLASS, ORDER_THRESHOLD, DOPPLER_BOUND0, DOPPLER_BOUND1, CP_VALID):
+            value = registers.get(address, che_model.REGISTER_FIELDS[address][1])
+            case.write(address, value, at=case.cycle)
+        case.idle(3000)
+
     case.symbol(data_mode(FFT_1K, PP4, 0), doppler=0.02)
     case.symbol(data_mode(FFT_1K, PP4, 1), doppler=0.02)
     start = case.symbol(data_mode(FFT_1K, PP4, 2), doppler=0.02)
@@ -433,7 +475,8 @@ def resets():
     case.write(STATUS_CLEAR, RESET_ERR_BIT, at=start + 250)
     case.read_status(0, RESET_ERR_BIT, at=start + 900)
 
-    # ring reset in mid-traffic, then every register written again
+    # Ring reset in mid-traffic. The core keeps the settings it holds for the next symbol, and every register is
+    # then written again.
     start = case.symbol(data_mode(FFT_1K, PP4, 5), doppler=0.02)
     at = start + 200
     for offset in range(3):
@@ -442,13 +485,41 @@ def resets():
     case.event('RR', 1, at=at + 410)
     case.event('RR', 0, at=at + 600)
     case.event('RX', at=at + 600)
-    case.idle(600)
-    for address in (CENTRING, COEF_CLASS, ORDER_THRESHOLD, DOPPLER_BOUND0, DOPPLER_BOUND1, CP_VALID):
-        value = registers.get(address, che_model.REGISTER_FIELDS[address][1])
-        case.write(address, value, at=case.cycle)
-    case.idle(3000)
     case.symbol(data_mode(FFT_1K, PP4, 6), doppler=0.02)
+    case.idle(600)
+    rewrite_registers()
     case.symbol(data_mode(FFT_1K, PP4, 7), doppler=0.02)
+
+    # Core resets in mid-symbol while the banks and the Doppler memory are in use, stepped from the branch 1
+    # sample of a continual pilot, each after a ring write that rewrites the value held by a coefficient or
+    # table word in use. The write's arrival at the SRAM cannot be seen from outside, so its lead is stepped too.
+    pilot = next(carrier for carrier in case.continual if carrier >= 300)
+    targets = (0x0105, 0x0203, 0x0109, 0x0201, 0x010D, 0x0205)
+    for step, address in enumerate(targets):
+        start = case.symbol(data_mode(FFT_1K, PP4, 8 + step), doppler=0.02, mutate=lambda samples: samples[:1000])
+        at = start + 2 * pilot + 1 + step
+        case.write(address, registers[address], at=at - 28 - 3 * step)
+        case.event('CR', 1, at=at)
+        case.event('CR', 0, at=at + 50)
+        case.idle(at + 50 + che_model.MAP_RESEND_BOUND + 200 - case.cycle)
+
+    # Core reset, then a ring reset 4 to 24 cycles after the core's release. With the synchronizers of the
+    # present RTL these fall before the register map is sent, while it is in flight, after the core took it but
+    # before the ring node saw that, and later. Both resets are over long before every register is written again.
+    for step, delay in enumerate((4, 10, 14, 16, 17, 18, 24)):
+        start = case.symbol(data_mode(FFT_1K, PP4, 14 + step), doppler=0.02)
+        release = start + 640
+        case.event('CR', 1, at=release - 40)
+        case.event('CR', 0, at=release)
+        case.event('RR', 1, at=release + delay)
+        case.event('RR', 0, at=release + delay + 100)
+        case.idle(release + che_model.MAP_RESEND_BOUND + 100 - case.cycle)
+        rewrite_registers()
+        case.read_status(0, 1, at=case.cycle - 400)
+
+    # coefficients and table intact, and the second symbol pairs
+    case.symbol(data_mode(FFT_1K, PP4, 21), doppler=0.02)
+    case.symbol(data_mode(FFT_1K, PP4, 22), doppler=0.02)
     return case
 
 
@@ -501,6 +572,22 @@ def errors():
     case.write(COEF_CLASS, 2, at=start + 1000)
     start = case.symbol(data_mode(FFT_2K, PP2, 13))
     clear_after(start, STREAM_ERR_BIT, offset=600)
+
+    # Dx falls from 24 to 12 in 8K. TAPS*(24 - 12) idle cycles let the whole tail leave, one fewer cuts its last
+    # estimate. The new symbol's spans are on time in both.
+    gap = che_model.TAPS * (24 - 12)
+    case.write(COEF_CLASS, 1, at=start + 1600)
+    start = case.symbol(data_mode(FFT_8K, PP7, 14, extended=1))
+    case.write(COEF_CLASS, 0, at=start + 1000)
+    case.idle(gap)
+    start = case.symbol(data_mode(FFT_8K, PP5, 15, extended=1))
+    case.read_status(0, STREAM_ERR_BIT, at=start + 1000)
+    case.write(COEF_CLASS, 1, at=start + 3000)
+    start = case.symbol(data_mode(FFT_8K, PP7, 16))
+    case.write(COEF_CLASS, 0, at=start + 1000)
+    case.idle(gap - 1)
+    start = case.symbol(data_mode(FFT_8K, PP5, 17), mutate=lambda samples: samples[:2000])
+    clear_after(start, STREAM_ERR_BIT, offset=400)
     return case
 
 
@@ -513,6 +600,7 @@ def main():
     parser.add_argument('--notes', action='store_true')
     options = parser.parse_args()
     total_cycles = 0
+    misses = []
     for build in RUNS:
         if options.runs and build.__name__ not in options.runs:
             continue
@@ -524,8 +612,22 @@ def main():
         if options.notes:
             for cycle, text in model.notes:
                 print('    %8d %s' % (cycle, text))
+
+        if case.error_bound_db is not None:
+            errors = channel_errors(case, model)
+            for ordinal, error_db in errors:
+                print('    symbol %d channel error %.1f dB, bound %.1f dB' % (ordinal, error_db, case.error_bound_db))
+                if error_db > case.error_bound_db:
+                    misses.append('%s symbol %d: channel error %.1f dB above the bound of %.1f dB'
+                                  % (case.name, ordinal, error_db, case.error_bound_db))
+            if not errors:
+                misses.append('%s: no complete symbol to compare with the true channel' % case.name)
     print('total %d cycles' % total_cycles)
+
+    for miss in misses:
+        print('CHANNEL ERROR MISS %s' % miss)
+    return 1 if misses else 0
 
 
 if __name__ == '__main__':
-    main()
+    sys.exit(main())

@@ -409,6 +409,10 @@ module hagen_che_tb;
 
   // RING HOST
   // The host sends one frame at a time, waits for it to come back, and starts the next after one idle cycle.
+  // A poll frame takes about 40 core cycles, so CORE_POLLS allows about twelve times the core's start bound.
+  localparam int PENDING_POLLS = 4000;
+  localparam int CORE_POLLS    = 300;
+
   frame_t    ring_queue[$];
   bit        host_busy = 1'b0;
   bit        ring_reset_request = 1'b0;
@@ -536,8 +540,9 @@ module hagen_che_tb;
         FRAME_POLL_PENDING, FRAME_POLL_CORE: begin
           poll_count++;
           if (!done || error) mismatch($sformatf("STATUS poll returned %08h done %b error %b", value, done, error));
-          if (poll_count > 4000) begin
+          if (poll_count > (host_frame.kind == FRAME_POLL_PENDING ? PENDING_POLLS : CORE_POLLS)) begin
             mismatch($sformatf("STATUS stays %08h after %0d polls", value, poll_count));
+            poll_count = 0;
           end else if (host_frame.kind == FRAME_POLL_PENDING ? value[1] : value[0]) begin
             ring_queue.push_front(host_frame);
           end else begin
@@ -875,8 +880,9 @@ module hagen_che_tb;
   // The core reset falls once between the first two bytes of a write, which must then be refused, and is then
   // released at several ring phases against a stream of probe writes. A refused write must leave the register
   // map unchanged even when the core became ready before the frame ended.
-  localparam int        DRILLS       = 10;
-  localparam bit [31:0] BOUND0_RESET = 32'hc0e0_f0fa;
+  localparam int        DRILLS             = 10;
+  localparam int        RING_RELEASE_DELAY = 300;   // ring cycles from core release to ring release at power-up
+  localparam bit [31:0] BOUND0_RESET       = 32'hc0e0_f0fa;
 
   task automatic release_core_after(int ring_cycles);
     fork
@@ -935,6 +941,18 @@ module hagen_che_tb;
     wait_ring();
   endtask
 
+  // A core reset from the events asserts a third of the way into the cycle, so that every flop with an
+  // asynchronous reset moves between clock edges, as on silicon. It comes before the negative edge at which
+  // estimates are checked, so the estimate of that cycle is already gone, as in the model.
+  task automatic assert_core_reset();
+    fork
+      begin
+        #(core_period_ns / 3.0 - INPUT_DELAY_NS);
+        core_rst_n = 1'b0;
+      end
+    join_none
+  endtask
+
   task automatic run_event(event_t entry);
     case (entry.kind)
       EVENT_WRITE:
@@ -946,7 +964,8 @@ module hagen_che_tb;
       EVENT_READ_OK:
         ring_queue.push_back(make_frame(FRAME_READ_OK, 1, entry.address, 0, 0, entry.line));
       EVENT_CORE_RESET:
-        core_rst_n = entry.data == 0;
+        if (entry.data == 0) core_rst_n = 1'b1;
+        else assert_core_reset();
       EVENT_RING_RESET:
         request_ring_reset(entry.data == 0);
       EVENT_RING_EARLY:
@@ -1000,17 +1019,27 @@ module hagen_che_tb;
     foreach (line_cycle[index]) line_cycle[index] = -1;
 
     // reset both sides
+    // The resets run releases core_rst_n first and ring_rst_n some hundreds of ring cycles later, as a board may
+    // do at power-up, so the core waits for the register map until the ring node is out of reset.
     #1;
     core_rst_n = 1'b0;
     request_ring_reset(1'b0);
     repeat (3) @(posedge ring_clk);
     ring_checks_on = 1'b1;
     core_checks_on = 1'b1;
-    repeat (2) @(posedge ring_clk);
-    request_ring_reset(1'b1);
-    repeat (3) @(posedge core_clk);
-    #(INPUT_DELAY_NS);
-    core_rst_n = 1'b1;
+    if (test_name == "resets") begin
+      @(posedge core_clk);
+      #(INPUT_DELAY_NS);
+      core_rst_n = 1'b1;
+      repeat (RING_RELEASE_DELAY) @(posedge ring_clk);
+      request_ring_reset(1'b1);
+    end else begin
+      repeat (2) @(posedge ring_clk);
+      request_ring_reset(1'b1);
+      repeat (3) @(posedge core_clk);
+      #(INPUT_DELAY_NS);
+      core_rst_n = 1'b1;
+    end
 
     // configuration, accepted only once the core is out of reset
     ring_queue.push_back(make_frame(FRAME_POLL_CORE, 1, 16'h0001, 0, 0, -1));

@@ -70,4 +70,53 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     end
   end
 
+  // PIN TIMING
+  // The macro latches its pins at the rising edge, so a pin that moves between edges could break setup or
+  // hold on silicon. In the zero-delay bench a flop changes in the time step of its edge, so any other time is
+  // an error. A change is judged at the next edge, because in the edge's time step it may be seen before the
+  // edge itself. Nothing is judged before a port's first edge, when the macro holds nothing yet. Yosys reads
+  // this file for its ports only, and its Verilog parser takes neither realtime variables nor $error.
+`ifndef SYNTHESIS
+  reg      port0_clocked = 1'b0;
+  reg      port0_moved = 1'b0;
+  realtime port0_edge_time = 0.0;
+  realtime port0_move_time = 0.0;
+  reg      port1_clocked = 1'b0;
+  reg      port1_moved = 1'b0;
+  realtime port1_edge_time = 0.0;
+  realtime port1_move_time = 0.0;
+
+  always @(csb0 or web0 or wmask0 or addr0 or din0) begin
+    if (port0_clocked && !port0_moved && $realtime != port0_edge_time) begin
+      port0_moved = 1'b1;
+      port0_move_time = $realtime;
+    end
+  end
+
+  always @(posedge clk0) begin
+    if (port0_moved && port0_move_time != $realtime) begin
+      $error("%m: a port 0 pin moved at %0.3f ns, between rising edges of clk0", port0_move_time);
+    end
+    port0_moved = 1'b0;
+    port0_clocked = 1'b1;
+    port0_edge_time = $realtime;
+  end
+
+  always @(csb1 or addr1) begin
+    if (port1_clocked && !port1_moved && $realtime != port1_edge_time) begin
+      port1_moved = 1'b1;
+      port1_move_time = $realtime;
+    end
+  end
+
+  always @(posedge clk1) begin
+    if (port1_moved && port1_move_time != $realtime) begin
+      $error("%m: a port 1 pin moved at %0.3f ns, between rising edges of clk1", port1_move_time);
+    end
+    port1_moved = 1'b0;
+    port1_clocked = 1'b1;
+    port1_edge_time = $realtime;
+  end
+`endif
+
 endmodule
