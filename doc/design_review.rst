@@ -143,3 +143,91 @@ those of the 12 runs at the commit named in the README.
      - A table-valid bit taken at a symbol start, and the class held while
        the table is not valid and for one symbol after.
      - bench run ``table`` (pattern change with a table reload): passes
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found the cases
+below. Each was run on the design as it stood, and the bench covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - 8K extended PP7 in a symbol with l mod 4 = 0: the standard places
+       scattered pilots at k = 48, 144, and so on (columns 2, 6), since it
+       counts from Kext = 48. The plan took columns 0, 4, which carry data,
+       so every interior observation was a data cell. The model made the
+       same mistake, so the bench passed.
+     - The column phase is (c - 48/Dx) mod Dy in 8K extended mode, for the
+       pilot position and the phase records. Only PP7 moves.
+     - model tests with carrier positions typed in from the standard; the
+       stimulus places pilots by the standard's rule and the case generator
+       holds the model's estimates to the true channel (workload, 8K
+       extended PP7): passes. The committed RTL before the fix gave 55,300
+       mismatches on ``workload``
+   * - S2
+     - medium
+     - 8K PP5 in steady reception, then a new centring delay: the restart
+       empties every record, and three data symbols are equalized with
+       columns that have no observation (15 symbols in 4K PP8), although the
+       channel did not change.
+     - Not yet changed: a delay change still restarts the history. The fix
+       under way keeps the old delay for one symbol while the stored
+       observations are rotated by the difference in free bank cycles.
+     - open, listed in the README
+   * - S3
+     - high
+     - Power-up with core_rst_n released before ring_rst_n: the core waits
+       for the register map, and a node that sends the map only after a core
+       reset it has seen never sends it. A ring reset during the map transfer
+       hangs the same way, and a node that resends after every ring reset
+       overwrites a running core's settings.
+     - The core holds a map-needed level, set by a core reset and cleared
+       only by a whole map, and the node sends the map whenever it sees the
+       level, two ring cycles after either reset.
+     - bench run ``resets`` (core released 300 ring cycles first, seven ring
+       resets swept across the map transfer, a symbol on held settings after
+       a ring reset): passes. The committed RTL passed the release order but
+       resent the map after a late synchronizer, which the sweep shows
+   * - S4
+     - medium
+     - ECO 2 needs the first dropped fraction bit and the guard bits of the
+       fit's accumulators at the format stage. Base reads only bits 27 to 12,
+       so synthesis would remove the rest, and the ECO would have to rebuild
+       them in the fit's critical stage.
+     - The four accumulators are kept whole through synthesis and scan.
+     - ``make eco-bits`` (``scripts/check_eco_bits.py`` on the synthesized
+       netlist and the placed database; fails on a netlist with one such flop
+       removed): passes
+   * - S5
+     - high
+     - A core reset asserted just before a core_clk edge while a write to
+       the Doppler memory is set up: the address flops clear asynchronously
+       while the select is still active, so the macro may write an
+       observation over a continual-pilot table word that the ring does not
+       send again.
+     - The core reset is registered at a core_clk edge. That copy turns off
+       every chip select and resets the flops that drive SRAM pins, so no
+       SRAM pin changes between clock edges.
+     - SRAM models flag any input change away from a rising clock edge;
+       bench run ``resets`` with mid-cycle core resets after table and
+       coefficient writes: passes. The committed RTL gave 97 such changes
+   * - S6
+     - medium
+     - 8K PP7 followed directly by 8K PP5 at TAPS 6: the 146-estimate tail
+       still leaves when span 0 of the new symbol falls due, so latency would
+       grow to 84 cycles for the rest of the symbol.
+     - The plan derives the gap that the source must leave, TAPS*(Dx_old -
+       Dx_new) idle cycles (72 here), and the interface states it. With a
+       shorter gap the rest of the tail is dropped and STREAM_ERR is set, so
+       latency holds.
+     - bench run ``errors`` (gaps of 72 and 71 cycles, model drops exactly
+       one estimate at 71): passes
