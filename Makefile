@@ -1,7 +1,7 @@
 PYTHON ?= python3
 SIGNOFF_CONFIG ?= signoff/hagen_che.toml
 
-.PHONY: all test function xcheck format-slack
+.PHONY: all test function xcheck format-slack eco-bits scan-shift signoff
 
 all: test
 
@@ -11,15 +11,37 @@ all: test
 # FUNCTION
 # The cases are generated, so every bench run starts from a fresh set.
 function: cases
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 xcheck:
 	bash scripts/xcheck.sh
 
 # CONTINUOUS INTEGRATION
-test: model-test function xcheck ci-flow format-slack
+test: model-test function xcheck ci-flow eco-bits format-slack
 
 # FIT FORMAT STAGE
-# The later rounding change needs at least 7.5 ns of setup slack on the fit's format stage.
+# The later rounding change needs at least 7.5 ns of setup slack on the fit's format stage, and the
+# accumulator bits that it reads must survive synthesis and scan insertion.
 format-slack: $(FLOW_BUILD)/4_place.odb
 	env DATABASE=$< PLATFORM=$(PLATFORM) LIMIT_NS=7.5 $(OPENROAD) scripts/format_slack.tcl
+
+ECO_DATABASE ?= $(FLOW_BUILD)/4_place.odb
+
+eco-bits: $(FLOW_BUILD)/1_synth.v $(ECO_DATABASE)
+	$(PYTHON) scripts/check_eco_bits.py $(FLOW_BUILD)/1_synth.v
+	$(OPENROAD_PYTHON) scripts/check_eco_bits.py $(ECO_DATABASE)
+
+# SCAN SHIFT
+SCAN_DATABASE ?= $(FLOW_BUILD)/4_place.odb
+
+scan-shift: $(SCAN_DATABASE)
+	$(PYTHON) scripts/scan_shift.py $<
+
+# SIGN-OFF
+# The whole flow from a clean checkout, the hand-off views, the sign-off command and the project's
+# own checks on the routed design.
+signoff: $(FLOW_BUILD)/6_final.gds views cases
+	$(MAKE) scan-shift SCAN_DATABASE=$(FLOW_BUILD)/6_final.odb
+	$(MAKE) eco-bits ECO_DATABASE=$(FLOW_BUILD)/6_final.odb
+	$(MAKE) xcheck
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/hagen_che

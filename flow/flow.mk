@@ -18,11 +18,15 @@ CELLS = $(KIT)/sky130_fd_sc_hd
 TECH_LEF = $(CELLS)/techlef/sky130_fd_sc_hd__nom.tlef
 CELL_LEFS = $(CELLS)/lef/sky130_fd_sc_hd.lef $(CELLS)/lef/sky130_ef_sc_hd.lef
 LIB_SLOW = $(CELLS)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_FAST = $(CELLS)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
 SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 PLATFORM = $(FLOW_BUILD)/platform
 MACRO_LEFS = $(SRAMS:%=$(PLATFORM)/%.lef)
 MACRO_LIBS = $(SRAMS:%=$(PLATFORM)/%.lib)
+MACRO_LIBS_FAST = $(SRAMS:%=$(PLATFORM)/%_fast.lib)
 RC_FILE = $(PLATFORM)/rc_max.tcl
+RC_SLOW = $(PLATFORM)/rc_slow.tcl
+RC_FAST = $(PLATFORM)/rc_fast.tcl
 
 # Enable flops are left out because their scan twins are slower than a mux and a plain scan flop.
 DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* \
@@ -58,19 +62,59 @@ MACRO_JOINS = 2
 MIN_ROUTING_LAYER = met1
 MAX_ROUTING_LAYER = met4
 
+# CLOCK TREE
+# Registers on one clock gate copy, about a leaf buffer's load within the typical clock slew limit.
+GATE_GROUP = 16
+GATE_SPAN = 80
+ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
+CLOCK_PORTS = core_clk ring_clk
+
+# GLOBAL ROUTE
+# Share of each layer held back from global routing, for pin access and via landings.
+ADJUST_MET1 = 0.45
+ADJUST_MET2 = 0.35
+ADJUST_MET3 = 0.15
+ADJUST_MET4 = 0.10
+
+# FILL
+FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \
+  sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+
+# GDS AND VIEWS
+KLAYOUT_TECH = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyt
+LAYER_MAP = $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+CELL_GDS = $(CELLS)/gds/sky130_fd_sc_hd.gds
+MACRO_GDS = $(SRAMS:%=$(KIT)/sky130_sram_macros/gds/%.gds)
+RCX_SLOW = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+RCX_FAST = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+VIEWS = $(FLOW_BUILD)/views
+PYTHON_EXE ?= $(PYTHON)
+
 # PLACEMENT AND SCAN
 SDC = constraints/func.sdc
 PLACE_DENSITY = 0.55
+# Strips in front of each SRAM's data pins hold its read registers, at this density and at least
+# this depth in um.
+FENCE_DENSITY = 0.4
+FENCE_DEPTH = 20
+# Width of the strip at the channel end of a slot, on each macro's half of it.
+FENCE_MOUTH = 78
 CORE_CHAINS = 8
 SCAN_BAND = 20
 
-.PHONY: platform synth floorplan pdn place check-floorplan test-floorplan early ci-flow FORCE
+.PHONY: platform synth floorplan pdn place cts groute route final gds views check-floorplan test-floorplan early ci-flow FORCE
 
 platform: $(PLATFORM)/rc_max.tcl
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 pdn: $(FLOW_BUILD)/3_pdn.odb
 place: $(FLOW_BUILD)/4_place.odb
+cts: $(FLOW_BUILD)/5_cts.odb
+groute: $(FLOW_BUILD)/6_1_groute.odb
+route: $(FLOW_BUILD)/6_2_route.odb
+final: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
+views: $(VIEWS)/$(FLOW_TOP).lef $(VIEWS)/$(FLOW_TOP)_slow.lib $(VIEWS)/$(FLOW_TOP)_fast.lib
 
 $(PLATFORM)/rc_max.tcl: FORCE
 	@$(STAMP) $(STAMPS)/platform $@ flow/platform.py -- \
@@ -100,14 +144,72 @@ $(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/2_floorplan.odb FORCE
 	    INPUT=$@ $(RUN) $(LOGS)/3_3_check_power.log $(OPENROAD) flow/check_power.tcl'
 
 $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/3_pdn.odb FORCE
-	@$(STAMP) $(STAMPS)/place $@ $< flow/place_initial.tcl flow/scan_stitch.py flow/place.tcl $(SDC) $(MACRO_LIBS) $(RC_FILE) -- \
+	@$(STAMP) $(STAMPS)/place $@ $< flow/read_fences.py flow/place_initial.tcl flow/scan_stitch.py flow/place.tcl $(SDC) $(MACRO_LIBS) $(RC_FILE) -- \
 	  env LIB_SLOW=$(LIB_SLOW) MACRO_LIBS="$(MACRO_LIBS)" SDC=$(SDC) RC_FILE=$(RC_FILE) \
 	  DONT_USE_CELLS="$(DONT_USE_CELLS)" PLACE_DENSITY=$(PLACE_DENSITY) CORE_CHAINS=$(CORE_CHAINS) SCAN_BAND=$(SCAN_BAND) \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) THREADS=$(THREADS) REPORT_DIR=$(REPORTS) \
-	  sh -c 'INPUT=$< OUTPUT=$(FLOW_BUILD)/4_1_initial.odb $(RUN) $(LOGS)/4_1_initial.log $(OPENROAD) flow/place_initial.tcl && \
+	  MACRO_HALO=$(MACRO_HALO) FENCE_DENSITY=$(FENCE_DENSITY) FENCE_DEPTH=$(FENCE_DEPTH) FENCE_MOUTH=$(FENCE_MOUTH) \
+	  sh -c 'INPUT=$< OUTPUT=$(FLOW_BUILD)/4_0_fences.odb $(RUN) $(LOGS)/4_0_fences.log $(OPENROAD_PYTHON) flow/read_fences.py && \
+	    INPUT=$(FLOW_BUILD)/4_0_fences.odb OUTPUT=$(FLOW_BUILD)/4_1_initial.odb $(RUN) $(LOGS)/4_1_initial.log $(OPENROAD) flow/place_initial.tcl && \
 	    INPUT=$(FLOW_BUILD)/4_1_initial.odb OUTPUT=$(FLOW_BUILD)/4_2_stitch.odb $(RUN) $(LOGS)/4_2_stitch.log $(OPENROAD_PYTHON) flow/scan_stitch.py && \
 	    INPUT=$(FLOW_BUILD)/4_2_stitch.odb OUTPUT=$@ $(RUN) $(LOGS)/4_3_place.log $(OPENROAD) flow/place.tcl'
 	@tail -n 4 $(REPORTS)/place_timing.txt
+
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_place.odb FORCE
+	@$(STAMP) $(STAMPS)/cts $@ $< flow/clone_gates.py flow/spares.py flow/cts.tcl $(SDC) $(MACRO_LIBS) $(MACRO_LIBS_FAST) $(RC_SLOW) $(RC_FAST) -- \
+	  env LIB_SLOW=$(LIB_SLOW) LIB_FAST=$(LIB_FAST) MACRO_LIBS="$(MACRO_LIBS)" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST)" \
+	  SDC=$(SDC) RC_SLOW=$(RC_SLOW) RC_FAST=$(RC_FAST) \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  THREADS=$(THREADS) REPORT_DIR=$(REPORTS) GATE_GROUP=$(GATE_GROUP) GATE_SPAN=$(GATE_SPAN) ROOT_BUFFER=$(ROOT_BUFFER) CLOCK_PORTS="$(CLOCK_PORTS)" \
+	  sh -c 'INPUT=$< OUTPUT=$(FLOW_BUILD)/5_1_gates.odb $(RUN) $(LOGS)/5_1_gates.log $(OPENROAD_PYTHON) flow/clone_gates.py && \
+	    INPUT=$(FLOW_BUILD)/5_1_gates.odb OUTPUT=$(FLOW_BUILD)/5_2_spares.odb $(RUN) $(LOGS)/5_2_spares.log $(OPENROAD_PYTHON) flow/spares.py && \
+	    INPUT=$(FLOW_BUILD)/5_2_spares.odb TREE_OUTPUT=$(FLOW_BUILD)/5_3_tree.odb OUTPUT=$@ \
+	    $(RUN) $(LOGS)/5_3_cts.log $(OPENROAD) flow/cts.tcl'
+	@tail -n 12 $(REPORTS)/cts_timing.txt
+
+$(FLOW_BUILD)/6_1_groute.odb: $(FLOW_BUILD)/5_cts.odb FORCE
+	@$(STAMP) $(STAMPS)/groute $@ $< flow/groute.tcl $(SDC) $(MACRO_LIBS) $(MACRO_LIBS_FAST) $(RC_SLOW) $(RC_FAST) -- \
+	  env LIB_SLOW=$(LIB_SLOW) LIB_FAST=$(LIB_FAST) MACRO_LIBS="$(MACRO_LIBS)" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST)" \
+	  SDC=$(SDC) RC_SLOW=$(RC_SLOW) RC_FAST=$(RC_FAST) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  ADJUST_MET1=$(ADJUST_MET1) ADJUST_MET2=$(ADJUST_MET2) ADJUST_MET3=$(ADJUST_MET3) ADJUST_MET4=$(ADJUST_MET4) \
+	  THREADS=$(THREADS) REPORT_DIR=$(REPORTS) INPUT=$< OUTPUT=$@ \
+	  $(RUN) $(LOGS)/6_1_groute.log $(OPENROAD) flow/groute.tcl
+
+$(FLOW_BUILD)/6_2_route.odb: $(FLOW_BUILD)/6_1_groute.odb FORCE
+	@$(STAMP) $(STAMPS)/route $@ $< flow/route.tcl $(MACRO_LIBS) -- \
+	  env LIB_SLOW=$(LIB_SLOW) MACRO_LIBS="$(MACRO_LIBS)" FILL_CELLS="$(FILL_CELLS)" \
+	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  THREADS=$(THREADS) REPORT_DIR=$(REPORTS) INPUT=$< OUTPUT=$@ \
+	  $(RUN) $(LOGS)/6_2_route.log $(OPENROAD) flow/route.tcl
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_2_route.odb FORCE
+	@$(STAMP) $(STAMPS)/final $@ $< flow/final.tcl -- \
+	  env INPUT=$< OUTPUT=$@ $(RUN) $(LOGS)/6_3_final.log $(OPENROAD) flow/final.tcl
+
+# The DEF is written beside the database.
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb FORCE
+	@$(STAMP) $(STAMPS)/gds $@ $< flow/gds.py $(MACRO_LEFS) -- \
+	  env ODB=$< DEF=$(FLOW_BUILD)/6_final.def OUTPUT=$@ TOP=$(FLOW_TOP) \
+	  KLAYOUT_TECH=$(KLAYOUT_TECH) LAYER_MAP=$(LAYER_MAP) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
+	  MACRO_LEFS="$(MACRO_LEFS)" CELL_GDS=$(CELL_GDS) MACRO_GDS="$(MACRO_GDS)" \
+	  $(RUN) $(LOGS)/6_4_gds.log $(PYTHON_EXE) flow/gds.py
+
+$(VIEWS)/$(FLOW_TOP).lef: $(FLOW_BUILD)/6_final.odb FORCE
+	@$(STAMP) $(STAMPS)/views $@ $< flow/views.tcl -- \
+	  env INPUT=$< VIEWS=$(VIEWS) $(RUN) $(LOGS)/6_5_views.log $(OPENROAD) flow/views.tcl
+
+# Each corner's timing model is written in a session of its own.
+VIEW_LIB_slow = $(LIB_SLOW)
+VIEW_LIB_fast = $(LIB_FAST)
+VIEW_RCX_slow = $(RCX_SLOW)
+VIEW_RCX_fast = $(RCX_FAST)
+
+$(VIEWS)/$(FLOW_TOP)_%.lib: $(FLOW_BUILD)/6_final.odb FORCE
+	@$(STAMP) $(STAMPS)/views_$* $@ $< flow/views.tcl $(SDC) $(VIEW_LIB_$*) $(MACRO_LIBS) $(VIEW_RCX_$*) -- \
+	  env INPUT=$< VIEWS=$(VIEWS) CORNER=$* LIBERTY=$(VIEW_LIB_$*) MACRO_LIBS="$(MACRO_LIBS)" \
+	  RCX_RULES=$(VIEW_RCX_$*) SDC=$(SDC) THREADS=$(THREADS) \
+	  $(RUN) $(LOGS)/6_5_views_$*.log $(OPENROAD) flow/views.tcl
 
 # CHECKS
 SIGNOFF_CONFIG ?= signoff/$(FLOW_DESIGN).toml

@@ -10,12 +10,18 @@ GDS_LAYERS = {"met3": (70, 20), "met4": (71, 20)}
 RING_BAND = 7.5
 
 
-def copy_liberty(source, target):
+def copy_liberty(source, target, suffix=""):
     # The macro's 0.04 ns limit on address and mask pins is met by no cell and stops repair_design.
     text = source.read_text()
     text, count = re.subn(r"^\s*max_transition\s*:\s*0\.04\s*;\s*\n", "", text, flags=re.M)
     if count == 0:
         raise SystemExit(f"{source}: no 0.04 ns pin limit found")
+
+    # The timer keeps one library of a name, so the fast corner's copy of the typical view is renamed.
+    if suffix:
+        text, count = re.subn(r"^(\s*library\s*\(\s*\"?)([^\s\")]+)", rf"\g<1>\g<2>{suffix}", text, count=1, flags=re.M)
+        if count == 0:
+            raise SystemExit(f"{source}: no library name found")
     target.write_text(text)
 
 
@@ -115,10 +121,11 @@ def read_rules(path):
     return tables
 
 
-def write_rc(rules, target):
+def write_rc(rules, target, corner=None):
     # Layer 1 of the rules is li1, so met1 is layer 2. Each wire is taken over the layer below it, with a
     # neighbour at twice the minimum spacing on each side, which is how a routed channel mostly looks.
     tables = read_rules(rules)
+    option = f" -corner {corner}" if corner else ""
     lines = []
     for index, layer in enumerate(ROUTING_LAYERS, start=2):
         below = index - 1
@@ -127,9 +134,9 @@ def write_rc(rules, target):
         spacing = 2 * over[0][0]
         row = min(over, key=lambda entry: abs(entry[0] - spacing))
         capacitance = row[2] + 2 * row[1]
-        lines.append(f"set_layer_rc -layer {layer} -resistance {resistance:.6g} -capacitance {capacitance:.6g}")
-    lines.append("set_wire_rc -signal -layer met2")
-    lines.append("set_wire_rc -clock -layer met3")
+        lines.append(f"set_layer_rc{option} -layer {layer} -resistance {resistance:.6g} -capacitance {capacitance:.6g}")
+    lines.append(f"set_wire_rc{option} -signal -layer met2")
+    lines.append(f"set_wire_rc{option} -clock -layer met3")
     target.write_text("\n".join(lines) + "\n")
 
 
@@ -146,9 +153,15 @@ def main():
     for name in SRAMS:
         macros = kit / "libs.ref" / "sky130_sram_macros"
         copy_liberty(macros / "lib" / f"{name}_TT_1p8V_25C.lib", out / f"{name}.lib")
+        copy_liberty(macros / "lib" / f"{name}_TT_1p8V_25C.lib", out / f"{name}_fast.lib", "_fast")
         copy_lef(name, macros / "lef" / f"{name}.lef", macros / "gds" / f"{name}.gds", out / f"{name}.lef")
 
-    write_rc(kit / "libs.tech" / "openlane" / "rules.openrcx.sky130A.max.calibre", out / "rc_max.tcl")
+    rules = kit / "libs.tech" / "openlane"
+    write_rc(rules / "rules.openrcx.sky130A.max.calibre", out / "rc_max.tcl")
+
+    # Multi-corner stages take the slow corner with maximum and the fast one with minimum RC.
+    write_rc(rules / "rules.openrcx.sky130A.max.calibre", out / "rc_slow.tcl", "slow")
+    write_rc(rules / "rules.openrcx.sky130A.min.calibre", out / "rc_fast.tcl", "fast")
 
 
 if __name__ == "__main__":

@@ -1,4 +1,4 @@
-include = "signoff/hagen_che.limits.toml"
+include = ["signoff/hagen_che.limits.toml", "signoff/hagen_che.sources.toml"]
 design = "design.json"
 
 [files]
@@ -30,3 +30,50 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 [[timing.macro_pin]]
 name = ["*u_sram/addr0*", "*u_sram/addr1*", "*u_sram/wmask0*"]
 reason = "the typical SRAM view limits these pins to 0.04 ns of slew, which no kit cell meets; they are held to the SDC's 0.75 ns"
+
+# SCAN
+# Scan flops, chains and their ports are added by the flow after synthesis.
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan replacement and stitching run on the placed database"
+
+# UNUSED INPUTS
+[[allow]]
+what = "unread_input"
+names = ["in_mode[14]", "in_mode[15]"]
+reason = "the symbol index is used modulo 16, which serves every Dy; its two upper bits carry nothing the block needs"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and is released through two-flop synchronizers in both domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "the ring reset asserts asynchronously and is released through two-flop synchronizers in both domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["settings_loaded", "u_ring_node.acknowledge_toggle", "u_ring_node.request_toggle", "u_ring_node.snapshot_seen", "u_ring_node.snapshot_toggle"]
+reason = "toggles and levels of the qualified transfers between the ring and the core, each through che_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.map_centring", "u_ring_node.map_coef_class", "u_ring_node.map_fit_threshold", "u_ring_node.map_ici_threshold", "u_ring_node.map_bound0", "u_ring_node.map_bound1", "u_ring_node.map_cp_valid"]
+reason = "register image held in the ring domain while the request toggle crosses; the core takes it when the synchronized toggle changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.held_target", "u_ring_node.held_data", "u_ring_node.held_addr", "u_ring_node.held_clear", "u_ring_node.held_memory"]
+reason = "memory write and status clear held in the ring domain while the request toggle crosses"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.snapshot_data"]
+reason = "status snapshot held in the core domain while the snapshot toggle crosses to the ring"

@@ -1,0 +1,75 @@
+read_db $::env(INPUT)
+set_thread_count $::env(THREADS)
+
+# CORNERS
+define_corners slow fast
+read_liberty -corner slow $::env(LIB_SLOW)
+read_liberty -corner fast $::env(LIB_FAST)
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(MACRO_LIBS_FAST) {
+  read_liberty -corner fast $lib
+}
+source $::env(RC_SLOW)
+source $::env(RC_FAST)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# ROUTING RESOURCES
+# Signals stay on met1 to met4. Part of each layer is held back for the detailed router's pin access
+# and via landings, most on met1 and met2 where the cells' pins and the rails are.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-met4
+set_global_routing_layer_adjustment met1 $::env(ADJUST_MET1)
+set_global_routing_layer_adjustment met2 $::env(ADJUST_MET2)
+set_global_routing_layer_adjustment met3 $::env(ADJUST_MET3)
+set_global_routing_layer_adjustment met4 $::env(ADJUST_MET4)
+set_macro_extension 2
+
+# GLOBAL ROUTE
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $::env(REPORT_DIR)/congestion.rpt
+
+# TIMING ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+set report $::env(REPORT_DIR)/groute_timing.txt
+report_wns -digits 3 > $report
+report_tns -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+
+# REPAIR
+# Changed nets are routed again incrementally.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.03 -repair_tns 100
+repair_timing -hold -hold_margin 0.06
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
+
+# ANTENNAS
+# The SRAM LEF copies carry gate areas on their inputs, so their nets are repaired too.
+repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# REPORT
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+estimate_parasitics -global_routing
+set file [open $report a]
+puts $file "\nafter repair"
+close $file
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout slew cap} -digits 3 >> $report
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 >> $report
+report_wns -digits 3 >> $report
+report_tns -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area >> $report
+report_wns -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_design_area
+
+write_db $::env(OUTPUT)

@@ -1,0 +1,31 @@
+read_db $::env(INPUT)
+set_thread_count $::env(THREADS)
+read_liberty $::env(LIB_SLOW)
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty $lib
+}
+
+# DECAP AND FILL
+# Gaps are filled before detailed routing, so that the router sees every cell it must keep clear of.
+# The largest decaps go first, and plain fill closes what is left.
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+
+# DETAILED ROUTE
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(REPORT_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# ANTENNAS
+# A net that still breaks the ratio after routing gets diodes and a second routing pass.
+set violations [check_antennas -report_file $::env(REPORT_DIR)/antenna.txt]
+for {set round 1} {$round <= 2 && $violations > 0} {incr round} {
+  puts "antenna round $round: $violations nets"
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(REPORT_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
+  set violations [check_antennas -report_file $::env(REPORT_DIR)/antenna.txt]
+}
+puts "antenna violations: $violations"
+
+write_db $::env(OUTPUT)
