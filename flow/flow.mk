@@ -144,15 +144,15 @@ $(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/2_floorplan.odb FORCE
 	    INPUT=$@ $(RUN) $(LOGS)/3_3_check_power.log $(OPENROAD) flow/check_power.tcl'
 
 $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/3_pdn.odb FORCE
-	@$(STAMP) $(STAMPS)/place $@ $< flow/read_fences.py flow/place_initial.tcl flow/scan_stitch.py flow/place.tcl $(SDC) $(MACRO_LIBS) $(RC_FILE) -- \
+	@$(STAMP) $(STAMPS)/place $@ $< flow/read_registers.py flow/place_initial.tcl flow/scan_stitch.py flow/place.tcl $(SDC) $(MACRO_LIBS) $(RC_FILE) -- \
 	  env LIB_SLOW=$(LIB_SLOW) MACRO_LIBS="$(MACRO_LIBS)" SDC=$(SDC) RC_FILE=$(RC_FILE) \
 	  DONT_USE_CELLS="$(DONT_USE_CELLS)" PLACE_DENSITY=$(PLACE_DENSITY) CORE_CHAINS=$(CORE_CHAINS) SCAN_BAND=$(SCAN_BAND) \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) THREADS=$(THREADS) REPORT_DIR=$(REPORTS) \
 	  MACRO_HALO=$(MACRO_HALO) FENCE_DENSITY=$(FENCE_DENSITY) FENCE_DEPTH=$(FENCE_DEPTH) FENCE_MOUTH=$(FENCE_MOUTH) \
-	  sh -c 'INPUT=$< OUTPUT=$(FLOW_BUILD)/4_0_fences.odb $(RUN) $(LOGS)/4_0_fences.log $(OPENROAD_PYTHON) flow/read_fences.py && \
-	    INPUT=$(FLOW_BUILD)/4_0_fences.odb OUTPUT=$(FLOW_BUILD)/4_1_initial.odb $(RUN) $(LOGS)/4_1_initial.log $(OPENROAD) flow/place_initial.tcl && \
+	  sh -c 'INPUT=$< OUTPUT=$(FLOW_BUILD)/4_0_registers.odb HELD_LIST=$(FLOW_BUILD)/4_0_registers.txt $(RUN) $(LOGS)/4_0_registers.log $(OPENROAD_PYTHON) flow/read_registers.py && \
+	    INPUT=$(FLOW_BUILD)/4_0_registers.odb OUTPUT=$(FLOW_BUILD)/4_1_initial.odb $(RUN) $(LOGS)/4_1_initial.log $(OPENROAD) flow/place_initial.tcl && \
 	    INPUT=$(FLOW_BUILD)/4_1_initial.odb OUTPUT=$(FLOW_BUILD)/4_2_stitch.odb $(RUN) $(LOGS)/4_2_stitch.log $(OPENROAD_PYTHON) flow/scan_stitch.py && \
-	    INPUT=$(FLOW_BUILD)/4_2_stitch.odb OUTPUT=$@ $(RUN) $(LOGS)/4_3_place.log $(OPENROAD) flow/place.tcl'
+	    INPUT=$(FLOW_BUILD)/4_2_stitch.odb OUTPUT=$@ HELD_LIST=$(FLOW_BUILD)/4_0_registers.txt $(RUN) $(LOGS)/4_3_place.log $(OPENROAD) flow/place.tcl'
 	@tail -n 4 $(REPORTS)/place_timing.txt
 
 $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_place.odb FORCE

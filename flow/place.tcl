@@ -48,6 +48,14 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
+# The read registers were held in front of their SRAMs through global placement, and are free again
+# for legalisation and repair.
+set held [open $::env(HELD_LIST)]
+foreach name [split [string trim [read $held]] "\n"] {
+  [[ord::get_db_block] findInst $name] setPlacementStatus PLACED
+}
+close $held
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4

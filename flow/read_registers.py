@@ -16,8 +16,9 @@ minimum_depth = round(float(env["FENCE_DEPTH"]) * micron)
 
 # Each SRAM's read data is registered beside the macro, and the read path has only the half cycle
 # after the macro's late output. Timing-driven placement pulled some of these registers toward their
-# loads, up to 1 mm away (runs r09 and r12), so each macro's read registers and their hold muxes
-# are fenced in a strip in front of its data pins.
+# loads, up to 1 mm away (runs r09 and r11), so each macro's read registers and their hold muxes are
+# placed in a strip in front of its data pins and held there (FIRM) through global placement.
+# Placement fences would serve too, but the global placer diverged on strips this narrow.
 
 
 def loads(net):
@@ -86,7 +87,7 @@ def pin_side(macro, port):
     side = max(touching, key=lambda edge: len(touching[edge]))
     shapes = touching[side]
     if not shapes:
-        raise SystemExit(f"read_fences: no data pin of {macro.getName()} reaches an edge")
+        raise SystemExit(f"read_registers: no data pin of {macro.getName()} reaches an edge")
     if side in ("south", "north"):
         return side, (min(shape.xMin() for shape in shapes), max(shape.xMax() for shape in shapes))
     return side, (min(shape.yMin() for shape in shapes), max(shape.yMax() for shape in shapes))
@@ -102,6 +103,7 @@ def has_rows(box):
 
 
 macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+held = []
 for macro in macros:
     fenced = 0
     for port in ("dout0", "dout1"):
@@ -140,20 +142,41 @@ for macro in macros:
                 fence = (x0, box.yMin() - halo - depth, x0 + width, box.yMin() - halo)
             side = "mouth"
         if not has_rows(fence):
-            raise SystemExit(f"read_fences: no rows in front of {macro.getName()} {port}")
+            raise SystemExit(f"read_registers: no rows in front of {macro.getName()} {port}")
         if fence[2] - fence[0] <= 0 or fence[3] - fence[1] <= 0:
-            raise SystemExit(f"read_fences: no room in front of {macro.getName()} {port}")
+            raise SystemExit(f"read_registers: no room in front of {macro.getName()} {port}")
 
-        name = f"read_{macro.getName().replace('.', '_')}_{port}"
-        region = odb.dbRegion_create(block, name)
-        region.setRegionType("EXCLUSIVE")
-        odb.dbBox_create(region, *fence)
-        group = odb.dbGroup_create(region, name)
-        for inst in cells:
-            group.addInst(inst)
-        print(f"{macro.getName()} {port}: {len(cells)} cells fenced {side} of the macro in "
+        # Registers in the order of their data pins, each followed by its hold mux.
+        flops = sorted((inst for inst in cells if inst.getMaster().isSequential()), key=lambda inst: inst.getName())
+        others = [inst for inst in cells if not inst.getMaster().isSequential()]
+        ordered = []
+        for flop in flops:
+            ordered.append(flop)
+            ordered += [inst for inst in others if any(
+                term.getNet() is not None and flop.findITerm("D") is not None and term.getNet() == flop.findITerm("D").getNet()
+                for term in inst.getITerms() if term.isOutputSignal())]
+        ordered += [inst for inst in others if inst not in ordered]
+
+        row_height = block.getRows()[0].getSite().getHeight()
+        site_width = block.getRows()[0].getSite().getWidth()
+        x = fence[0]
+        y = fence[1] + (-(fence[1] - core.yMin()) % row_height)
+        for inst in ordered:
+            width = inst.getMaster().getWidth() + 2 * site_width
+            if x + width > fence[2]:
+                x = fence[0]
+                y += row_height
+            if y + row_height > fence[3]:
+                raise SystemExit(f"read_registers: strip in front of {macro.getName()} {port} is full")
+            inst.setLocation(x - (x - core.xMin()) % site_width, y)
+            inst.setPlacementStatus("FIRM")
+            held.append(inst.getName())
+            x += width
+        print(f"{macro.getName()} {port}: {len(cells)} cells placed {side} of the macro in "
               f"({fence[0] / micron:.1f}, {fence[1] / micron:.1f}) to ({fence[2] / micron:.1f}, {fence[3] / micron:.1f}) um")
     if fenced == 0:
-        raise SystemExit(f"read_fences: no read register found for {macro.getName()}")
+        raise SystemExit(f"read_registers: no read register found for {macro.getName()}")
 
+with open(env["HELD_LIST"], "w") as listing:
+    listing.write("\n".join(held) + "\n")
 odb.write_db(block.getDataBase(), env["OUTPUT"])
