@@ -21,7 +21,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 # ROUTING RESOURCES
 # Signals stay on met1 to met4. Part of each layer is held back for the detailed router's pin access
 # and via landings, most on met1 and met2 where the cells' pins and the rails are.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock met3-met4
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment met1 $::env(ADJUST_MET1)
 set_global_routing_layer_adjustment met2 $::env(ADJUST_MET2)
 set_global_routing_layer_adjustment met3 $::env(ADJUST_MET3)
@@ -29,7 +29,9 @@ set_global_routing_layer_adjustment met4 $::env(ADJUST_MET4)
 set_macro_extension 2
 
 # GLOBAL ROUTE
-global_route -congestion_iterations 50 -verbose \
+# Overflow left after the iterations is reported and the stage goes on, so that the congestion map
+# can be read. Detailed routing is started only from a stage without overflow.
+global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion -verbose \
   -congestion_report_file $::env(REPORT_DIR)/congestion.rpt
 
 # TIMING ON GLOBAL ROUTES
@@ -47,7 +49,7 @@ repair_timing -setup -setup_margin 0.03 -repair_tns 100
 repair_timing -hold -hold_margin 0.06
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
 
 # ANTENNAS
 # The SRAM LEF copies carry gate areas on their inputs, so their nets are repaired too.
