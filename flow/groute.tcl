@@ -42,14 +42,9 @@ report_tns -digits 3 >> $report
 report_worst_slack -min -digits 3 >> $report
 
 # REPAIR
-# Changed nets are routed again incrementally.
-global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.03 -repair_tns 100
-repair_timing -hold -hold_margin 0.06
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORT_DIR)/congestion_repair.rpt
+# No repair here: with incremental routing, repair_design ran over 25 minutes on its first
+# iteration (run r10). The tree stage leaves timing met, and what the routes cost is repaired on
+# the routed database with extracted parasitics.
 
 # ANTENNAS
 # The SRAM LEF copies carry gate areas on their inputs, so their nets are repaired too.
@@ -60,7 +55,7 @@ check_placement -verbose
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 estimate_parasitics -global_routing
 set file [open $report a]
-puts $file "\nafter repair"
+puts $file "\nafter antenna repair"
 close $file
 report_checks -path_delay max -corner slow -group_path_count 10 -fields {fanout slew cap} -digits 3 >> $report
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 >> $report
