@@ -17,15 +17,7 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
   -output_drc $::env(REPORT_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # ANTENNAS
-# A net that still breaks the ratio after routing gets diodes and a second routing pass.
-set violations [check_antennas -report_file $::env(REPORT_DIR)/antenna.txt]
-for {set round 1} {$round <= 2 && $violations > 0} {incr round} {
-  puts "antenna round $round: $violations nets"
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-    -output_drc $::env(REPORT_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
-  set violations [check_antennas -report_file $::env(REPORT_DIR)/antenna.txt]
-}
-puts "antenna violations: $violations"
+# Reported only; diodes beside SRAM pins in slots without rows cannot be legalised (run r10).
+check_antennas -report_file $::env(REPORT_DIR)/antenna.txt
 
 write_db $::env(OUTPUT)
