@@ -77,6 +77,11 @@ ADJUST_MET3 = 0.10
 ADJUST_MET4 = 0.05
 CONGESTION_ITERATIONS = 30
 
+# DETAILED ROUTE
+# Search and repair passes of the detailed router; a first pass of a new floorplan may stop early
+# and show where the violations are.
+DROUTE_END_ITER = 64
+
 # FILL
 FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \
   sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
@@ -180,7 +185,7 @@ $(FLOW_BUILD)/6_1_groute.odb: $(FLOW_BUILD)/5_cts.odb FORCE
 
 $(FLOW_BUILD)/6_2_route.odb: $(FLOW_BUILD)/6_1_groute.odb FORCE
 	@$(STAMP) $(STAMPS)/route $@ $< flow/route.tcl $(MACRO_LIBS) -- \
-	  env LIB_SLOW=$(LIB_SLOW) MACRO_LIBS="$(MACRO_LIBS)" FILL_CELLS="$(FILL_CELLS)" \
+	  env LIB_SLOW=$(LIB_SLOW) MACRO_LIBS="$(MACRO_LIBS)" FILL_CELLS="$(FILL_CELLS)" DROUTE_END_ITER=$(DROUTE_END_ITER) \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  THREADS=$(THREADS) REPORT_DIR=$(REPORTS) INPUT=$< OUTPUT=$@ \
 	  $(RUN) $(LOGS)/6_2_route.log $(OPENROAD) flow/route.tcl
