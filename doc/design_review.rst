@@ -179,10 +179,14 @@ below. Each was run on the design as it stood, and the bench covers it.
        empties every record, and three data symbols are equalized with
        columns that have no observation (15 symbols in 4K PP8), although the
        channel did not change.
-     - Not yet changed: a delay change still restarts the history. The fix
-       under way keeps the old delay for one symbol while the stored
-       observations are rotated by the difference in free bank cycles.
-     - open, listed in the README
+     - A new delay is held off for one symbol while every stored observation
+       is rotated by the difference in idle bank cycles (plan, section
+       Centring sweep). The history is kept, and a mode change or reset
+       still restarts it.
+     - model tests of the rotation and the sweep; bench cases of a same-mode
+       delay change with the channel error held to the steady-state bound
+       from the first symbol on. In the model the channel error three
+       symbols after a change in 8K PP5 went from -1.7 dB to -24.7 dB
    * - S3
      - high
      - Power-up with core_rst_n released before ring_rst_n: the core waits

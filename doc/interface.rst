@@ -322,7 +322,10 @@ Writes to CENTRING, COEF_CLASS, ORDER_THRESHOLD, DOPPLER_BOUND0/1, CP_VALID,
 STATUS_CLEAR and the memory windows are core-bound. The ring node holds one
 core-bound write at a time. A register write sends the whole register image
 to the core, where it becomes the next settings, used from the next accepted
-in_symbol_start. A memory write is applied by the core on port 0 in a cycle
+in_symbol_start. CENTRING is the exception. A symbol without a restart keeps
+the delay of the stored history while the history is rotated to the new
+value, and the new value is used from the symbol after it. A later write
+waits the same way, and a symbol that restarts uses the new value at once. A memory write is applied by the core on port 0 in a cycle
 that the stream does not use. WRITE_PENDING is set from byte 7 of the frame
 until the core has applied the write.
 

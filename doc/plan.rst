@@ -184,6 +184,17 @@ S(phi) = round(1024*sin(2*pi*phi/1024)), rounded to nearest with halves away
 from zero, as 12-bit signed values. ``scripts/gen_phasor_rom.py`` writes the
 RTL table from this formula.
 
+A stored observation o = (oi, oq) is rotated by the angle index a with
+C = C(a) and S = S(a):
+
+* oi' = sat16((oi*C - oq*S + 512) >>> 10)
+* oq' = sat16((oi*S + oq*C + 512) >>> 10)
+
+Halves round up, and sat16 saturates to -32768..32767. The largest phasor of
+the table has a gain of 1.0006, so an observation stays below 24,200 in
+magnitude even after a rotation in every one of the 63 symbols it can live.
+Saturation therefore only acts on words that hold no valid observation.
+
 Pilot extractor
 ---------------
 
@@ -197,7 +208,9 @@ C = C(phi') and S = S(phi'):
 
 Here >>> is an arithmetic shift (floor). The observation o = (oi, oq) is
 16-bit signed and carries the channel times A, scaled by 8 against the input
-LSB. Its magnitude stays below 23,200, so it never overflows.
+LSB. Its magnitude stays below 23,200, so it never overflows. The delay d is
+the symbol's own, which in a sweep symbol is still the old one (see
+Centring sweep).
 
 Trajectory store and phase records
 ----------------------------------
@@ -229,10 +242,98 @@ valid count = min(valid count + 1, 3). Other records are unchanged.
 A restart empties every record (valid count 0, newest 2, so that the first
 write goes to slot 0) and breaks the Doppler pairing. A symbol starts with a
 restart when it is the first accepted symbol after a core reset, when the
-previous accepted symbol was unsupported or had a stream error, when
-``in_mode[6:0]`` differs from the previous supported symbol's, or when its
-centring delay differs from the previous symbol's. Stored words are kept but
-never used again.
+previous accepted symbol was unsupported or had a stream error, or when
+``in_mode[6:0]`` differs from the previous supported symbol's. Stored words
+are kept but never used again. A new centring delay alone does not restart
+the history, which is rotated to it instead.
+
+Centring sweep
+--------------
+
+The stored observations are kept centred with the delay under which they
+were taken. When a symbol without a restart starts with a CENTRING value
+d_new that differs from that delay d_old, the symbol is a sweep symbol:
+
+* It is estimated entirely with d_old, which its settings keep, both in the
+  pilot extractor and in the de-rotation of its estimates.
+* Every stored word of every column 0 to Cmax (edge columns included), both
+  branches and all three slots is rotated by a = (k*(d_new - d_old)) mod
+  1024 as defined in Centring rotation, with k = c*Dx the carrier of the
+  column. The rotation of a column and branch follows the fit's read of it
+  and the write of its new observation in this symbol, so the observation
+  written in the sweep symbol is rotated as well.
+* From the next symbol start the stored words are centred with d_new, and
+  that symbol takes d_new without a restart. Records, symbol times and valid
+  counts are not touched by the sweep.
+
+Only the value held at a symbol start counts. A CENTRING write that reaches
+the core during a sweep symbol waits, so the next symbol uses d_new and is
+itself a sweep symbol towards the later value. A symbol that restarts takes
+the register's delay at once and sweeps nothing, as before. A mode change,
+an unsupported symbol, a stream error or a core reset during or right after a
+sweep symbol therefore leads to a restart, and any part of the sweep that is
+left is dropped, since that history is never used again. P2 and
+frame-closing symbols read every column as data symbols do, so they can be
+sweep symbols. Words that hold no valid observation are rotated too and stay
+invalid.
+
+The model rotates a column and branch right after its fit in the sweep
+symbol. The RTL rotates it later, but always after that fit and before the
+column is read in the next symbol, so both give the same words.
+
+The continual pilots in the Doppler memory are stored as x = y*(1 - 2r),
+without the centring rotation, so the lag-one correlation does not depend on
+the delay. A sweep symbol has no restart, so it pairs with the symbol before
+it and the next symbol pairs with it.
+
+We rotate one word at a time in entry order. Each entry is read from its
+bank, passes a shared complex multiplier in two cycles and is written back to
+the same address, five cycles from read to write-back. The sweep uses only
+cycles in which the banks are otherwise idle, with no live read and no queued
+write of a new observation, and it waits while the first columns of a symbol
+are replayed, so it never delays the fit. A read and a write-back of the
+sweep can share such a cycle, because at most five entries are between read
+and write-back and the two are therefore always in different banks. An entry
+is read only after the fit has read its column and branch in this symbol and
+the write queue has drained.
+
+The bank budget is tightest at Dx = 6 with ``in_valid`` high in every cycle,
+where a column takes 12 cycles:
+
+.. list-table:: Bank cycles per column at Dx = 6
+   :header-rows: 1
+
+   * - use
+     - cycles
+   * - live reads, one per branch, three banks each
+     - 2
+   * - queued writes of the two new observations (pilot columns only)
+     - 2
+   * - idle cycles left for the sweep
+     - at least 8
+   * - sweep reads, one per entry, one bank each
+     - 6
+   * - sweep write-backs, one per entry, one bank each
+     - 6
+
+The reads and write-backs of a column overlap in pairs, and with five
+entries in flight the sweep completes five entries in every six idle cycles
+of a long run. Counted cycle by cycle, with the live reads in cycles 0 and 1
+of each column and the queued writes in cycles 3 and 4, the sweep completes
+7 entries per column against the 6 needed, even if every column were a pilot
+column. Pilot columns are at most every other column (Dy of 2 or more),
+which gives 8. The margin works off the first columns, which are fitted late
+when their weights are ready. Gaps in ``in_valid`` lengthen a column without
+adding bank work, and at Dx = 12 or 24 a column takes 24 or 48 cycles for
+the same work.
+
+At the end of a sweep symbol the sweep trails the fit's last read by the
+five-cycle pipeline and the entries still waiting. What is left then waits
+for the replays of the next symbol, so the sweep ends early in that symbol.
+The next symbol reads column Cmax only at its end, and its first columns were
+swept long before. When the next symbol is a sweep symbol too,
+its sweep starts once the earlier one has ended. The sweep adds no stage to
+the estimate path, so the latency stays at 14 cycles.
 
 Trajectory fit
 --------------
@@ -365,6 +466,11 @@ the core in that cycle. Every unit keeps current and next settings and
 switches when the symbol tag of the sample that it is working on changes, so
 the tail of one symbol is finished with that symbol's settings while the
 next symbol enters.
+
+The centring delay is the exception. A symbol that restarts takes the CENTRING
+value held in that cycle. Any other symbol takes the delay of the stored
+history, and if CENTRING differs from it, the symbol is a sweep symbol
+towards that value (see Centring sweep).
 
 Doppler estimator
 -----------------

@@ -174,6 +174,18 @@ def rotate_pilot(sample_i, sample_q, carrier, delay, bit):
     return (sample_i * c - sample_q * s + 64) >> 7, (sample_i * s + sample_q * c + 64) >> 7
 
 
+# CENTRING SWEEP
+def rotate_observation(observation, angle):
+    c, s = PHASOR_COS[angle], PHASOR_SIN[angle]
+    observation_i, observation_q = observation
+    return (saturate((observation_i * c - observation_q * s + 512) >> 10, 16),
+            saturate((observation_i * s + observation_q * c + 512) >> 10, 16))
+
+
+def sweep_angle(column, dx, step):
+    return (column * dx * step) % 1024
+
+
 # TRAJECTORY FIT
 def fit_numerators(ages, order):
     m = len(ages)
@@ -369,6 +381,7 @@ class Symbol:
     doppler_class: int
     pairs: bool
     continual: dict
+    sweep: int = 0                        # (d_new - d_old) mod 1024 of a sweep symbol, else 0
     samples: int = 0
     finished: bool = False
     stream_error: bool = False
@@ -422,6 +435,7 @@ class HagenChe:
         self.previous = None
         self.previous_supported = None
         self.after_reset = True
+        self.history_centring = 0
         self.empty_records()
 
     def empty_records(self):
@@ -578,11 +592,17 @@ class HagenChe:
         settings = Settings(**vars(self.settings))
         last = self.previous_supported
         restart = (self.after_reset or last_accepted == 'unsupported' or last is None
-                   or last.stream_error or last.mode.carrier_mode != mode.carrier_mode
-                   or last.settings.centring != settings.centring)
+                   or last.stream_error or last.mode.carrier_mode != mode.carrier_mode)
         if restart:
             self.empty_records()
         self.after_reset = False
+
+        # A new delay is swept into the history during this symbol, which keeps the old one.
+        sweep = 0
+        if not restart:
+            sweep = (settings.centring - self.history_centring) % 1024
+            settings.centring = self.history_centring
+        self.history_centring = (settings.centring + sweep) % 1024
 
         fit_order, ici_order = self.select_orders(settings)
         pairs = (not restart and mode.kind == DATA and settings.cp_valid == 1
@@ -594,14 +614,14 @@ class HagenChe:
 
         symbol = Symbol(ordinal=self.symbol_count, start_cycle=cycle, mode=mode, settings=settings,
                         time=self.time, restart=restart, fit_order=fit_order, ici_order=ici_order,
-                        doppler_class=self.doppler_class, pairs=pairs, continual=continual)
+                        doppler_class=self.doppler_class, pairs=pairs, continual=continual, sweep=sweep)
         self.symbol_count += 1
         self.symbols.append(symbol)
         self.symbol = symbol
         self.previous = symbol
         self.previous_supported = symbol
-        self.note(cycle, 'symbol %d mode %04x restart %d pairs %d class %d orders %d %d' % (
-            symbol.ordinal, mode_word, restart, pairs, self.doppler_class, fit_order, ici_order))
+        self.note(cycle, 'symbol %d mode %04x restart %d pairs %d class %d orders %d %d sweep %d' % (
+            symbol.ordinal, mode_word, restart, pairs, self.doppler_class, fit_order, ici_order, sweep))
 
     def select_orders(self, settings):
         thresholds = (settings.fit_threshold, settings.ici_threshold)
@@ -681,6 +701,15 @@ class HagenChe:
             symbol.slopes[branch][column] = slope
             if observation is not None:
                 self.trajectory[3 * (2 * column + branch) + write_slot] = observation
+            if symbol.sweep:
+                self.sweep_column(symbol, column, branch)
+
+    def sweep_column(self, symbol, column, branch):
+        angle = sweep_angle(column, symbol.mode.dx, symbol.sweep)
+        for slot in range(3):
+            entry = 3 * (2 * column + branch) + slot
+            if entry in self.trajectory:
+                self.trajectory[entry] = rotate_observation(self.trajectory[entry], angle)
 
     def complete_spans(self, cycle, symbol, column):
         half = self.taps // 2

@@ -3,8 +3,8 @@ import unittest
 import numpy as np
 
 import che_model
-from che_model import (BOOST_RECIPROCAL, PHASOR_COS, PHASOR_SIN, Mode, fit_column, fit_weights,
-                       make_mode, pilot_bit, prbs_sequence)
+from che_model import (BOOST_RECIPROCAL, CENTRING, CP_TABLE_BASE, CP_VALID, P2, PHASOR_COS, PHASOR_SIN, Mode,
+                       fit_column, fit_weights, make_mode, pilot_bit, prbs_sequence, rotate_observation, sweep_angle)
 from channel import coefficient_writes
 
 PP2, PP4, PP5, PP7 = 1, 3, 4, 6
@@ -214,6 +214,160 @@ class OutputTiming(unittest.TestCase):
         self.assertEqual(first[-1].cycle - 0, 13984)
         cycles = [e.cycle for e in model.estimates]
         self.assertEqual(cycles, list(range(cycles[0], cycles[0] + len(cycles))))
+
+
+class SweepArithmetic(unittest.TestCase):
+    def test_zero_angle_keeps_the_word(self):
+        for word in ((0, 0), (1, -1), (32767, -32768), (-32768, 32767), (12345, -23199)):
+            self.assertEqual(rotate_observation(word, 0), word)
+
+    def test_quarter_and_half_turns(self):
+        self.assertEqual(rotate_observation((300, -70), 256), (70, 300))
+        self.assertEqual(rotate_observation((300, -70), 512), (-300, 70))
+        self.assertEqual(rotate_observation((300, -70), 768), (-70, -300))
+        # -(-32768) does not fit and saturates
+        self.assertEqual(rotate_observation((-32768, 5), 256), (-5, -32768))
+        self.assertEqual(rotate_observation((-32768, -32768), 512), (32767, 32767))
+
+    def test_worked_example(self):
+        # C(100) = 837, S(100) = 590: (1000*837 + 2000*590 + 512) >> 10 = 1970 and
+        # (1000*590 - 2000*837 + 512) >> 10 = -1059
+        self.assertEqual((PHASOR_COS[100], PHASOR_SIN[100]), (837, 590))
+        self.assertEqual(rotate_observation((1000, -2000), 100), (1970, -1059))
+
+    def test_halves_round_up(self):
+        # C(128) = S(128) = 724, and 724*128 = 90.5 * 1024
+        self.assertEqual(rotate_observation((128, 0), 128), (91, 91))
+        self.assertEqual(rotate_observation((-128, 0), 128), (-90, -90))
+
+    def test_saturation(self):
+        self.assertEqual(rotate_observation((32767, 32767), 128), (0, 32767))
+        self.assertEqual(rotate_observation((-32768, -32768), 128), (0, -32768))
+
+    def test_column_angle(self):
+        self.assertEqual(sweep_angle(0, 12, 3), 0)
+        self.assertEqual(sweep_angle(1, 6, 1020), 1000)
+        # column Cmax of 8K PP5 is carrier 6816
+        self.assertEqual(sweep_angle(568, 12, 3), 6816 * 3 % 1024)
+
+
+class CentringSweep(unittest.TestCase):
+    pattern = PP4
+
+    def symbols(self, count, seed=5, kinds=None):
+        rng = np.random.default_rng(seed)
+        stim = []
+        starts = []
+        for index in range(count):
+            kind = kinds[index] if kinds else 0
+            word = make_mode(0, self.pattern, index=index, kind=kind)
+            starts.append(len(stim))
+            for carrier in range(853):
+                for branch in (0, 1):
+                    sample_i, sample_q = (int(value) for value in rng.integers(-1500, 1500, 2))
+                    stim.append((1, int(carrier == 0 and branch == 0), branch, carrier, word, sample_i, sample_q))
+        return stim, starts
+
+    def run_model(self, stim, writes, table=False, resets=()):
+        model = che_model.HagenChe()
+        for address, data in coefficient_writes(0, 12, 0.4):
+            model.ring_write(-1, address, data)
+        if table:
+            model.ring_write(-1, CP_TABLE_BASE, 100 | 200 << 16)
+            model.ring_write(-1, CP_TABLE_BASE + 1, 300 | 50 << 16)
+            model.ring_write(-1, CP_VALID, 1)
+        model.ring_write(-1, CENTRING, 40)
+        snapshots = {}
+        for cycle, sample in enumerate(stim):
+            if cycle in writes:
+                model.ring_write(cycle, CENTRING, writes[cycle])
+            if cycle in resets:
+                model.core_reset(cycle)
+                model.core_release(cycle + 1)
+                model.ready_cycle = cycle + 2
+                model.ring_write(cycle + 2, CENTRING, model.ring_map[CENTRING])
+            if sample[1]:
+                newest = {key: record.newest for key, record in model.records.items()}
+                snapshots[cycle] = (dict(model.trajectory), newest)
+            model.step(cycle, *sample)
+        return model, snapshots
+
+    def estimates(self, model, symbol):
+        return [(e.h_i, e.h_q, e.slope_i, e.slope_q) for e in model.estimates if e.symbol == symbol]
+
+    def test_new_delay_swept_without_restart(self):
+        stim, starts = self.symbols(6)
+        model, snapshots = self.run_model(stim, {starts[3] - 5: 47})
+        settings = [(symbol.restart, symbol.sweep, symbol.settings.centring) for symbol in model.symbols]
+        self.assertEqual(settings, [(True, 0, 40), (False, 0, 40), (False, 0, 40), (False, 7, 40),
+                                    (False, 0, 47), (False, 0, 47)])
+        old, _ = self.run_model(stim, {})
+        for symbol in range(4):
+            self.assertEqual(self.estimates(model, symbol), self.estimates(old, symbol))
+
+        # words not written in the sweep symbol come out rotated by k*(d_new - d_old)
+        before, newest = snapshots[starts[3]]
+        after, _ = snapshots[starts[4]]
+        sweep_symbol = model.symbols[3]
+        for column in range(sweep_symbol.mode.cmax + 1):
+            write_slot = None
+            if sweep_symbol.is_pilot_column(column):
+                write_slot = (newest[model.record_key(sweep_symbol, column)] + 1) % 3
+            for branch in (0, 1):
+                for slot in range(3):
+                    entry = 3 * (2 * column + branch) + slot
+                    if entry in before and slot != write_slot:
+                        expected = rotate_observation(before[entry], sweep_angle(column, 12, 7))
+                        self.assertEqual(after[entry], expected, (column, branch, slot))
+
+    def test_history_matches_the_new_delay(self):
+        stim, starts = self.symbols(7)
+        model, _ = self.run_model(stim, {starts[3] - 5: 47})
+        new, _ = self.run_model(stim, {0: 47})
+        for entry, word in new.trajectory.items():
+            bound = 2 + (abs(word[0]) + abs(word[1])) / 512
+            self.assertLessEqual(abs(model.trajectory[entry][0] - word[0]), bound, entry)
+            self.assertLessEqual(abs(model.trajectory[entry][1] - word[1]), bound, entry)
+        for symbol in (5, 6):
+            for ours, theirs in zip(self.estimates(model, symbol), self.estimates(new, symbol)):
+                self.assertLessEqual(max(abs(a - b) for a, b in zip(ours, theirs)), 2)
+
+    def test_write_during_the_sweep_symbol_waits(self):
+        stim, starts = self.symbols(6)
+        model, _ = self.run_model(stim, {starts[2] - 5: 47, starts[2] + 700: 45})
+        settings = [(symbol.restart, symbol.sweep, symbol.settings.centring) for symbol in model.symbols]
+        self.assertEqual(settings[2:], [(False, 7, 40), (False, 1022, 47), (False, 0, 45), (False, 0, 45)])
+
+    def test_mode_change_restarts_with_the_new_delay(self):
+        stim, starts = self.symbols(3)
+        more, _ = self.symbols(1, seed=6)
+        word = make_mode(0, PP2, index=3)
+        stim += [sample[:4] + (word,) + sample[5:] for sample in more]
+        model, _ = self.run_model(stim, {starts[2] + 900: 47})
+        last = model.symbols[3]
+        self.assertEqual((last.restart, last.sweep, last.settings.centring), (True, 0, 47))
+
+    def test_core_reset_in_the_sweep_symbol_restarts(self):
+        stim, starts = self.symbols(5)
+        model, _ = self.run_model(stim, {starts[2] - 5: 47}, resets=(starts[2] + 600,))
+        self.assertEqual(model.symbols[2].sweep, 7)
+        last = model.symbols[3]
+        self.assertEqual((last.restart, last.sweep, last.settings.centring), (True, 0, 47))
+
+    def test_doppler_pairs_across_the_sweep(self):
+        stim, starts = self.symbols(5)
+        model, _ = self.run_model(stim, {starts[2] - 5: 47}, table=True)
+        self.assertEqual([symbol.pairs for symbol in model.symbols], [False, True, True, True, True])
+
+    def test_p2_symbol_carries_the_sweep(self):
+        stim, starts = self.symbols(5, kinds=[0, 0, 0, P2, 0])
+        model, snapshots = self.run_model(stim, {starts[3] - 5: 47})
+        self.assertEqual(model.symbols[3].sweep, 7)
+        before, _ = snapshots[starts[3]]
+        after, _ = snapshots[starts[4]]
+        for entry, word in before.items():
+            column = entry // 6
+            self.assertEqual(after[entry], rotate_observation(word, sweep_angle(column, 12, 7)))
 
 
 if __name__ == '__main__':

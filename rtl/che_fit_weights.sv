@@ -119,7 +119,7 @@ module che_fit_weights (
       walk_column <= 10'd0;
       walk_slot   <= 2'd0;
     end else if (launch) begin
-      walking     <= launch_column != sym_cmax;
+      walking     <= sym_valid ? (sym_cmax != 10'd0) : (walk_column != sym_cmax);
       walk_column <= launch_column + 10'd1;
       walk_slot   <= (launch_slot == 2'(DIVIDERS - 1)) ? 2'd0 : launch_slot + 2'd1;
     end
@@ -127,6 +127,8 @@ module che_fit_weights (
 
   // LOOKUP
   // The record of the launched column is registered first, and its ages are formed in the next cycle.
+  // The record is looked up for the walk column, and sym_valid picks E0 only at the end, because it comes
+  // from the far side of the core.
   logic [4:0] record_index;
   logic       lookup_valid;
   logic [9:0] lookup_column;
@@ -138,12 +140,12 @@ module che_fit_weights (
   logic [7:0] lookup_time [3];
 
   always_comb begin
-    if (launch_column == 10'd0) begin
+    if (walk_column == 10'd0) begin
       record_index = 5'd16;
-    end else if (launch_column == sym_cmax) begin
+    end else if (walk_column == sym_cmax) begin
       record_index = 5'd17;
     end else begin
-      record_index = {1'b0, launch_column[3:0] & dy_mask};
+      record_index = {1'b0, walk_column[3:0] & dy_mask};
     end
   end
 
@@ -158,12 +160,12 @@ module che_fit_weights (
   always_ff @(posedge clk) begin
     lookup_column <= launch_column;
     lookup_slot   <= launch_slot;
-    lookup_edge   <= record_index[4];
+    lookup_edge   <= sym_valid | record_index[4];
     lookup_phase  <= launch_column[3:0] & dy_mask;
-    lookup_newest <= record_newest[record_index];
-    lookup_count  <= record_count[record_index];
+    lookup_newest <= sym_valid ? record_newest[16] : record_newest[record_index];
+    lookup_count  <= sym_valid ? record_count[16] : record_count[record_index];
     for (int slot = 0; slot < 3; slot++) begin
-      lookup_time[slot] <= record_time[record_index][slot];
+      lookup_time[slot] <= sym_valid ? record_time[16][slot] : record_time[record_index][slot];
     end
   end
 

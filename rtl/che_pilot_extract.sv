@@ -58,6 +58,8 @@ module che_pilot_extract (
   output logic        sym_cut,
   output logic [7:0]  sym_time,
   output logic [9:0]  sym_centring,
+  output logic        sym_sweep,          // history rotated to the new delay in this symbol
+  output logic [9:0]  sym_sweep_angle,    // d_new - d_old
   output logic [1:0]  sym_coef_class,
   output logic        sym_cp_valid,
   output logic [55:0] sym_bounds,
@@ -214,6 +216,7 @@ module che_pilot_extract (
   logic        history_ok;          // previous accepted symbol was supported and clean
   logic [7:0]  symbol_time;
   logic        symbol_tag;
+  logic [9:0]  history_centring;    // delay of the stored observations once this symbol's sweep is done
 
   logic        start_taken;
   logic        run_sample;
@@ -223,6 +226,8 @@ module che_pilot_extract (
   logic        restart;
   logic        take;
   logic        last_sample;
+  logic [9:0]  start_centring;
+  logic        sweep;
 
   // Expected position and per-symbol constants
   logic [12:0] carrier;
@@ -249,8 +254,12 @@ module che_pilot_extract (
     end
   end
 
-  assign restart = ~history_ok | cut | (input_mode[6:0] != {sym_extended, sym_pattern, sym_fft}) |
-                   (set_centring != sym_centring);
+  assign restart = ~history_ok | cut | (input_mode[6:0] != {sym_extended, sym_pattern, sym_fft});
+
+  // A new centring delay without a restart keeps the old one for this symbol, while the store rotates the
+  // history to the new one. A later write waits for the next symbol start.
+  assign start_centring = restart ? set_centring : history_centring;
+  assign sweep          = ~restart & (set_centring != history_centring);
 
   always_ff @(posedge clk or negedge sram_rst_n) begin
     if (!sram_rst_n) begin
@@ -319,11 +328,19 @@ module che_pilot_extract (
       sym_restart    <= restart;
       sym_cut        <= cut;
       sym_time       <= symbol_time + 8'd1;
-      sym_centring   <= set_centring;
+      sym_centring   <= start_centring;
+      sym_sweep      <= sweep;
+      sym_sweep_angle <= set_centring - history_centring;
       sym_coef_class <= set_coef_class;
       sym_cp_valid   <= set_cp_valid;
       sym_bounds     <= set_bounds;
       sym_class      <= doppler_class;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_accept) begin
+      history_centring <= set_centring;
     end
   end
 
@@ -383,7 +400,7 @@ module che_pilot_extract (
     if (!rst_n) begin
       angle_ahead <= 10'd0;
     end else if (start_accept) begin
-      angle_ahead <= set_centring;
+      angle_ahead <= start_centring;
     end else if (advance) begin
       angle_ahead <= angle_ahead + sym_centring;
     end

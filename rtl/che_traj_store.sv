@@ -4,6 +4,17 @@ module che_traj_store #(
 ) (
   input  logic        clk,
   input  logic        rst_n,              // registered core reset, falls only at a clock edge
+  input  logic        test_enable,
+
+  // SYMBOL, from column_read_first
+  input  logic        sym_restart,
+  input  logic        sym_sweep,
+  // Bit 9 drops out of Dx*(d_new - d_old) mod 1024, because Dx is even.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [9:0]  sym_sweep_angle,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [4:0]  sym_dx,
+  input  logic [9:0]  sym_cmax,
 
   // COLUMN READS, cycle T+1
   input  logic        column_read,        // column sample of a running symbol
@@ -113,6 +124,15 @@ module che_traj_store #(
     end
   end
 
+  // SWEEP POINTERS
+  logic [2:0] sweep_read_bank;
+  logic [8:0] sweep_read_address;
+  logic [2:0] sweep_write_bank;
+  logic [8:0] sweep_write_address;
+  logic       sweep_read;
+  logic       sweep_write;
+  logic       replays_done;         // every first column of this symbol has been replayed
+
   // WRITE QUEUE
   // The queue takes the new observation when its slots have been read and writes it in a cycle in which
   // its bank is not read. Every pending write leaves within a few cycles, long before its column is read
@@ -147,7 +167,7 @@ module che_traj_store #(
   end
 
   always_ff @(posedge clk) begin
-    read_bank_delayed[0]    <= live_read ? live_bank : replay_bank;
+    read_bank_delayed[0]    <= live_read ? live_bank : (replays_done ? sweep_read_bank : replay_bank);
     read_address_delayed[0] <= live_read ? live_address : replay_address;
     read_bank_delayed[1]    <= read_bank_delayed[0];
     read_address_delayed[1] <= read_address_delayed[0];
@@ -186,12 +206,30 @@ module che_traj_store #(
 
   // READ SELECTION
   logic [6:0] read_mask;
+  logic [6:0] sweep_read_mask;
+  logic [6:0] sweep_write_mask;
 
   assign read_mask = (live_mask & {7{live_read}}) | (replay_mask & {7{replay_grant}});
 
+  always_comb begin
+    for (int bank = 0; bank < 7; bank++) begin
+      sweep_read_mask[bank]  = sweep_read & (sweep_read_bank == 3'(bank));
+      sweep_write_mask[bank] = sweep_write & (sweep_write_bank == 3'(bank));
+    end
+  end
+
   // BANKS
+  // The sweep writes only while the queue is empty, so one data bus serves both writers.
   logic [8:0]  bank_address [7];
   logic [31:0] bank_data [7];
+  logic [6:0]  bank_enable;
+  logic [6:0]  bank_write;
+  logic [31:0] bank_write_data;
+  logic [31:0] sweep_word;
+
+  assign bank_enable     = read_mask | write_mask | sweep_read_mask | sweep_write_mask;
+  assign bank_write      = write_mask | sweep_write_mask;
+  assign bank_write_data = queue_busy ? queue_data[0] : sweep_word;
 
   always_comb begin
     for (int bank = 0; bank < 7; bank++) begin
@@ -199,8 +237,12 @@ module che_traj_store #(
         bank_address[bank] = queue_address[0];
       end else if (live_read) begin
         bank_address[bank] = live_bank_address[bank];
-      end else begin
+      end else if (!replays_done) begin
         bank_address[bank] = replay_bank_address[bank];
+      end else if (sweep_write_bank == 3'(bank)) begin
+        bank_address[bank] = sweep_write_address;
+      end else begin
+        bank_address[bank] = sweep_read_address;
       end
     end
   end
@@ -208,70 +250,70 @@ module che_traj_store #(
   che_sram_512x32 u_bank0 (
     .clk        (clk),
     .rst_n      (rst_n),
-    .enable     (read_mask[0] | write_mask[0]),
-    .write      (write_mask[0]),
+    .enable     (bank_enable[0]),
+    .write      (bank_write[0]),
     .address    (bank_address[0]),
-    .write_data (queue_data[0]),
+    .write_data (bank_write_data),
     .read_data  (bank_data[0])
   );
 
   che_sram_512x32 u_bank1 (
     .clk        (clk),
     .rst_n      (rst_n),
-    .enable     (read_mask[1] | write_mask[1]),
-    .write      (write_mask[1]),
+    .enable     (bank_enable[1]),
+    .write      (bank_write[1]),
     .address    (bank_address[1]),
-    .write_data (queue_data[0]),
+    .write_data (bank_write_data),
     .read_data  (bank_data[1])
   );
 
   che_sram_512x32 u_bank2 (
     .clk        (clk),
     .rst_n      (rst_n),
-    .enable     (read_mask[2] | write_mask[2]),
-    .write      (write_mask[2]),
+    .enable     (bank_enable[2]),
+    .write      (bank_write[2]),
     .address    (bank_address[2]),
-    .write_data (queue_data[0]),
+    .write_data (bank_write_data),
     .read_data  (bank_data[2])
   );
 
   che_sram_512x32 u_bank3 (
     .clk        (clk),
     .rst_n      (rst_n),
-    .enable     (read_mask[3] | write_mask[3]),
-    .write      (write_mask[3]),
+    .enable     (bank_enable[3]),
+    .write      (bank_write[3]),
     .address    (bank_address[3]),
-    .write_data (queue_data[0]),
+    .write_data (bank_write_data),
     .read_data  (bank_data[3])
   );
 
   che_sram_512x32 u_bank4 (
     .clk        (clk),
     .rst_n      (rst_n),
-    .enable     (read_mask[4] | write_mask[4]),
-    .write      (write_mask[4]),
+    .enable     (bank_enable[4]),
+    .write      (bank_write[4]),
     .address    (bank_address[4]),
-    .write_data (queue_data[0]),
+    .write_data (bank_write_data),
     .read_data  (bank_data[4])
   );
 
   che_sram_512x32 u_bank5 (
     .clk        (clk),
     .rst_n      (rst_n),
-    .enable     (read_mask[5] | write_mask[5]),
-    .write      (write_mask[5]),
+    .enable     (bank_enable[5]),
+    .write      (bank_write[5]),
     .address    (bank_address[5]),
-    .write_data (queue_data[0]),
+    .write_data (bank_write_data),
     .read_data  (bank_data[5])
   );
 
   che_sram_512x32 u_bank6 (
     .clk        (clk),
     .rst_n      (rst_n),
-    .enable     (read_mask[6] | write_mask[6]),
-    .write      (write_mask[6]),
+    .enable     (bank_enable[6]),
+    .write      (bank_write[6]),
     .address    (bank_address[6]),
-    .write_data (queue_data[0]),
+    .write_data (bank_write_data),
     .read_data  (bank_data[6])
   );
 
@@ -297,9 +339,401 @@ module che_traj_store #(
     end
   end
 
+  // CENTRING SWEEP
+  // In a sweep symbol every stored word is read again, rotated by (k*(d_new - d_old)) mod 1024 and written
+  // back, one entry at a time in entry order. An entry is read only after the fit has read its column and
+  // branch in this symbol and the write queue has drained, so the fit still sees the old delay and the new
+  // observation is rotated too. The sweep takes only cycles without a live read or a queued write, once the
+  // first columns of the symbol have been replayed.
+  // At most SWEEP_DEPTH entries are between read and write-back, fewer than seven, so the entry read and
+  // the entry written in one cycle are always in different banks.
+  localparam int SWEEP_DEPTH = 5;
+
+  logic        sweep_request;        // a sweep symbol has begun and its sweep waits for the last one
+  logic        sweep_running;
+  logic        sweep_trailing;       // the running sweep belongs to the current symbol
+  logic        sweep_start;
+  logic        sweep_free;
+  logic [9:0]  sweep_last_column;
+  logic [9:0]  sweep_step;           // Dx*(d_new - d_old) mod 1024
+  logic [8:0]  sweep_triple;
+
+  assign sweep_start  = sweep_request & ~sweep_running & ~column_read_first;
+  assign sweep_free   = ~live_read & replays_done & ~queue_busy;
+  assign sweep_triple = {sym_sweep_angle[7:0], 1'b0} + sym_sweep_angle[8:0];
+
+  always_ff @(posedge clk) begin
+    if (sweep_start) begin
+      sweep_last_column <= sym_cmax;
+      case (sym_dx)
+        5'd6:    sweep_step <= {sweep_triple[8:0], 1'b0};
+        5'd12:   sweep_step <= {sweep_triple[7:0], 2'b0};
+        default: sweep_step <= {sweep_triple[6:0], 3'b0};
+      endcase
+    end
+  end
+
+  // A registered flag keeps the sweep off the banks until the replays are over, because the replay request
+  // comes late in the cycle from the weight engine.
+  logic [2:0] replay_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replay_count <= 3'd0;
+      replays_done <= 1'b0;
+    end else if (column_read_first) begin
+      replay_count <= 3'd0;
+      replays_done <= 1'b0;
+    end else if (replay_grant) begin
+      replay_count <= replay_count + 3'd1;
+      replays_done <= replay_count == 3'(2 * EARLY_COLUMNS - 1);
+    end
+  end
+
+  // Fit reads of this symbol, also counted three cycles late, when their new observation is in the queue
+  logic [10:0] fit_reads;
+  logic [10:0] fit_units;
+  logic [2:0]  fit_read_delayed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fit_reads        <= 11'd0;
+      fit_units        <= 11'd0;
+      fit_read_delayed <= 3'd0;
+    end else if (column_read_first) begin
+      fit_reads        <= 11'd0;
+      fit_units        <= 11'd0;
+      fit_read_delayed <= 3'd0;
+    end else begin
+      fit_reads        <= fit_reads + 11'(live_read | replay_grant);
+      fit_units        <= fit_units + 11'(fit_read_delayed[2]);
+      fit_read_delayed <= {fit_read_delayed[1:0], live_read | replay_grant};
+    end
+  end
+
+  // ISSUE
+  logic [9:0]  issue_column;
+  logic [2:0]  issue_position;       // entry within the column, branch 0 slots then branch 1 slots
+  logic        issue_done;
+  logic [10:0] issue_unit;
+  logic [2:0]  sweep_in_flight;      // read and not yet written back
+  logic        issue_ready;
+  logic        issue_last;
+
+  assign issue_unit  = {issue_column, issue_position >= 3'd3};
+  assign issue_last  = (issue_column == sweep_last_column) & (issue_position == 3'd5);
+  assign issue_ready = sweep_running & ~issue_done & (sweep_in_flight < 3'(SWEEP_DEPTH)) &
+                       (~sweep_trailing | (issue_unit < fit_units));
+  assign sweep_read  = issue_ready & sweep_free;
+
+  // WRITE-BACK
+  logic [2:0]  result_count;
+  logic [2:0]  result_head;
+  logic [2:0]  result_tail;
+  logic [31:0] result_word [SWEEP_DEPTH];
+  logic [9:0]  written_column;
+  logic [2:0]  written_position;
+
+  assign sweep_write = sweep_running & (result_count != 3'd0) & sweep_free;
+
+  always_comb begin
+    sweep_word = result_word[0];
+    for (int entry = 1; entry < SWEEP_DEPTH; entry++) begin
+      if (result_head == 3'(entry)) begin
+        sweep_word = result_word[entry];
+      end
+    end
+  end
+
+  function automatic logic [2:0] next_result(input logic [2:0] index);
+    next_result = (index == 3'(SWEEP_DEPTH - 1)) ? 3'd0 : index + 3'd1;
+  endfunction
+
+  // SWEEP CONTROL
+  // A restart drops a sweep under way, since the history it works on will not be used again.
+  logic [1:0] capture_pending;
+  logic       feed_valid;
+  logic       partial_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_request  <= 1'b0;
+      sweep_running  <= 1'b0;
+      sweep_trailing <= 1'b0;
+    end else if (column_read_first) begin
+      sweep_request  <= sym_sweep;
+      sweep_trailing <= 1'b0;
+      if (sym_restart) begin
+        sweep_running <= 1'b0;
+      end
+    end else if (sweep_start) begin
+      sweep_request  <= 1'b0;
+      sweep_running  <= 1'b1;
+      sweep_trailing <= 1'b1;
+    end else if (issue_done && sweep_in_flight == 3'd0) begin
+      sweep_running <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_column        <= 10'd0;
+      issue_position      <= 3'd0;
+      issue_done          <= 1'b0;
+      sweep_read_bank     <= 3'd0;
+      sweep_read_address  <= 9'd0;
+      sweep_write_bank    <= 3'd0;
+      sweep_write_address <= 9'd0;
+      written_column      <= 10'd0;
+      written_position    <= 3'd0;
+      sweep_in_flight     <= 3'd0;
+      result_count        <= 3'd0;
+      result_head         <= 3'd0;
+      result_tail         <= 3'd0;
+      capture_pending     <= 2'd0;
+      feed_valid          <= 1'b0;
+      partial_valid       <= 1'b0;
+    end else if (sweep_start || (column_read_first && sym_restart)) begin
+      issue_column        <= 10'd0;
+      issue_position      <= 3'd0;
+      issue_done          <= 1'b0;
+      sweep_read_bank     <= 3'd0;
+      sweep_read_address  <= 9'd0;
+      sweep_write_bank    <= 3'd0;
+      sweep_write_address <= 9'd0;
+      written_column      <= 10'd0;
+      written_position    <= 3'd0;
+      sweep_in_flight     <= 3'd0;
+      result_count        <= 3'd0;
+      result_head         <= 3'd0;
+      result_tail         <= 3'd0;
+      capture_pending     <= 2'd0;
+      feed_valid          <= 1'b0;
+      partial_valid       <= 1'b0;
+    end else begin
+      if (sweep_read) begin
+        {sweep_read_bank, sweep_read_address} <= step_entry(sweep_read_bank, sweep_read_address, 3'd1);
+        issue_position <= (issue_position == 3'd5) ? 3'd0 : issue_position + 3'd1;
+        issue_column   <= issue_column + 10'(issue_position == 3'd5);
+        issue_done     <= issue_last;
+      end
+      if (sweep_write) begin
+        {sweep_write_bank, sweep_write_address} <= step_entry(sweep_write_bank, sweep_write_address, 3'd1);
+        written_position <= (written_position == 3'd5) ? 3'd0 : written_position + 3'd1;
+        written_column   <= written_column + 10'(written_position == 3'd5);
+        result_head      <= next_result(result_head);
+      end
+      if (partial_valid) begin
+        result_tail <= next_result(result_tail);
+      end
+      sweep_in_flight <= sweep_in_flight + 3'(sweep_read) - 3'(sweep_write);
+      result_count    <= result_count + 3'(partial_valid) - 3'(sweep_write);
+      capture_pending <= {capture_pending[0], sweep_read};
+      feed_valid      <= capture_pending[1];
+      partial_valid   <= feed_valid;
+    end
+  end
+
+  // SWEEP PHASOR
+  // The angle steps by Dx*(d_new - d_old) after the last entry of each column is captured. The phasor
+  // register follows it a cycle later, when the next column's first entry reaches the multiply.
+  logic        [9:0]  sweep_angle;
+  logic        [2:0]  capture_position;
+  // The table is read in its first quadrant, where both values are 0 to 1024 and bit 11 is clear.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic signed [11:0] sweep_rom_cosine;
+  logic signed [11:0] sweep_rom_sine;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        [17:0] sweep_cosine_digits;
+  logic        [17:0] sweep_sine_digits;
+
+  function automatic logic [17:0] booth_digits(input logic [10:0] magnitude, input logic negative);
+    logic [12:0] bits;
+    logic [5:0]  one;
+    logic [5:0]  two;
+    logic [5:0]  sign;
+    bits = {1'b0, magnitude, 1'b0};
+    for (int digit = 0; digit < 6; digit++) begin
+      one[digit]  = bits[2*digit+1] ^ bits[2*digit];
+      two[digit]  = (bits[2*digit+2] & ~bits[2*digit+1] & ~bits[2*digit]) |
+                    (~bits[2*digit+2] & bits[2*digit+1] & bits[2*digit]);
+      sign[digit] = bits[2*digit+2] ^ negative;
+    end
+    booth_digits = {one, two, sign};
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_angle      <= 10'd0;
+      capture_position <= 3'd0;
+    end else if (sweep_start) begin
+      sweep_angle      <= 10'd0;
+      capture_position <= 3'd0;
+    end else if (capture_pending[1]) begin
+      capture_position <= (capture_position == 3'd5) ? 3'd0 : capture_position + 3'd1;
+      if (capture_position == 3'd5) begin
+        sweep_angle <= sweep_angle + sweep_step;
+      end
+    end
+  end
+
+  che_phasor_rom u_sweep_rom (
+    .angle  ({2'b00, sweep_angle[7:0]}),
+    .cosine (sweep_rom_cosine),
+    .sine   (sweep_rom_sine)
+  );
+
+  always_ff @(posedge clk) begin
+    sweep_cosine_digits <= booth_digits(sweep_angle[8] ? sweep_rom_sine[10:0] : sweep_rom_cosine[10:0],
+                                        sweep_angle[9] ^ sweep_angle[8]);
+    sweep_sine_digits   <= booth_digits(sweep_angle[8] ? sweep_rom_cosine[10:0] : sweep_rom_sine[10:0],
+                                        sweep_angle[9]);
+  end
+
+  // SWEEP ROTATION
+  // oi' = sat16((oi*C - oq*S + 512) >>> 10) and oq' = sat16((oi*S + oq*C + 512) >>> 10), as twelve Booth
+  // rows and one constant row reduced to carry-save form in one cycle and added in the next. Rows are kept
+  // modulo 2^28, which holds every sum of two products exactly.
+  // Each 17-bit row is written as its low 16 bits and the inverted sign at bit 16, less 2^16, so that the
+  // sign extensions of all twelve rows and the rounding 512 add up to SWEEP_CONSTANT.
+  localparam logic [27:0] SWEEP_CONSTANT = 28'h5560200;
+
+  function automatic logic [27:0] sweep_row(input logic [15:0] sample, input logic [17:0] digits, input int digit,
+                                            input logic carry_in);
+    logic [16:0] multiple;
+    logic [16:0] row;
+    multiple = 17'd0;
+    if (digits[12+digit]) begin
+      multiple = {sample[15], sample};
+    end
+    if (digits[6+digit]) begin
+      multiple = {sample, 1'b0};
+    end
+    row       = multiple ^ {17{digits[digit]}};
+    sweep_row = 28'({~row[16], row[15:0]}) << (2 * digit);
+    if (digit > 0) begin
+      sweep_row[2*digit-2] = carry_in;
+    end
+  endfunction
+
+  function automatic logic [55:0] sweep_carry_save(input logic [27:0] first, input logic [27:0] second,
+                                                   input logic [27:0] third);
+    logic [26:0] majority;
+    majority         = (first[26:0] & second[26:0]) | (first[26:0] & third[26:0]) | (second[26:0] & third[26:0]);
+    sweep_carry_save = {first ^ second ^ third, majority, 1'b0};
+  endfunction
+
+  function automatic logic [55:0] sweep_reduce(input logic [15:0] first_sample, input logic [17:0] first_digits,
+                                               input logic [15:0] second_sample, input logic [17:0] second_digits);
+    logic [27:0] rows [13];
+    logic [27:0] level1 [9];
+    logic [27:0] level2 [6];
+    logic [27:0] level3 [4];
+    logic [27:0] level4 [3];
+    for (int digit = 0; digit < 6; digit++) begin
+      rows[digit]     = sweep_row(first_sample, first_digits, digit, digit > 0 ? first_digits[digit-1] : 1'b0);
+      rows[6 + digit] = sweep_row(second_sample, second_digits, digit, digit > 0 ? second_digits[digit-1] : 1'b0);
+    end
+    rows[12]     = SWEEP_CONSTANT;
+    rows[12][10] = first_digits[5] ^ second_digits[5];
+    rows[12][11] = first_digits[5] & second_digits[5];
+    for (int group = 0; group < 4; group++) begin
+      {level1[2*group], level1[2*group+1]} = sweep_carry_save(rows[3*group], rows[3*group+1], rows[3*group+2]);
+    end
+    level1[8] = rows[12];
+    for (int group = 0; group < 3; group++) begin
+      {level2[2*group], level2[2*group+1]} = sweep_carry_save(level1[3*group], level1[3*group+1],
+                                                              level1[3*group+2]);
+    end
+    {level3[0], level3[1]} = sweep_carry_save(level2[0], level2[1], level2[2]);
+    {level3[2], level3[3]} = sweep_carry_save(level2[3], level2[4], level2[5]);
+    {level4[0], level4[1]} = sweep_carry_save(level3[0], level3[1], level3[2]);
+    level4[2] = level3[3];
+    sweep_reduce = sweep_carry_save(level4[0], level4[1], level4[2]);
+  endfunction
+
+  // Bits 9:0 only pass their carry on.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [15:0] sweep_saturate(input logic [27:0] sum);
+    if (sum[27:25] == 3'b000 || sum[27:25] == 3'b111) begin
+      sweep_saturate = sum[25:10];
+    end else begin
+      sweep_saturate = sum[27] ? 16'h8000 : 16'h7fff;
+    end
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  logic        feed_clock;
+  logic        partial_clock;
+  logic [31:0] sweep_feed;
+  logic [17:0] sweep_negated_sine_digits;
+  logic [27:0] sweep_partial_i [2];
+  logic [27:0] sweep_partial_q [2];
+  logic [27:0] sweep_sum_i;
+  logic [27:0] sweep_sum_q;
+  logic [31:0] sweep_result;
+
+  assign sweep_negated_sine_digits = {sweep_sine_digits[17:6], ~sweep_sine_digits[5:0]};
+
+  che_clock_gate u_feed_gate (
+    .clk         (clk),
+    .enable      (capture_pending[1]),
+    .test_enable (test_enable),
+    .gated_clk   (feed_clock)
+  );
+
+  always_ff @(posedge feed_clock) begin
+    sweep_feed <= slot_data0;
+  end
+
+  che_clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (feed_valid),
+    .test_enable (test_enable),
+    .gated_clk   (partial_clock)
+  );
+
+  always_ff @(posedge partial_clock) begin
+    {sweep_partial_i[0], sweep_partial_i[1]} <= sweep_reduce(sweep_feed[31:16], sweep_cosine_digits,
+                                                             sweep_feed[15:0], sweep_negated_sine_digits);
+    {sweep_partial_q[0], sweep_partial_q[1]} <= sweep_reduce(sweep_feed[31:16], sweep_sine_digits,
+                                                             sweep_feed[15:0], sweep_cosine_digits);
+  end
+
+  assign sweep_sum_i  = sweep_partial_i[0] + sweep_partial_i[1];
+  assign sweep_sum_q  = sweep_partial_q[0] + sweep_partial_q[1];
+  assign sweep_result = {sweep_saturate(sweep_sum_i), sweep_saturate(sweep_sum_q)};
+
+  for (genvar entry = 0; entry < SWEEP_DEPTH; entry++) begin : g_result
+    logic        result_clock;
+    logic [31:0] word;
+
+    che_clock_gate u_result_gate (
+      .clk         (clk),
+      .enable      (partial_valid & (result_tail == 3'(entry))),
+      .test_enable (test_enable),
+      .gated_clk   (result_clock)
+    );
+
+    always_ff @(posedge result_clock) begin
+      word <= sweep_result;
+    end
+
+    assign result_word[entry] = word;
+  end
+
   // CHECKS
+  // A sweep keeps pace with the columns. A requested sweep has started before the next symbol begins, and
+  // a sweep left from the last symbol has written a column and branch back before the fit reads it again.
   always_ff @(posedge clk) begin
     assert (!(write_valid && queue_count == 2'd2 && !write_go));
+    assert (!(replay_request && replays_done));
+    if (column_read_first) begin
+      assert (!sweep_request);
+    end
+    if (sweep_running && !sweep_trailing && (live_read || replay_grant)) begin
+      assert (fit_reads < {written_column, written_position >= 3'd3});
+    end
   end
 
 endmodule

@@ -127,6 +127,8 @@ module hagen_che #(
   logic        sym_cut;
   logic [7:0]  sym_time;
   logic [9:0]  sym_centring;
+  logic        sym_sweep;
+  logic [9:0]  sym_sweep_angle;
   logic [1:0]  sym_coef_class;
   logic        sym_cp_valid;
   logic [55:0] sym_bounds;
@@ -227,6 +229,8 @@ module hagen_che #(
     .sym_cut            (sym_cut),
     .sym_time           (sym_time),
     .sym_centring       (sym_centring),
+    .sym_sweep          (sym_sweep),
+    .sym_sweep_angle    (sym_sweep_angle),
     .sym_coef_class     (sym_coef_class),
     .sym_cp_valid       (sym_cp_valid),
     .sym_bounds         (sym_bounds),
@@ -248,6 +252,12 @@ module hagen_che #(
   che_traj_store #(.TAPS (TAPS)) u_traj_store (
     .clk                (core_clk),
     .rst_n              (core_rst_n_sram),
+    .test_enable        (scan_en),
+    .sym_restart        (sym_restart),
+    .sym_sweep          (sym_sweep),
+    .sym_sweep_angle    (sym_sweep_angle),
+    .sym_dx             (sym_dx),
+    .sym_cmax           (sym_cmax),
     .column_read        (column_read),
     .column_read_first  (column_read_first),
     .column_read_branch (column_read_branch),
