@@ -33,6 +33,7 @@ class Case:
         self.events = []
         self.continual = []
         self.truth = {}                  # true channel of both branches by symbol start cycle
+        self.steady = set()              # symbol start cycles held to the bound whatever restarts
         self.centring = self.channels[0].centring_delay()
 
     @property
@@ -106,7 +107,7 @@ class Case:
         samples[0][1] = 1
         return samples, truth
 
-    def symbol(self, word, doppler=0.0, gaps=None, mutate=None, junk=False):
+    def symbol(self, word, doppler=0.0, gaps=None, mutate=None, junk=False, steady=False):
         samples, truth = self.samples(word, doppler)
         if mutate is not None:
             samples = mutate(samples)
@@ -118,6 +119,8 @@ class Case:
                 start = self.cycle
             self.stim.append(tuple(sample))
         self.truth[start] = truth
+        if steady:
+            self.steady.add(start)
         return start
 
     # output
@@ -143,7 +146,8 @@ class Case:
 
 # CHANNEL ERROR
 # Estimates against the true channel, for every data symbol by which all Dy pilot phases have been seen since
-# the last restart. The power sums run over every carrier and branch of the symbol.
+# the last restart, and for every symbol that the case marks as steady. The power sums run over every carrier
+# and branch of the symbol.
 def channel_errors(case, model):
     estimates = {}
     for estimate in model.estimates:
@@ -158,7 +162,8 @@ def channel_errors(case, model):
         phases.add(symbol.mode.index % symbol.mode.dy)
         truth = case.truth.get(symbol.start_cycle)
         found = estimates.get(symbol.ordinal, [])
-        if len(phases) < symbol.mode.dy or truth is None or len(found) != 2 * (symbol.mode.kmax + 1):
+        checked = len(phases) == symbol.mode.dy or symbol.start_cycle in case.steady
+        if not checked or truth is None or len(found) != 2 * (symbol.mode.kmax + 1):
             continue
         error = power = 0.0
         for estimate in found:
@@ -211,11 +216,18 @@ def workload():
 def pp2_4k():
     case = Case('pp2_4k', 102, spread_for(6, 0.4))
     case.standard_setup([(0, 6, 0.52)], 3408, table_size=40)
-    dopplers = [0.0, 0.01, 0.3, 0.15, 0.01]
+    dopplers = [0.0, 0.01, 0.3, 0.15, 0.01, 0.01]
+
+    # Symbols 2 to 4 are sweep symbols back to back. The delays for 3 and 4 are written during the sweep
+    # symbol before them, early in one and late in the other.
+    writes = {1: (1000, 5), 2: (1000, -2), 3: (5500, 1)}
     for index, doppler in enumerate(dopplers):
         start = case.symbol(data_mode(FFT_4K, PP2, index), doppler=doppler)
         if index >= 2:
             case.read_status(None, 0x3700, at=start + 3400)
+        if index in writes:
+            offset, step = writes[index]
+            case.write(CENTRING, (case.centring + step) % 1024, at=start + offset)
     return case
 
 
@@ -223,9 +235,11 @@ def pp8_4k():
     case = Case('pp8_4k', 103, spread_for(6, 0.4), error_bound_db=-13.0)
     case.standard_setup([(0, 6, 0.52)], 3408, table_size=40)
     for index in range(20):
-        start = case.symbol(data_mode(FFT_4K, PP8, index), doppler=0.004)
+        start = case.symbol(data_mode(FFT_4K, PP8, index), doppler=0.004, steady=index > 15)
         if index == 9:
             case.write(ORDER_THRESHOLD, 0x50, at=start + 2000)
+        if index == 15:
+            case.write(CENTRING, (case.centring - 4) % 1024, at=start + 2000)
     return case
 
 
@@ -235,6 +249,14 @@ def pp4_8k_normal():
     case.setup(COEF_CLASS, 1)
     case.symbol(data_mode(FFT_8K, PP4, 6), doppler=0.01)
     case.symbol(data_mode(FFT_8K, PP4, 7, pn=1), doppler=0.01)
+
+    # PP5 restarts, and once all four phases are in, a new delay is swept in. The sweep symbol and the one
+    # after it are held to the bound.
+    for index in range(8, 12):
+        start = case.symbol(data_mode(FFT_8K, PP5, index), doppler=0.004)
+    case.write(CENTRING, (case.centring + 3) % 1024, at=start + 3000)
+    for index in range(12, 14):
+        case.symbol(data_mode(FFT_8K, PP5, index), doppler=0.004, steady=True)
     return case
 
 
@@ -269,8 +291,10 @@ def gaps():
     def around_start(index, sample):
         return 2 if index in (1, 2, 1703, 1704, 1705) else 0
 
+    # Symbol 1, with gaps around the branch samples of every completing column, is a sweep symbol.
     case.idle(5, junk=True)
-    case.symbol(data_mode(FFT_1K, PP4, 0), doppler=0.01, gaps=random_gaps, junk=True)
+    start = case.symbol(data_mode(FFT_1K, PP4, 0), doppler=0.01, gaps=random_gaps, junk=True)
+    case.write(CENTRING, (case.centring + 2) % 1024, at=start + 600)
     case.idle(1, junk=True)
     case.symbol(data_mode(FFT_1K, PP4, 1), doppler=0.01, gaps=branch_gaps, junk=True)
     case.symbol(data_mode(FFT_1K, PP4, 2), doppler=0.01, gaps=around_start, junk=True)
@@ -289,7 +313,11 @@ def frame():
     for pattern, layout, count in segments:
         for number in range(count):
             index = number % len(layout)
-            case.symbol(data_mode(FFT_1K, pattern, index, pn=number % 2, kind=layout[index]), doppler=0.01)
+            start = case.symbol(data_mode(FFT_1K, pattern, index, pn=number % 2, kind=layout[index]), doppler=0.01)
+
+            # the frame-closing symbol and the P2 symbol after it sweep
+            if pattern == PP8 and number in (5, 6):
+                case.write(CENTRING, (case.centring + number - 4) % 1024, at=start + 600)
 
     # Symbols lost in a fade make the index jump, so phases 1 and 12 fill their records and advance a fourth
     # time while the other phases stay empty.
@@ -315,14 +343,18 @@ def changes():
     start = case.symbol(data_mode(FFT_2K, PP7, 2), doppler=0.02)
     case.write(ORDER_THRESHOLD, 0x53, at=start + 200)
     case.write(COEF_CLASS, 3, at=start + 200)
-    start = case.symbol(data_mode(FFT_2K, PP7, 3, pn=1), doppler=0.02)
+    case.write(CENTRING, (channel_delay - 6) % 1024, at=start + 200)
+
+    # sweep symbol at Dx 24, read back in the symbol after it
+    case.symbol(data_mode(FFT_2K, PP7, 3, pn=1), doppler=0.02)
+    start = case.symbol(data_mode(FFT_2K, PP7, 4), doppler=0.02)
     case.write(COEF_CLASS, 1, at=start + 200)
     case.write(CENTRING, first, at=start + 200)
     case.idle(6 * (24 - 12))
-    start = case.symbol(data_mode(FFT_2K, PP4, 4), doppler=0.02)
+    start = case.symbol(data_mode(FFT_2K, PP4, 5), doppler=0.02)
     case.write(COEF_CLASS, 2, at=start + 200)
     case.idle(6 * (12 - 6))
-    case.symbol(data_mode(FFT_1K, PP2, 5), doppler=0.02)
+    case.symbol(data_mode(FFT_1K, PP2, 6), doppler=0.02)
     return case
 
 
@@ -519,7 +551,32 @@ def resets():
 
     # coefficients and table intact, and the second symbol pairs
     case.symbol(data_mode(FFT_1K, PP4, 21), doppler=0.02)
-    case.symbol(data_mode(FFT_1K, PP4, 22), doppler=0.02)
+    start = case.symbol(data_mode(FFT_1K, PP4, 22), doppler=0.02)
+
+    # Core reset in a sweep symbol. The next symbol restarts on the new delay.
+    registers[CENTRING] = (registers[CENTRING] + 9) % 1024
+    case.write(CENTRING, registers[CENTRING], at=start + 600)
+    start = case.symbol(data_mode(FFT_1K, PP4, 23), doppler=0.02, mutate=lambda samples: samples[:1200])
+    case.event('CR', 1, at=start + 900)
+    case.event('CR', 0, at=start + 940)
+    case.idle(start + 940 + che_model.MAP_RESEND_BOUND + 200 - case.cycle)
+    case.symbol(data_mode(FFT_1K, PP4, 24), doppler=0.02)
+
+    # A sweep read back as usual, then a second sweep symbol and a core reset early in the symbol after it
+    for index in (25, 27):
+        start = case.symbol(data_mode(FFT_1K, PP4, index), doppler=0.02)
+        registers[CENTRING] = (registers[CENTRING] - 4) % 1024
+        case.write(CENTRING, registers[CENTRING], at=start + 600)
+        case.symbol(data_mode(FFT_1K, PP4, index + 1), doppler=0.02)
+
+    # The last entries of a sweep wait for the replays of the next symbol's first columns, which the present
+    # RTL finishes some 60 cycles after the start. A reset 8 cycles in lands while they wait.
+    start = case.symbol(data_mode(FFT_1K, PP4, 29), doppler=0.02, mutate=lambda samples: samples[:200])
+    case.event('CR', 1, at=start + 8)
+    case.event('CR', 0, at=start + 48)
+    case.idle(start + 48 + che_model.MAP_RESEND_BOUND + 200 - case.cycle)
+    case.symbol(data_mode(FFT_1K, PP4, 30), doppler=0.02)
+    case.symbol(data_mode(FFT_1K, PP4, 31), doppler=0.02)
     return case
 
 
@@ -615,13 +672,20 @@ def main():
 
         if case.error_bound_db is not None:
             errors = channel_errors(case, model)
+            starts = {symbol.ordinal: symbol.start_cycle for symbol in model.symbols}
             for ordinal, error_db in errors:
-                print('    symbol %d channel error %.1f dB, bound %.1f dB' % (ordinal, error_db, case.error_bound_db))
+                steady = ', steady' if starts[ordinal] in case.steady else ''
+                print('    symbol %d channel error %.1f dB, bound %.1f dB%s' % (ordinal, error_db, case.error_bound_db,
+                                                                             steady))
                 if error_db > case.error_bound_db:
                     misses.append('%s symbol %d: channel error %.1f dB above the bound of %.1f dB'
                                   % (case.name, ordinal, error_db, case.error_bound_db))
             if not errors:
                 misses.append('%s: no complete symbol to compare with the true channel' % case.name)
+            compared = {starts[ordinal] for ordinal, _ in errors}
+            for start in sorted(case.steady - compared):
+                misses.append('%s: the steady symbol starting in cycle %d has no complete set of estimates'
+                              % (case.name, start))
     print('total %d cycles' % total_cycles)
 
     for miss in misses:
