@@ -1,5 +1,7 @@
 include = ["signoff/hagen_che.limits.toml", "signoff/hagen_che.sources.toml"]
 design = "design.json"
+# About 100,000 cells and 4.7 mm2 of die: every tool gets four times its usual time.
+patience = 4
 
 [files]
 synth = "build/hagen_che/1_synth.v"
