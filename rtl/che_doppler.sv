@@ -278,9 +278,7 @@ module che_doppler (
   // MEMORY
   /* verilator lint_off PINCONNECTEMPTY */
   // Port 1 is not used, and its read data is left open.
-  che_sram_256x32 #(
-    .PORT1 (1'b0)
-  ) u_mem (
+  che_sram_256x32 u_mem (
     .clk         (clk),
     .rst_n       (sram_rst_n),
     .enable0     (port_enable),

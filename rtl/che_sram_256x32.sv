@@ -1,7 +1,5 @@
 // Dual-port view of a 256x32 SRAM macro, read-write port 0 and read port 1, with registered read data.
-module che_sram_256x32 #(
-  parameter bit PORT1 = 1'b1       // 0 where port 1 is never read
-) (
+module che_sram_256x32 (
   input  logic        clk,
   input  logic        rst_n,        // registered core reset, selects held off while low
   input  logic        enable0,      // port 0 access in this cycle
@@ -20,11 +18,6 @@ module che_sram_256x32 #(
   logic        read_issued1;
 
   // MACRO
-  // An unused port 1 gets no clock, so no clock net runs to its pins on the far side of the macro.
-  logic port1_clk;
-
-  assign port1_clk = PORT1 ? clk : 1'b0;
-
   sky130_sram_1kbyte_1rw1r_32x256_8 u_sram (
     .clk0   (clk),
     .csb0   (~(enable0 & rst_n)),
@@ -33,7 +26,7 @@ module che_sram_256x32 #(
     .addr0  (address0),
     .din0   (write_data0),
     .dout0  (macro_dout0),
-    .clk1   (port1_clk),
+    .clk1   (clk),
     .csb1   (~(enable1 & rst_n)),
     .addr1  (address1),
     .dout1  (macro_dout1)

@@ -14,7 +14,7 @@ module che_sram_512x32 (
   logic        read_issued;
 
   // MACRO
-  // Port 1 is not used, so its clock and address are tied low and its select off.
+  // Port 1 is not used, so its select is tied off and its address tied low.
   sky130_sram_2kbyte_1rw1r_32x512_8 u_sram (
     .clk0   (clk),
     .csb0   (~(enable & rst_n)),
@@ -23,7 +23,7 @@ module che_sram_512x32 (
     .addr0  (address),
     .din0   (write_data),
     .dout0  (macro_dout0),
-    .clk1   (1'b0),
+    .clk1   (clk),
     .csb1   (1'b1),
     .addr1  (9'd0),
     .dout1  (macro_dout1)
