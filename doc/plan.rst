@@ -685,7 +685,9 @@ A core reset must never corrupt an SRAM word, in particular the ring-loaded
 continual-pilot table and coefficients. Every SRAM input pin therefore
 changes only just after a core_clk rising edge, in reset entry too. The
 core reset synchronizer gives a second reset, registered at the first
-core_clk edge after the core reset asserts and released with the first one.
+core_clk edge after the core reset asserts and released one cycle after the
+first one. It is taken from the synchronizer's second stage, because the
+first stage of a synchronizer feeds only the second.
 From that edge it holds the chip select of every port in use inactive, and it
 is the only reset of the flops that drive SRAM address, data, mask, write
 enable and chip select pins. The access at the first edge after the

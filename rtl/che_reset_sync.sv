@@ -4,7 +4,7 @@ module che_reset_sync (
   input  logic rst_n_in,     // asynchronous, active low
   input  logic scan_mode,
   output logic rst_n_out,
-  output logic rst_n_edge    // asserted at the first clk edge after rst_n_in falls, released with rst_n_out
+  output logic rst_n_edge    // asserted at the first clk edge after rst_n_in falls, released a cycle after rst_n_out
 );
 
   logic first_stage;
@@ -21,10 +21,10 @@ module che_reset_sync (
     end
   end
 
-  // No reset here, so that this copy falls only at a clock edge. It samples the first stage like the second
-  // one does, and is therefore released in the same cycle.
+  // No reset here, so that this copy falls only at a clock edge. It samples the second stage, since the first
+  // stage of a synchronizer must feed nothing but the second, and is released one cycle after it.
   always_ff @(posedge clk) begin
-    edge_stage <= first_stage;
+    edge_stage <= second_stage;
   end
 
   // Scan controls every reset from the port, so the synchronizer is bypassed in test mode.
