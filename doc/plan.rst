@@ -734,8 +734,10 @@ the core whatever the channel, and every um of channel adds about
 
 The channel is sized for 44% at placement, where the cell area is about
 1.43 times the synthesized area (scan flops, taps and repair buffers, run
-r07). The 640,000 um2 of run r07 therefore need 2.08 mm2 of free area, which
-a channel of 410 um gives, with a die of about 3,060 x 1,530 um. The planned
+r07). The centring sweep brought the synthesized area to 677,000 um2, which
+placed at 44.8% in 2.09 mm2 of free area (CI placement of commit e57d1eb).
+A channel of 430 um adds about 0.12 mm2 and brings it to about 42.4%, with
+a die of about 3,110 x 1,555 um. The planned
 channel of 210 um leaves about 0.86 mm2, less than the placed cell area,
 because the cells came out at about 1.7 times the planned 36,000. The outline is
 fixed at RTL freeze from the routed cell area, and the channel setting
