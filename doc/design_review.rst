@@ -223,7 +223,9 @@ below. Each was run on the design as it stood, and the bench covers it.
        SRAM pin changes between clock edges.
      - SRAM models flag any input change away from a rising clock edge;
        bench run ``resets`` with mid-cycle core resets after table and
-       coefficient writes: passes. The committed RTL gave 97 such changes
+       coefficient writes: passes. The committed RTL gave 97 such changes.
+       Sign-off's crossings check of run r11 failed the first version, whose
+       copy sampled the synchronizer's first stage; it now samples the second
    * - S6
      - medium
      - 8K PP7 followed directly by 8K PP5 at TAPS 6: the 146-estimate tail

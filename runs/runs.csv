@@ -7,3 +7,5 @@ r06_global_route_probe,76eb9d5,global route (probe),-8.70,,,30819,not routed,
 r07_abc_target,8e1b1a4 (working tree),global placement,-3.391,-428.4,0.375,not routed,not routed,3286932
 r08_placement_met,9cd55f7,global placement,0.091,0.0,0.422,not routed,not routed,3256802
 r09_interp_second_pass,cfd1a02,global placement,-2.581,-12.4,0.434,not routed,not routed,3276030
+r10_clock_tree,c989901 (flow b8aa65f),clock tree and global route,-0.393 (tree); -3.161 (global route),-2.2 (tree),0.080,818,not routed,3333736
+r11_first_route,e1fcab3 (flow 2011ff4 to b50ecdd),detailed route (4 passes),-1.734 (global route),-42.6 (global route),0.078 (tree),4883,13739,3338395

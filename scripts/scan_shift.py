@@ -299,10 +299,16 @@ def main():
     traced = time.monotonic()
 
     # STRUCTURE
+    # Spare flops of the late changes wait off the chains, with their data and scan inputs tied, until
+    # an ECO stitches them into the chain of their neighbours.
     faults = record["faults"]
-    if record["unchained"]:
-        faults.append(f"{len(record['unchained'])} of {record['flops']} flops are on no chain, "
-                      f"such as {', '.join(record['unchained'][:3])}")
+    spares = [name for name in record["unchained"] if name.startswith("spare_")]
+    unchained = [name for name in record["unchained"] if not name.startswith("spare_")]
+    if spares:
+        print(f"spare flops on no chain: {len(spares)}")
+    if unchained:
+        faults.append(f"{len(unchained)} of {record['flops']} flops are on no chain, "
+                      f"such as {', '.join(unchained[:3])}")
     (args.build / f"{stem}_faults.txt").write_text("".join(fault + "\n" for fault in faults))
     (args.build / f"{stem}_unchained.txt").write_text("".join(name + "\n" for name in record["unchained"]))
     for fault in faults[:20]:
@@ -378,7 +384,7 @@ def main():
             result = f"pass {args.runs * (cycles - length)} bits compared"
         print(f"chain {chain['index']}  {chain['clock']:<9} {length:5d}  {result}{note}")
     chained = sum(len(chain["flops"]) for chain in chains)
-    print(f"flops {record['flops']}, on chains {chained}, on no chain {record['flops'] - chained}")
+    print(f"flops {record['flops']}, on chains {chained}, spares on no chain {len(spares)}, others on no chain {len(unchained)}")
     print(f"time: trace {traced - started:.0f} s, build {compiled:.0f} s, shift {simulated:.0f} s, "
           f"total {time.monotonic() - started:.0f} s")
     print(f"{CHAINS - failed} passed, {failed} failed")
