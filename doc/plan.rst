@@ -735,11 +735,12 @@ the core whatever the channel, and every um of channel adds about
 The channel is sized for 44% at placement, where the cell area is about
 1.43 times the synthesized area (scan flops, taps and repair buffers, run
 r07). The centring sweep brought the synthesized area to 677,000 um2, which
-placed at 44.8% in 2.09 mm2 of free area (CI placement of commit e57d1eb).
-A channel of 430 um adds about 0.12 mm2 and brings it to about 42.4%, with
-a die of about 3,110 x 1,555 um. The planned
+placed at 44.8% in 2.09 mm2 of free area with a channel of 410 um and at
+44.0% in 2.21 mm2 with 430 um (CI placements of commits e57d1eb and 735c8a6),
+since repair grows with the cell count. A channel of 450 um gives about
+2.33 mm2 and about 42%, with a die of about 3,150 x 1,575 um. The planned
 channel of 210 um leaves about 0.86 mm2, less than the placed cell area,
-because the cells came out at about 1.7 times the planned 36,000. The outline is
+because the cells came out at about 2.2 times the planned 36,000. The outline is
 fixed at RTL freeze from the routed cell area, and the channel setting
 (MAIN_CHANNEL in flow/flow.mk) follows it until then.
 

@@ -40,9 +40,9 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$
 # FLOORPLAN
 CORE_MARGIN = 10
 MACRO_HALO = 10
-# The main channel is 430 um rather than 210, since the synthesized cell area is about 1.9 times the
+# The main channel is 450 um rather than 210, since the synthesized cell area is about 1.9 times the
 # planned one and the narrower outline cannot hold it.
-MAIN_CHANNEL = 430
+MAIN_CHANNEL = 450
 DOPPLER_GAP = 60
 NORTH_GAP = 40
 SOUTH_SLOT = 80
