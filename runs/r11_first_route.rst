@@ -120,6 +120,8 @@ worktree. Items and figures::
    FAIL  clocks       clock slew 176 ps at tt (limit 150), 263 pins
    FAIL  routing      12,933 router violations
    FAIL  antenna      1,041 nets
+   FAIL  lvs          449 shorts; 4,415 wires touching bank SRAMs' inner met1 at the macro edge
+                      (for example at x 1667.27 um), 6 touching the 1 KB SRAMs' inner met2
    figures: setup_slack_ns=-1.0734 hold_slack_ns=-0.08108 power_mw=158.99 ir_drop_pct=0.313
             placed_cells=99914 cell_area_um2=932285 die 3068.2 x 1534.1 um wire_length_um=4.867e6
 
@@ -129,4 +131,6 @@ workload run. The project's scan shift check traced and flushed all nine chains 
 netlist (1,161 to 1,162 flops on core_clk, 235 on ring_clk, the 8 spare flops of ECO 1 off the
 chains) in 248 s. The crossings miss was fixed in the RTL of commit 828c635; the rtl miss, with
 equivalence to the synthesized netlist proved and the gate-level bench passing, is not yet
-understood. DRC and LVS had not finished when this record was written.
+understood. The wires that touch the SRAMs' inner metal point at the run-time LEF copies, whose
+obstructions let the router reach shapes that the GDS has inside the macro edge; they are read
+next. DRC had not finished when this record was written.

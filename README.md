@@ -46,9 +46,9 @@ frozen yet. Figures name their run; runs are listed in `runs/runs.csv`.
 Sign-off of run r11 (checks run in groups on the dirty routed database; not a full run of
 `make signoff`): design, size, bench, structure, coverage, equiv, mutants, gatesim, placement,
 macros, grid, power, ir, parasitics, corners, exceptions, constrained and sdc pass. crossings,
-rtl, slack, electrical, clocks, routing and antenna fail; each miss stands in `signoff/pending`
-with its figure, and `runs/r11_first_route.rst` has the lines. DRC and LVS had not finished when
-this README was written.
+rtl, slack, electrical, clocks, routing, antenna and lvs fail; each miss stands in
+`signoff/pending` with its figure, and `runs/r11_first_route.rst` has the lines. DRC had not
+finished when this README was written.
 
 Closed:
 
@@ -75,6 +75,8 @@ Open:
 - Port-1 ties and the port-1 clocks of the single-port SRAMs run round the macros to pins that
   face a core edge. Tying the clocks low made them unclocked pins, which the flow's check_setup
   gate rejects, so that change was taken back.
+- LVS: 449 shorts from the router's violations, and 4,415 wires that touch a bank SRAM's inner
+  met1 at the macro edge, which points at the obstructions of the run-time LEF copies.
 - 1,041 antenna nets: diodes beside SRAM pins in slots and gaps without rows could not be
   legalised, so none are inserted yet.
 - Clock slew 176 ps at typical on 263 pins behind clock gate copies of 16 registers (limit 150);
