@@ -90,8 +90,10 @@ Open:
   copy) is fixed in the RTL, and the centring sweep is new; neither has been laid out. The RTL is
   not frozen and the outline not fixed, and `make signoff` has not run from a clean checkout.
 - Size: 80,228 cells with the centring sweep against the planned 36,000, so the main channel is
-  450 um. The CI placement of the sweep RTL misses by 0.441 ns at 430 um (commit 735c8a6) and is
-  not yet read. TAPS stays at 6 (run record r05).
+  450 um. The sweep RTL placed at -0.441 ns with 430 um (CI placement of commit 735c8a6) and at
+  -0.229 ns (TNS -0.97) at 41.5% utilization with 450 um (CI placement of commit 8ddd7c7), on the fit's accumulator
+  and divisor paths, within the -0.55 ns allowed at placement but not yet read. TAPS stays at 6
+  (run record r05).
 - The quadratic fit takes the three newest observations, not a four-point least-squares fit.
 - WRITE_PENDING and OVERRUN are never provoked by the bench.
 - SRAM views are typical only, so SRAM timing and power are estimates.
