@@ -716,12 +716,25 @@ routed cell area of the first full pass.
 The north band holds the Doppler memory (R90, north-west corner, data pins
 east), a 60 um gap, and banks TS0 to TS2 (R0, pins facing the channel) with
 40 um gaps. The south band holds TS3 to TS6 in two facing pairs (TS3 and TS5
-in MYR90, TS4 and TS6 in R270) around shared vertical slots of about 80 um,
-and the coefficient memory raised off the south-east edge. The main channel,
+in MYR90, TS4 and TS6 in R270) around shared vertical slots of 110 um, with a
+90 um gap between the pairs, and the coefficient memory raised off the
+south-east edge. The main channel,
 about 210 um high, runs west to east and holds the pipeline in data-flow
 order, with the fit at its middle. The carrier input pins are on the west
 edge at the channel mouth, the estimate pins on the east edge, and the clock,
 reset, ring and scan pins on the north edge.
+
+The slots and the gap between the pairs are wide enough to keep their rows.
+A gap narrower than one and a half stripe pitches between halos loses its
+rows and taps, and with 80 um slots run r11 had to register bank read data at
+the slot's channel end, 400 um from the pins, where the slot overflowed in
+global routing and setup failed by 1.07 ns. At 110 um each bank's read
+registers stand in a 20 um strip in front of its data pins, and 50 um of the
+slot is left for the wires to the channel. The 90 um gap gives rows beside
+the port 1 pins of TS4 and TS5. The other port 1 pins face a core edge, and
+their tie cells stand in the nearest rows, up to about 450 um away. A tie
+cell cannot drive that wire within the slew limit, so each such tie drives
+the pins through a buffer.
 
 The sizes follow from the macros. A bank is 683.1 x 416.5 um and the
 Doppler and coefficient memories 479.8 x 397.5 um. The north band is

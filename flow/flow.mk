@@ -45,8 +45,8 @@ MACRO_HALO = 10
 MAIN_CHANNEL = 450
 DOPPLER_GAP = 60
 NORTH_GAP = 40
-SOUTH_SLOT = 80
-SOUTH_GAP = 40
+SOUTH_SLOT = 110
+SOUTH_GAP = 90
 COEFFICIENT_RAISE = 100
 TAP_CELL = sky130_fd_sc_hd__tapvpwrvgnd_1
 
@@ -63,16 +63,17 @@ MIN_ROUTING_LAYER = met1
 MAX_ROUTING_LAYER = met4
 
 # CLOCK TREE
-# Registers on one clock gate copy, about a leaf buffer's load within the typical clock slew limit.
-GATE_GROUP = 16
-GATE_SPAN = 80
+# Registers on one clock gate copy. Groups of 16 within 80 um broke the 150 ps clock slew limit at the
+# typical corner on 263 pins (run r11).
+GATE_GROUP = 12
+GATE_SPAN = 60
 ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 CLOCK_PORTS = core_clk ring_clk
 
 # GLOBAL ROUTE
 # Share of each layer held back from global routing, for pin access and via landings.
-ADJUST_MET1 = 0.35
-ADJUST_MET2 = 0.25
+ADJUST_MET1 = 0.45
+ADJUST_MET2 = 0.35
 ADJUST_MET3 = 0.10
 ADJUST_MET4 = 0.05
 CONGESTION_ITERATIONS = 30
@@ -108,7 +109,7 @@ FENCE_MOUTH = 78
 CORE_CHAINS = 8
 SCAN_BAND = 20
 
-.PHONY: platform synth floorplan pdn place cts groute route final gds views check-floorplan test-floorplan early ci-flow FORCE
+.PHONY: platform synth floorplan pdn place cts groute route eco final gds views check-floorplan test-floorplan early ci-flow FORCE
 
 platform: $(PLATFORM)/rc_max.tcl
 synth: $(FLOW_BUILD)/1_synth.v
@@ -118,6 +119,7 @@ place: $(FLOW_BUILD)/4_place.odb
 cts: $(FLOW_BUILD)/5_cts.odb
 groute: $(FLOW_BUILD)/6_1_groute.odb
 route: $(FLOW_BUILD)/6_2_route.odb
+eco: $(FLOW_BUILD)/6_3_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 views: $(VIEWS)/$(FLOW_TOP).lef $(VIEWS)/$(FLOW_TOP)_slow.lib $(VIEWS)/$(FLOW_TOP)_fast.lib
@@ -190,9 +192,22 @@ $(FLOW_BUILD)/6_2_route.odb: $(FLOW_BUILD)/6_1_groute.odb FORCE
 	  THREADS=$(THREADS) REPORT_DIR=$(REPORTS) INPUT=$< OUTPUT=$@ \
 	  $(RUN) $(LOGS)/6_2_route.log $(OPENROAD) flow/route.tcl
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_2_route.odb FORCE
+# Repair on the routed database with extracted parasitics, each corner extracted in a session of its
+# own.
+$(FLOW_BUILD)/6_3_eco.odb: $(FLOW_BUILD)/6_2_route.odb FORCE
+	@$(STAMP) $(STAMPS)/eco $@ $< flow/extract.tcl flow/eco.tcl $(SDC) $(MACRO_LIBS) $(MACRO_LIBS_FAST) $(RC_SLOW) $(RC_FAST) $(RCX_SLOW) $(RCX_FAST) -- \
+	  env LIB_SLOW=$(LIB_SLOW) LIB_FAST=$(LIB_FAST) MACRO_LIBS="$(MACRO_LIBS)" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST)" \
+	  SDC=$(SDC) RC_SLOW=$(RC_SLOW) RC_FAST=$(RC_FAST) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) FILL_CELLS="$(FILL_CELLS)" \
+	  DROUTE_END_ITER=$(DROUTE_END_ITER) THREADS=$(THREADS) REPORT_DIR=$(REPORTS) \
+	  SPEF_SLOW=$(FLOW_BUILD)/6_3_slow.spef SPEF_FAST=$(FLOW_BUILD)/6_3_fast.spef \
+	  sh -c 'INPUT=$< CORNER=slow RCX_RULES=$(RCX_SLOW) SPEF=$(FLOW_BUILD)/6_3_slow.spef $(RUN) $(LOGS)/6_3_extract_slow.log $(OPENROAD) flow/extract.tcl && \
+	    INPUT=$< CORNER=fast RCX_RULES=$(RCX_FAST) SPEF=$(FLOW_BUILD)/6_3_fast.spef $(RUN) $(LOGS)/6_3_extract_fast.log $(OPENROAD) flow/extract.tcl && \
+	    INPUT=$< OUTPUT=$@ $(RUN) $(LOGS)/6_3_eco.log $(OPENROAD) flow/eco.tcl'
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_3_eco.odb FORCE
 	@$(STAMP) $(STAMPS)/final $@ $< flow/final.tcl -- \
-	  env INPUT=$< OUTPUT=$@ $(RUN) $(LOGS)/6_3_final.log $(OPENROAD) flow/final.tcl
+	  env INPUT=$< OUTPUT=$@ $(RUN) $(LOGS)/6_4_final.log $(OPENROAD) flow/final.tcl
 
 # The DEF is written beside the database.
 $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb FORCE
@@ -200,11 +215,11 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb FORCE
 	  env ODB=$< DEF=$(FLOW_BUILD)/6_final.def OUTPUT=$@ TOP=$(FLOW_TOP) \
 	  KLAYOUT_TECH=$(KLAYOUT_TECH) LAYER_MAP=$(LAYER_MAP) TECH_LEF=$(TECH_LEF) CELL_LEFS="$(CELL_LEFS)" \
 	  MACRO_LEFS="$(MACRO_LEFS)" CELL_GDS=$(CELL_GDS) MACRO_GDS="$(MACRO_GDS)" \
-	  $(RUN) $(LOGS)/6_4_gds.log $(PYTHON_EXE) flow/gds.py
+	  $(RUN) $(LOGS)/6_5_gds.log $(PYTHON_EXE) flow/gds.py
 
 $(VIEWS)/$(FLOW_TOP).lef: $(FLOW_BUILD)/6_final.odb FORCE
 	@$(STAMP) $(STAMPS)/views $@ $< flow/views.tcl -- \
-	  env INPUT=$< VIEWS=$(VIEWS) $(RUN) $(LOGS)/6_5_views.log $(OPENROAD) flow/views.tcl
+	  env INPUT=$< VIEWS=$(VIEWS) $(RUN) $(LOGS)/6_6_views.log $(OPENROAD) flow/views.tcl
 
 # Each corner's timing model is written in a session of its own.
 VIEW_LIB_slow = $(LIB_SLOW)
@@ -216,7 +231,7 @@ $(VIEWS)/$(FLOW_TOP)_%.lib: $(FLOW_BUILD)/6_final.odb FORCE
 	@$(STAMP) $(STAMPS)/views_$* $@ $< flow/views.tcl $(SDC) $(VIEW_LIB_$*) $(MACRO_LIBS) $(VIEW_RCX_$*) -- \
 	  env INPUT=$< VIEWS=$(VIEWS) CORNER=$* LIBERTY=$(VIEW_LIB_$*) MACRO_LIBS="$(MACRO_LIBS)" \
 	  RCX_RULES=$(VIEW_RCX_$*) SDC=$(SDC) THREADS=$(THREADS) \
-	  $(RUN) $(LOGS)/6_5_views_$*.log $(OPENROAD) flow/views.tcl
+	  $(RUN) $(LOGS)/6_6_views_$*.log $(OPENROAD) flow/views.tcl
 
 # CHECKS
 SIGNOFF_CONFIG ?= signoff/$(FLOW_DESIGN).toml

@@ -62,7 +62,46 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 repair_design -slew_margin 20 -cap_margin 20
 
 # LEGALISATION
-detailed_placement
+# Repair buffers on wires that cross a macro are dropped over it, up to 400 um from a row.
+detailed_placement -max_displacement {1500 800}
+check_placement -verbose
+
+# MACRO TIES
+# Port-1 pins that face a core edge have no row beside them, so their tie cells land in the nearest
+# gap, slot or channel, up to about 450 um away. A tie cell cannot drive that wire within the slew
+# limit (5.3 ns in run r11) and the repair skips constant nets, so each such tie gets a buffer.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set tie_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+    continue
+  }
+  set tie_box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+      continue
+    }
+    set far 0
+    foreach load [$net getITerms] {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        lassign [$load getAvgXY] found x y
+        set distance [expr {abs($x - [$tie_box xMin]) + abs($y - [$tie_box yMin])}]
+        if {$distance > 60 * $dbu} {
+          set far 1
+        }
+      }
+    }
+    if {$far} {
+      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] \
+        -location [list [expr {[$tie_box xMin] / double($dbu)}] [expr {[$tie_box yMin] / double($dbu)}]] \
+        -buffer_name macro_tie_buffer_$tie_buffers -net_name macro_tie_net_$tie_buffers
+      incr tie_buffers
+    }
+  }
+}
+puts "macro ties buffered: $tie_buffers"
+detailed_placement -max_displacement {1500 800}
 check_placement -verbose
 
 # TIMING
