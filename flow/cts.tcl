@@ -55,7 +55,7 @@ report_worst_slack -min -digits 3 >> $report
 # TIMING REPAIR
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.08
+repair_timing -hold -hold_margin 0.10
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose

@@ -16,7 +16,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 
 # ANTENNAS
-# Reported only; diodes beside SRAM pins in slots without rows cannot be legalised (run r10).
 check_antennas -report_file $::env(REPORT_DIR)/antenna.txt
 
 write_db $::env(OUTPUT)
