@@ -38,10 +38,11 @@ scan-shift: $(SCAN_DATABASE)
 	$(PYTHON) scripts/scan_shift.py $<
 
 # SIGN-OFF
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 # The whole flow from a clean checkout, the hand-off views, the sign-off command and the project's
 # own checks on the routed design.
 signoff: $(FLOW_BUILD)/6_final.gds views cases
 	$(MAKE) scan-shift SCAN_DATABASE=$(FLOW_BUILD)/6_final.odb
 	$(MAKE) eco-bits ECO_DATABASE=$(FLOW_BUILD)/6_final.odb
 	$(MAKE) xcheck
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/hagen_che
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/hagen_che $(SIGNOFF_ARGS)

@@ -1,0 +1,131 @@
+read_db $::env(INPUT)
+set_thread_count $::env(THREADS)
+set block [ord::get_db_block]
+
+# CORNERS
+define_corners slow fast
+read_liberty -corner slow $::env(LIB_SLOW)
+read_liberty -corner fast $::env(LIB_FAST)
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(MACRO_LIBS_FAST) {
+  read_liberty -corner fast $lib
+}
+source $::env(RC_SLOW)
+source $::env(RC_FAST)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports {scan_en scan_mode}]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# PARASITICS
+read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner fast $::env(SPEF_FAST)
+
+set report $::env(REPORT_DIR)/eco_timing.txt
+set file [open $report w]
+puts $file "routed, extracted"
+close $file
+report_wns -digits 3 >> $report
+report_tns -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -violators >> $report
+
+# STATE BEFORE REPAIR
+set locked {}
+foreach inst [$block getInsts] {
+  set master_of([$inst getName]) [[$inst getMaster] getName]
+  set place_of([$inst getName]) [[$inst getBBox] xMin],[[$inst getBBox] yMin]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK}} {
+    set pins_of([$net getName]) [net_pins $net]
+  }
+}
+
+# REPAIR
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -hold -hold_margin 0.04
+set file [open $report a]
+puts $file "\nafter repair, before rerouting"
+close $file
+report_wns -digits 3 >> $report
+report_tns -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+
+# LEGALISATION
+# Only new and resized cells may move, so that the routing of the rest stands.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists master_of($name)] && $master_of($name) eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    lappend changed $name
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+check_placement -verbose
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# REROUTE
+# Nets whose pins changed, or that reach a cell that moved, lose their wires and are routed again.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set name [$net getName]
+  set dirty [expr {![info exists pins_of($name)] || $pins_of($name) ne [net_pins $net]}]
+  if {!$dirty} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set inst_name [$inst getName]
+      if {![info exists place_of($inst_name)] ||
+          $place_of($inst_name) ne "[[$inst getBBox] xMin],[[$inst getBBox] yMin]"} {
+        set dirty 1
+        break
+      }
+    }
+  }
+  if {$dirty} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: [llength $changed] cells new or resized, $rerouted nets rerouted"
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_congestion.rpt
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+check_antennas -report_file $::env(REPORT_DIR)/eco_antenna.txt
+
+# REPORT
+# Slack after the repair is read from sign-off's extraction of the written database.
+set file [open $report a]
+puts $file "\nafter repair: [llength $changed] cells new or resized, $rerouted nets rerouted"
+close $file
+report_design_area >> $report
+
+write_db $::env(OUTPUT)
