@@ -79,9 +79,9 @@ ADJUST_MET4 = 0.05
 CONGESTION_ITERATIONS = 30
 
 # DETAILED ROUTE
-# Search and repair passes of the detailed router; a first pass of a new floorplan may stop early
-# and show where the violations are.
-DROUTE_END_ITER = 64
+# Search and repair passes of the detailed router. In run r12 the count fell from 45,891 to 340 in
+# eight passes, and then by about 15 a pass at 3 to 4 minutes each, so the stage stops at eight.
+DROUTE_END_ITER = 8
 
 # FILL
 FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \
@@ -205,7 +205,11 @@ $(FLOW_BUILD)/6_3_eco.odb: $(FLOW_BUILD)/6_2_route.odb FORCE
 	    INPUT=$< CORNER=fast RCX_RULES=$(RCX_FAST) SPEF=$(FLOW_BUILD)/6_3_fast.spef $(RUN) $(LOGS)/6_3_extract_fast.log $(OPENROAD) flow/extract.tcl && \
 	    INPUT=$< OUTPUT=$@ $(RUN) $(LOGS)/6_3_eco.log $(OPENROAD) flow/eco.tcl'
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_3_eco.odb FORCE
+# ECO_REPAIR = 0 takes the routed database to the final stage as it stands.
+ECO_REPAIR ?= 1
+ROUTED = $(if $(filter 1,$(ECO_REPAIR)),$(FLOW_BUILD)/6_3_eco.odb,$(FLOW_BUILD)/6_2_route.odb)
+
+$(FLOW_BUILD)/6_final.odb: $(ROUTED) FORCE
 	@$(STAMP) $(STAMPS)/final $@ $< flow/final.tcl -- \
 	  env INPUT=$< OUTPUT=$@ $(RUN) $(LOGS)/6_4_final.log $(OPENROAD) flow/final.tcl
 
