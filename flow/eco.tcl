@@ -34,7 +34,6 @@ report_worst_slack -min -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -violators >> $report
 
 # STATE BEFORE REPAIR
-set locked {}
 foreach inst [$block getInsts] {
   set master_of([$inst getName]) [[$inst getMaster] getName]
   set place_of([$inst getName]) [[$inst getBBox] xMin],[[$inst getBBox] yMin]
@@ -69,25 +68,18 @@ report_tns -digits 3 >> $report
 report_worst_slack -min -digits 3 >> $report
 
 # LEGALISATION
-# Only new and resized cells may move, so that the routing of the rest stands.
+# With every unchanged cell locked, the legaliser found no room for one upsized gate (run r12), so
+# all cells may move, and the nets of every moved cell are routed again.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists master_of($name)] && $master_of($name) eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
+  if {![info exists master_of($name)] || $master_of($name) ne [[$inst getMaster] getName]} {
     lappend changed $name
   }
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 check_placement -verbose
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
 # REROUTE
 # Nets whose pins changed, or that reach a cell that moved, lose their wires and are routed again.

@@ -9,3 +9,4 @@ r08_placement_met,9cd55f7,global placement,0.091,0.0,0.422,not routed,not routed
 r09_interp_second_pass,cfd1a02,global placement,-2.581,-12.4,0.434,not routed,not routed,3276030
 r10_clock_tree,c989901 (flow b8aa65f),clock tree and global route,-0.393 (tree); -3.161 (global route),-2.2 (tree),0.080,818,not routed,3333736
 r11_first_route,e1fcab3 (flow 2011ff4 to b50ecdd),detailed route (4 passes),-1.734 (global route),-42.6 (global route),0.078 (tree),4883,13739,3338395
+r12_slots_with_rows,dc305ad (flow b9b1ead to 6e8b84f),detailed route (8 passes) and sign-off by group,-0.761 (sign-off),-6.93 (sign-off),-0.374 (sign-off),960,340,3462155
