@@ -70,11 +70,15 @@ report_worst_slack -min -digits 3 >> $report
 # LEGALISATION
 # With every unchanged cell locked, the legaliser found no room for one upsized gate (run r12), so
 # all cells may move, and the nets of every moved cell are routed again.
+# A resized cell that was held (FIRM) may no longer fit its row end, so it is freed (run r12).
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists master_of($name)] || $master_of($name) ne [[$inst getMaster] getName]} {
     lappend changed $name
+    if {[$inst getPlacementStatus] eq "FIRM"} {
+      $inst setPlacementStatus PLACED
+    }
   }
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
