@@ -160,3 +160,76 @@ passes, so the mismatch lies between the RTL as sign-off reads it and the synthe
 
 The feed points were written again from the r12 database (330 VDD and 325 VSS points) and the ir
 check run again on its own.
+With them it passes at 0.32% (5.8 mV) at 165.7 mW.
+
+The project's scan shift check traced and flushed the nine chains of the routed netlist (1,218 to
+1,219 flops on core_clk, 235 on ring_clk, the 8 spare flops of ECO 1 off the chains) in 343 s.
+
+LVS found 4 shorts (449 in r11) and 124 wires that touch an SRAM's inner met1 at its edge (4,415
+in r11), 99 on the banks and 25 on the 1 KB memories, all where the router left violations::
+
+   fail shorts: 4 shorts: VDD [_067568_/VPB (407.33, 918.00)] with _067478_ [u_doppler.u_mem.u_sram/addr1[2] ...
+   fail macro/sky130_sram_2kbyte_1rw1r_32x512_8: 99 faults at the macro's edge: a wire touches its inner met1 at (525.55, 1151.02) ...
+
+DRC had not finished when this record was written.
+
+Repair on the routed database
+-----------------------------
+
+The repair stage (``flow/eco.tcl``) was run on the routed database beside sign-off, with each
+corner extracted in a session of its own. Its extracted figures before repair equal sign-off's
+(WNS -0.761 ns, hold -0.374 ns, bank 6 addr1[3] at 4.45 ns). A first attempt locked every
+unchanged cell around legalisation and failed on one upsized gate, a second on one resized wire
+buffer that had been held (FIRM) at a row end; the stage now lets every cell move and frees
+resized cells. Then::
+
+   after repair, before rerouting
+   wns max -0.460
+   tns max -1.351
+   worst slack min 0.041
+   eco: 295 cells new or resized, 793 nets rerouted
+   [INFO DRT-0199]   Number of violations = 5355.  (first pass, then 1105, 376, 331, ..., 228)
+   [INFO ANT-0002] Found 334 net violations.
+
+Timing of the repaired and rerouted database, extracted again at both corners and read in OpenSTA
+with the functional SDC (a check of our own, not sign-off)::
+
+   wns max -0.161
+   tns max -0.480
+   worst slack min 0.044
+   u_traj_fit.partial[1][18]$_DFF_P_/D   15.11   15.27   -0.16 (VIOLATED)
+
+The slew misses on the port-1 tie nets stay (4.42 ns), since the repair leaves constant nets
+alone. The repaired database was not streamed or signed off in this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r11
+     - r12, routed
+     - r12, after repair (own extraction)
+   * - global route overflow
+     - 4,883
+     - 960
+     - 
+   * - router violations
+     - 13,739
+     - 340
+     - 228
+   * - setup WNS at ss (ns)
+     - -1.073
+     - -0.761
+     - -0.161
+   * - hold WNS (ns)
+     - -0.081
+     - -0.374
+     - +0.044
+   * - antenna nets
+     - 1,041
+     - 335
+     - 334
+   * - LVS shorts
+     - 449
+     - 4
+     - not run

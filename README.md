@@ -13,42 +13,44 @@ The block is one flat sky130hd partition, `hagen_che`, clocked at 91.43 MHz (10.
 coefficient memory. The specification is the Hagen-CHE plan and specification and the Hagen-CHE
 interface, both in `doc/`.
 
-![Routed design of run r11, met1 to met4 from the GDS](doc/layout.png)
+![Routed design of run r12, met1 to met4 from the GDS](doc/layout.png)
 
 ## Status
 
-The first full pass has run: the design of commit `e1fcab3` was placed, given its clock tree,
-routed globally and in detail, streamed to GDS and run through sign-off (runs r10 and r11).
-The routed database is dirty, and the design is not signed off. The RTL that followed (the
-centring sweep of commit `f4e094b`) passes the bench but has only been placed, so the RTL is not
-frozen yet. Figures name their run; runs are listed in `runs/runs.csv`.
+Run r12 took the RTL of commit `dc305ad` (the centring sweep, and the SRAM reset copy on the
+reset synchronizer's second stage) through the whole flow of commits `b9b1ead` to `6e8b84f` at
+12 threads: 110 um slots and a 90 um pair gap that keep their rows, buffered macro ties, antenna
+repair at global route, and eight detailed route passes. The routed database was streamed to GDS
+and run through sign-off by group. It is not signed off, and the RTL is not frozen: setup misses
+by 0.761 ns in the fit's multiply and accumulate stages, which calls for an RTL change. The
+figures below come from run r12 unless the row names another run. Runs are listed in
+`runs/runs.csv`, and `runs/r12_slots_with_rows.rst` has the report lines.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at ss_100C_1v60, placed | 10.937 ns | WNS 0.000, worst path +0.190 ns, TNS 0 | r11 |
-| core clock after the clock tree, both corners repaired | 10.937 ns | WNS 0.000, hold +0.078 ns (placement parasitics) | r11 |
-| core clock at global route | 10.937 ns | WNS -1.734 ns, on bank 6 read data | r11 |
-| global route overflow | none | 4,883 (bank 5 and 6 slot, port-1 ties) | r11 |
-| detailed route violations | none | 12,933 router violations after 4 passes | r11 |
+| core clock at ss_100C_1v60, placed | 10.937 ns | WNS -0.784 ns, TNS -3.98 ns (fit accumulate stage) | r12 |
+| core clock after the clock tree, both corners repaired | 10.937 ns | WNS -0.391 ns, hold +0.096 ns (placement parasitics) | r12 |
+| core clock at global route | 10.937 ns | WNS -1.120 ns, hold -0.659 ns | r12 |
+| global route overflow | none | 960, in the core margins beside port-1 pins (4,883 in r11) | r12 |
+| detailed route violations | none | 340 after 8 passes (13,739 in r11) | r12 |
+| setup and hold at sign-off, extracted | not negative | setup -0.761 ns (fit, 37 endpoints), hold -0.374 ns (bank 3 inputs) | r12 sign-off |
 | symbol clearance, 8K extended PP7 back to back | at most 14,000 cycles | 13,984 cycles | bench run workload |
 | latency, completing column to first estimate | at most 14 cycles | 14 cycles on every span of every run | bench, 12 runs |
-| fit format stage slack at ss | at least 7.5 ns | 8.86 ns at placement | CI flow, scripts/format_slack.tcl |
-| cells | about 36,000 (size check: at most 108,000) | 75,510 (e1fcab3); 80,228 with the centring sweep | r11 synthesis; placement of f4e094b |
-| utilization, core less macros and halos | 44% | 42.6% at placement | r11 |
-| testbench on the RTL | every run passes | 12 of 12 | signoff bench, commit 0646f97 |
-| coverage | 90% of lines and branches | 99.58% of lines, 98.95% of branches | signoff coverage, commit 0646f97 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 | signoff mutants, commit 0646f97 |
+| fit format stage slack at ss | at least 7.5 ns | 9.158 ns at placement | CI dry run of a6f6099, scripts/format_slack.tcl |
+| cells | about 36,000 (size check: at most 108,000) | 80,228 at synthesis | r12 |
+| utilization, core less macros and halos | 44% | 42.4% at placement | r12, scripts/check_floorplan.py |
+| testbench on the RTL | every run passes | 16 of 16 items | r12 sign-off bench |
+| coverage | 90% of lines and branches | passes (3 of 3 items) | r12 sign-off coverage |
+| mutants | 26 of 30, and 14 of 20 in control logic | passes (2 of 2 items) | r12 sign-off mutants |
 | four-state check | no unknown control output after reset | passes | scripts/xcheck.sh |
-| scan shift, every chain | each chain shifts its pattern | 9 of 9 chains of the routed netlist | r11, scripts/scan_shift.py |
-| setup and hold at sign-off, extracted | not negative | setup -1.073 ns (bank 6 read data), hold -0.081 ns (scan links) | r11 sign-off |
-| static IR drop, 5 mW per SRAM | at most 3% per rail | 0.31% (159 mW, feeds at the top's met5 straps) | r11 sign-off |
+| scan shift, every chain | each chain shifts its pattern | 9 of 9 chains of the routed netlist (1,218 to 1,219 flops on core_clk, 235 on ring_clk) | r12, scripts/scan_shift.py |
+| static IR drop, 5 mW per SRAM | at most 3% per rail | 0.32% (5.8 mV, 165.7 mW, feeds at the top's met5 straps) | r12 sign-off |
 
-Sign-off of run r11 (checks run in groups on the dirty routed database; not a full run of
-`make signoff`): design, size, bench, structure, coverage, equiv, mutants, gatesim, placement,
-macros, grid, power, ir, parasitics, corners, exceptions, constrained and sdc pass. crossings,
-rtl, slack, electrical, clocks, routing, antenna and lvs fail; each miss stands in
-`signoff/pending` with its figure, and `runs/r11_first_route.rst` has the lines. DRC had not
-finished when this README was written.
+Sign-off of run r12, checks run by group on the routed database (not a full run of
+`make signoff`): lock, design, bench, coverage, mutants, gatesim, goals, size, structure, equiv,
+crossings, placement, macros, grid, power, ir, parasitics, corners, exceptions, constrained and
+sdc pass. slack, electrical, clocks, routing, antenna and rtl fail. Each miss stands in
+`signoff/pending` with its figure.
 
 Closed:
 
@@ -59,41 +61,44 @@ Closed:
 - bit-exact reference model with its own tests, and the 12 generated test cases
 - full-size RTL with TAPS 6, self-checking testbench, coverage and mutants in CI
 - constraints of the modes func and shift, with a reason for every exception
-- flow from synthesis to GDS: read registers held in front of their SRAMs, clock gate copies at
-  the leaf level, spare clusters for ECO 1 and ECO 2, clock tree with repair at both corners,
-  global and detailed route, fill, GDS and hand-off views
-- scan shift check through every chain, ECO 2 bit check, feed points of the top's straps
+- flow from synthesis to GDS: read registers in strips in front of their SRAMs' data pins, clock
+  gate copies at the leaf level, spare clusters for ECO 1 and ECO 2, clock tree with repair at
+  both corners, antenna repair, global and detailed route, fill, GDS and hand-off views
+- scan shift check through every chain, ECO 2 bit check, feed points of the top's straps, and
+  the reset crossing of r11 (crossings passes in r12)
 
 Open:
 
-- Routing: 12,933 router violations after four passes, a third at the channel end of the bank 5
-  and 6 slot. The slots between the south banks have no rows, so the read registers of banks 3
-  to 6 sit at the slot's end and every read data net runs the slot's length; global route
-  overflowed there (4,883) and setup misses by 1.073 ns on those nets. Rows in the slots (a wider
-  slot, since one under one and a half stripe pitches loses its rows), a higher met1 adjustment,
-  and more router passes come next.
-- Port-1 ties and the port-1 clocks of the single-port SRAMs run round the macros to pins that
-  face a core edge. Tying the clocks low made them unclocked pins, which the flow's check_setup
-  gate rejects, so that change was taken back.
-- LVS: 449 shorts from the router's violations, and 4,415 wires that touch a bank SRAM's inner
-  met1 at the macro edge, which points at the obstructions of the run-time LEF copies.
-- 1,041 antenna nets: diodes beside SRAM pins in slots and gaps without rows could not be
-  legalised, so none are inserted yet.
-- Clock slew 176 ps at typical on 263 pins behind clock gate copies of 16 registers (limit 150);
-  640 slew and 177 capacitance misses at ss, mostly the SRAM read data and tie nets above.
-- Hold: 14 scan links miss by up to 0.081 ns at the fast corner. No timing repair has run on the
-  routed database yet.
-- rtl: sign-off's comparison of the routed netlist with the RTL finds 1,407 registers that differ,
-  while equivalence with the synthesized netlist is proved and the gate-level bench passes. The
-  cause is not yet found.
-- The crossings miss of run r11 (the reset synchronizer's first stage also feeding the SRAM reset
-  copy) is fixed in the RTL, and the centring sweep is new; neither has been laid out. The RTL is
-  not frozen and the outline not fixed, and `make signoff` has not run from a clean checkout.
-- Size: 80,228 cells with the centring sweep against the planned 36,000, so the main channel is
-  450 um. The sweep RTL placed at -0.441 ns with 430 um (CI placement of commit 735c8a6) and at
-  -0.229 ns (TNS -0.97) at 41.5% utilization with 450 um (CI placement of commit 8ddd7c7), on the fit's accumulator
-  and divisor paths, within the -0.55 ns allowed at placement but not yet read. TAPS stays at 6
-  (run record r05).
+- Setup: -0.761 ns on 37 endpoints at ss, all in the fit's multiply and accumulate stages
+  (multiply_sample to partial, partial to accumulator). The accumulate stage's adder was placed
+  round the coefficient memory, 500 um tall, behind wire buffers, and the stage's clock gate
+  copies arrive 0.47 ns apart. A denser placement with heavier timing weights met setup after
+  the tree but not at global route (-0.949 ns, run r13 trial, not routed). The two stages hold
+  six and two carry-save levels (the second with the final adder), and the latency is at its
+  limit of 14 cycles, so the fix is an RTL change to the stages' split or the adder's depth. The
+  RTL is not frozen until then.
+- Hold: -0.374 ns at ss on 10 to 23 inputs of bank 3 (data and address into the SRAM). The
+  repair stage on the routed database (`make eco`: extraction at each corner, repair, and an
+  incremental reroute of the changed nets, as of commit `05c6b35`) was run on r12 beside
+  sign-off. Our own extraction after its reroute gives setup -0.161 ns, TNS -0.48 ns and hold
+  +0.044 ns, with 228 router violations. That database has not been streamed or signed off.
+- rtl: sign-off's comparison of the routed netlist with the RTL finds 1,881 of 9,998 registers
+  and 78 SRAM inputs that differ (1,466 unmatched, 415 differing, 167 undecided), with layout
+  and RTL of the same commit, so a stale layout (as in r11) is not the cause. Equivalence with
+  the synthesized netlist is proved and the gate-level bench passes. The cause is not found.
+- Electrical: 762 slew pins over at ss, worst the port-1 tie nets of bank 6 (4.45 ns) that run
+  400 um along the south core margin, and 32 capacitance pins, the Doppler memory's read data
+  (76 fF against 27.6 fF) whose registers sit at the 60 um gap's mouth.
+- Clock slew: 2 of 9,989 pins over 150 ps at typical (803 ps at u_traj_store.bank_data[9]), down
+  from 263 pins with gate copies of 12 registers within 60 um.
+- Routing: 340 router violations and 960 overflowing gcells, most where port-1 tie nets and
+  SRAM clock leaves reach pins on a core edge through the 10 um margin and cross the macro's
+  obstruction. Antenna: 335 nets after repair at global route, which stacked up to 11 diodes
+  on one tie net.
+- LVS: 4 shorts (449 in r11) and 124 wires that touch an SRAM's inner met1 at its edge (4,415 in
+  r11), all at the router's violations. DRC had not finished when this README was written.
+- The outline is not fixed and `make signoff` has not run from a clean checkout. Size: 80,228
+  cells against the planned 36,000, so the main channel is 450 um.
 - The quadratic fit takes the three newest observations, not a four-point least-squares fit.
 - WRITE_PENDING and OVERRUN are never provoked by the bench.
 - SRAM views are typical only, so SRAM timing and power are estimates.
@@ -114,7 +119,7 @@ kit with `sky130_fd_sc_hd` and `sky130_sram_macros` under `$PDK_ROOT`.
 | `make cases` | regenerates the bench's test cases from the reference model |
 | `make function` | signoff's lock, design, bench, mutants and coverage checks |
 | `make place` | synthesis, floorplan, power grid and global placement in `build/hagen_che` |
-| `make cts groute route final gds views` | the later stages, each from the one before |
+| `make cts groute route eco final gds views` | the later stages, each from the one before (`ECO_REPAIR=0` skips the repair on the routed database) |
 | `make signoff` | the whole flow, the hand-off views, the project's own checks and the sign-off command |
 | `make scan-shift SCAN_DATABASE=...` | traces and flushes every scan chain of a database |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
