@@ -171,7 +171,16 @@ in r11), 99 on the banks and 25 on the 1 KB memories, all where the router left 
    fail shorts: 4 shorts: VDD [_067568_/VPB (407.33, 918.00)] with _067478_ [u_doppler.u_mem.u_sram/addr1[2] ...
    fail macro/sky130_sram_2kbyte_1rw1r_32x512_8: 99 faults at the macro's edge: a wire touches its inner met1 at (525.55, 1151.02) ...
 
-DRC had not finished when this record was written.
+DRC took 79 minutes and found 162 markers of seven rules::
+
+   fail rule/m1.2: 49 of 'm1.2 : min. m1 spacing : 0.14um' at (1508.13, 899.01) ...
+   fail rule/m4.2: 51 of 'm4.2 : min. m4 spacing : 0.3um' at (2109.20, 1140.09) ...
+   fail rule/npc.2: 24 of 'npc.2 : min. npc spacing ...' at (1519.00, 1021.20) ...
+   m4.4a (16), m3.2 (13), m2.2 (7), m1.7 (2)
+
+The met1 and met2 markers sit at the router's violations in the channel. The met4 spacing markers
+along y = 1140 um (the north banks' lower edge) and the npc.2 markers in the channel were not
+read further in this run.
 
 Repair on the routed database
 -----------------------------

@@ -49,7 +49,7 @@ figures below come from run r12 unless the row names another run. Runs are liste
 Sign-off of run r12, checks run by group on the routed database (not a full run of
 `make signoff`): lock, design, bench, coverage, mutants, gatesim, goals, size, structure, equiv,
 crossings, placement, macros, grid, power, ir, parasitics, corners, exceptions, constrained and
-sdc pass. slack, electrical, clocks, routing, antenna and rtl fail. Each miss stands in
+sdc pass. slack, electrical, clocks, routing, antenna, rtl, drc and lvs fail. Each miss stands in
 `signoff/pending` with its figure.
 
 Closed:
@@ -96,7 +96,8 @@ Open:
   obstruction. Antenna: 335 nets after repair at global route, which stacked up to 11 diodes
   on one tie net.
 - LVS: 4 shorts (449 in r11) and 124 wires that touch an SRAM's inner met1 at its edge (4,415 in
-  r11), all at the router's violations. DRC had not finished when this README was written.
+  r11), all at the router's violations. DRC (79 minutes): 162 markers of 7 rules, m1.2 (49),
+  m4.2 (51), npc.2 (24), m4.4a (16), m3.2 (13), m2.2 (7) and m1.7 (2).
 - The outline is not fixed and `make signoff` has not run from a clean checkout. Size: 80,228
   cells against the planned 36,000, so the main channel is 450 um.
 - The quadratic fit takes the three newest observations, not a four-point least-squares fit.
