@@ -544,6 +544,19 @@ T + 14.
    * - T+14
      - first estimate on est_
 
+The fit's multiply and sum (T+3, T+4) forms each of its four accumulators
+(value I and Q, slope I and Q) as 32 radix-4 Booth rows of four 16 x 16
+products, reduces them by six carry-save levels into four held rows, and
+in the second cycle by two more levels and a 34-bit prefix adder. The
+operand registers in front of it hold the Booth digits of the weights and the
+samples once for each accumulator (1,024 flops), not once for each weight
+kind and sample (512), so that each register drives the rows of one
+accumulator. With the shared copies a sample bit fed 32 row selects in two
+arrays, and its buffer tree took about 2.3 ns of the 0.761 ns setup miss of
+run r12. A split of seven and one levels was placed beside it (run r14) and
+gave no clear gain (0.30 ns against 0.19 ns at placement, at another thread
+count), so the split stays at six and two.
+
 The weights of the next column are computed while the current one passes.
 There are at least 12 cycles a column (Dx of 6 and two branches), and the
 weight engine must give one set in at most 6 cycles. The first TAPS/2
@@ -639,7 +652,10 @@ free in every other output cycle. Ring writes to the coefficient and Doppler
 memories are applied on port 0 in a free cycle.
 
 Unused macro inputs (port 1 of eight macros) are tied by tie cells placed
-beside their pins. Every SRAM view is typical only, so its timing carries a
+beside their pins. The constant-low port-1 inputs of a macro share one tie
+cell, and so do the constant-high ones, so that each macro has two tie nets
+on port 1 rather than one for each pin; port-1 clocks stay on the clock
+tree, since an unclocked macro clock pin fails the timer's setup check. Every SRAM view is typical only, so its timing carries a
 10% derate, and figures that rest on it are estimates.
 
 Clocks, resets and modes
@@ -734,7 +750,11 @@ slot is left for the wires to the channel. The 90 um gap gives rows beside
 the port 1 pins of TS4 and TS5. The other port 1 pins face a core edge, and
 their tie cells stand in the nearest rows, up to about 450 um away. A tie
 cell cannot drive that wire within the slew limit, so each such tie drives
-the pins through a buffer.
+the pins through a buffer. In run r12 each port-1 pin had a tie net of its
+own through the 10 um core margin, and the margins overflowed in global
+routing (960 gcells) and held most of the router's leftover shorts against
+the SRAMs; from run r14 the port-1 pins of a macro share one net of each
+polarity.
 
 The sizes follow from the macros. A bank is 683.1 x 416.5 um and the
 Doppler and coefficient memories 479.8 x 397.5 um. The north band is

@@ -82,6 +82,9 @@ CONGESTION_ITERATIONS = 30
 # Search and repair passes of the detailed router. In run r12 the count fell from 45,891 to 340 in
 # eight passes, and then by about 15 a pass at 3 to 4 minutes each, so the stage stops at eight.
 DROUTE_END_ITER = 8
+# The repair stage's reroute starts from a nearly clean database, and its passes take about a minute
+# each (run r12: 250 -> 228 violations in its last three of eight), so it runs longer.
+ECO_DROUTE_END_ITER = 20
 
 # FILL
 FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \
@@ -199,7 +202,7 @@ $(FLOW_BUILD)/6_3_eco.odb: $(FLOW_BUILD)/6_2_route.odb FORCE
 	  env LIB_SLOW=$(LIB_SLOW) LIB_FAST=$(LIB_FAST) MACRO_LIBS="$(MACRO_LIBS)" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST)" \
 	  SDC=$(SDC) RC_SLOW=$(RC_SLOW) RC_FAST=$(RC_FAST) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) FILL_CELLS="$(FILL_CELLS)" \
-	  DROUTE_END_ITER=$(DROUTE_END_ITER) THREADS=$(THREADS) REPORT_DIR=$(REPORTS) \
+	  DROUTE_END_ITER=$(ECO_DROUTE_END_ITER) THREADS=$(THREADS) REPORT_DIR=$(REPORTS) \
 	  SPEF_SLOW=$(FLOW_BUILD)/6_3_slow.spef SPEF_FAST=$(FLOW_BUILD)/6_3_fast.spef \
 	  sh -c 'INPUT=$< CORNER=slow RCX_RULES=$(RCX_SLOW) SPEF=$(FLOW_BUILD)/6_3_slow.spef $(RUN) $(LOGS)/6_3_extract_slow.log $(OPENROAD) flow/extract.tcl && \
 	    INPUT=$< CORNER=fast RCX_RULES=$(RCX_FAST) SPEF=$(FLOW_BUILD)/6_3_fast.spef $(RUN) $(LOGS)/6_3_extract_fast.log $(OPENROAD) flow/extract.tcl && \

@@ -44,6 +44,51 @@ source $::env(RC_FILE)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# PORT-1 TIES
+# Synthesis gives every constant pin a tie cell of its own. On a macro's unused port 1, whose pins face
+# a core edge, that made one wire a pin through the 10 um core margin (run r12: overflow there, 4.45 ns
+# of slew, up to 11 antenna diodes on one tie net). The constant-low port-1 inputs of each macro now
+# share one tie cell, and so do the constant-high ones; placement then puts it where the shared net is
+# shortest. Port-0 ties are left alone, since they sit beside pins that face the core.
+set block [ord::get_db_block]
+set merged 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set kept [dict create]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^(addr1|csb1)} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 2} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set polarity [[$driver getMTerm] getName]
+    if {![dict exists $kept $polarity]} {
+      dict set kept $polarity $net
+      continue
+    }
+    set tie [$driver getInst]
+    $iterm disconnect
+    $iterm connect [dict get $kept $polarity]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    incr merged
+  }
+}
+puts "port-1 tie cells merged away: $merged"
+
 # GLOBAL PLACEMENT
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1

@@ -24,6 +24,11 @@ yosys chformal -remove
 # Booth multipliers and no early ABC pass, so that ABC later sees the whole datapath and maps it for delay.
 # Carry chains are mapped to Kogge-Stone prefix trees, because ABC keeps the default chains nearly as
 # they are, and a 32-bit add then takes about 16 ns at the slow corner.
+# Registers whose RTL variable is marked keep are copies made on purpose, to split a fanout, so their
+# cells are kept too and not merged with their twins.
+yosys proc
+yosys setattr -set keep 1 a:keep %ci1 t:\$dff t:\$adff %u %i
+yosys tee -o $::env(REPORT_DIR)/synth_kept.txt select -count a:keep %ci1 t:\$dff t:\$adff %u %i
 yosys synth -top $top -flatten -booth -noabc -run :fine
 yosys techmap -map +/techmap.v -map +/choices/kogge-stone.v
 yosys synth -top $top -flatten -noabc -run fine:

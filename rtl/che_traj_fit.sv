@@ -214,10 +214,15 @@ module che_traj_fit #(
   logic        multiply_tag;
   logic        multiply_branch;
   logic [9:0]  multiply_column;
-  logic [7:0]  multiply_one [2][4];       // Booth digits of each weight
-  logic [7:0]  multiply_two [2][4];
-  logic [7:0]  multiply_negative [2][4];
-  logic [15:0] multiply_sample [2][4];
+  // Each accumulator has its own copy of the digits and samples that it reads, so that a register drives
+  // the rows of one accumulator only: with shared copies a sample bit fed 32 row selects across two arrays,
+  // and its buffer tree took about 2.3 ns at the slow corner. Accumulator a takes kind a / 2 and sample a % 2.
+  // The copies are packed and kept, so that synthesis neither makes them a memory nor merges them.
+  // Index order: [accumulator][point][position or bit].
+  (* keep *) logic [3:0][3:0][7:0]  multiply_one;       // Booth digits of each weight
+  (* keep *) logic [3:0][3:0][7:0]  multiply_two;
+  (* keep *) logic [3:0][3:0][7:0]  multiply_negative;
+  (* keep *) logic [3:0][3:0][15:0] multiply_sample;
   logic [15:0] operand_weight [2][4];
 
   // The weights are recoded to radix-4 Booth digits before the register, so that the multiply stage
@@ -252,16 +257,16 @@ module che_traj_fit #(
     multiply_tag    <= operand_tag;
     multiply_branch <= operand_branch;
     multiply_column <= operand_column;
-    for (int point = 0; point < 4; point++) begin
-      multiply_sample[0][point] <= source[point][31:16];
-      multiply_sample[1][point] <= source[point][15:0];
-    end
-    for (int kind = 0; kind < 2; kind++) begin
+    for (int accumulator = 0; accumulator < 4; accumulator++) begin
       for (int point = 0; point < 4; point++) begin
+        multiply_sample[accumulator][point] <= (accumulator % 2 == 0) ? source[point][31:16] : source[point][15:0];
         for (int position = 0; position < 8; position++) begin
-          multiply_one[kind][point][position]      <= booth_single(booth_digit(operand_weight[kind][point], position));
-          multiply_two[kind][point][position]      <= booth_double(booth_digit(operand_weight[kind][point], position));
-          multiply_negative[kind][point][position] <= booth_digit(operand_weight[kind][point], position) >= 3'b100;
+          multiply_one[accumulator][point][position] <=
+            booth_single(booth_digit(operand_weight[accumulator / 2][point], position));
+          multiply_two[accumulator][point][position] <=
+            booth_double(booth_digit(operand_weight[accumulator / 2][point], position));
+          multiply_negative[accumulator][point][position] <=
+            booth_digit(operand_weight[accumulator / 2][point], position) >= 3'b100;
         end
       end
     end
@@ -281,8 +286,8 @@ module che_traj_fit #(
   // all the sign extensions add up to this constant: -4 * 2^16 * (4^8 - 1) / 3.
   localparam logic [WIDTH-1:0] ROW_CONSTANT = WIDTH'(64'd17179869184 - 64'd5726535680);
 
-  function automatic rows_t booth_rows(input logic [7:0] digit_one [4], input logic [7:0] digit_two [4],
-                                       input logic [7:0] digit_negative [4], input logic [15:0] sample [4]);
+  function automatic rows_t booth_rows(input logic [3:0][7:0] digit_one, input logic [3:0][7:0] digit_two,
+                                       input logic [3:0][7:0] digit_negative, input logic [3:0][15:0] sample);
     logic        one;
     logic        two;
     logic        negative;
@@ -340,8 +345,8 @@ module che_traj_fit #(
   always_comb begin
     for (int accumulator = 0; accumulator < 4; accumulator++) begin
       multiply_rows[accumulator] = compress(compress(compress(compress(compress(compress(
-                                     booth_rows(multiply_one[accumulator / 2], multiply_two[accumulator / 2],
-                                                multiply_negative[accumulator / 2], multiply_sample[accumulator % 2]),
+                                     booth_rows(multiply_one[accumulator], multiply_two[accumulator],
+                                                multiply_negative[accumulator], multiply_sample[accumulator]),
                                      37), 25), 17), 12), 8), 6);
     end
   end
