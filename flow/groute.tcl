@@ -47,17 +47,10 @@ report_worst_slack -min -digits 3 >> $report
 # the routed database with extracted parasitics.
 
 # ANTENNAS
-# The SRAM views' inputs carry a gate area in the run-time LEF copies, so that nets into the macros
-# are repaired too. The margin covers the difference between the router's wires and the guides.
-# Diodes for SRAM pins on a core edge have no row within the repair's legalisation reach (11 in run
-# r12), which stops it. They are then legalised with a wider reach and the design is routed again.
-if {[catch {repair_antennas -iterations 5 -ratio_margin 30} message]} {
-  puts "antenna repair stopped: $message"
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  detailed_placement -max_displacement {1500 800}
-  global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion -verbose \
-    -congestion_report_file $::env(REPORT_DIR)/congestion_after_diodes.rpt
-}
+# Antennas are repaired on the detailed wires, in the route stage. Repair here reroutes the changed
+# nets incrementally, and with overflow left in the core margins that reroute widens round every
+# congested gcell: in run r14 it was still in its first round after 50 minutes (4,266 nets, 5,850
+# diodes), where a full global route takes 9.
 check_placement -verbose
 
 # REPORT

@@ -16,6 +16,47 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 
 # ANTENNAS
+# The SRAM views' inputs carry a gate area in the run-time LEF copies, so that nets into the macros
+# are repaired too. Diodes go in on the detailed wires, with fill taken out so that they can be
+# legalised; diodes beside pins on a core edge have no row within the repair's own reach, so they
+# are then legalised with a wider one. Each net that gained a diode loses its wires and is routed
+# again from new guides. The margin covers later reroutes.
+set violations [check_antennas -report_file $::env(REPORT_DIR)/antenna_first.txt]
+if {$violations > 0} {
+  set block [ord::get_db_block]
+  set diodes_before {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      lappend diodes_before [$inst getName]
+    }
+  }
+  remove_fillers
+  global_route -start_incremental
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  if {[catch {repair_antennas -ratio_margin 30} message]} {
+    puts "antenna repair stopped: $message"
+    detailed_placement -max_displacement {1500 800}
+  }
+  check_placement -verbose
+  set repaired 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL" || [$inst getName] in $diodes_before} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr repaired
+      }
+    }
+  }
+  puts "antenna repair: $repaired nets rerouted"
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+}
 check_antennas -report_file $::env(REPORT_DIR)/antenna.txt
 
 write_db $::env(OUTPUT)

@@ -29,9 +29,13 @@ yosys chformal -remove
 yosys proc
 yosys setattr -set keep 1 a:keep %ci1 t:\$dff t:\$adff %u %i
 yosys tee -o $::env(REPORT_DIR)/synth_kept.txt select -count a:keep %ci1 t:\$dff t:\$adff %u %i
-yosys synth -top $top -flatten -booth -noabc -run :fine
+# No FSM extraction: recoding changed the encoding of u_pilot_extract.state and sym_dy, and sign-off's
+# register-by-register comparison with the RTL then failed on 1,737 registers and 78 SRAM inputs
+# downstream of them. Without it the same comparison left 558 registers and no SRAM input (run r14's
+# RTL, synthesized netlists compared before layout).
+yosys synth -top $top -flatten -booth -noabc -nofsm -run :fine
 yosys techmap -map +/techmap.v -map +/choices/kogge-stone.v
-yosys synth -top $top -flatten -noabc -run fine:
+yosys synth -top $top -flatten -noabc -nofsm -run fine:
 yosys opt -purge
 
 # REGISTERS
