@@ -29,7 +29,10 @@ RC_SLOW = $(PLATFORM)/rc_slow.tcl
 RC_FAST = $(PLATFORM)/rc_fast.tcl
 
 # Enable flops are left out because their scan twins are slower than a mux and a plain scan flop.
+# and2_0 is left out because its implant shape breaks npc.2 beside some neighbours: all 24 npc.2
+# markers of run r12's DRC lie on the left edge of an and2_0 (7 of them beside an o21ai_0).
 DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* \
+  sky130_fd_sc_hd__and2_0 \
   sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1 sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__sdf* \
   sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*
 
