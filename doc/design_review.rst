@@ -83,8 +83,11 @@ those of the 12 runs at the commit named in the README.
      - A 60 um gap between the Doppler memory and TS0, and the ring node at
        the east end of the channel.
      - floorplan check script (pin sides, gaps): passes. A global route
-       probe (run r06) has no overflow at the gap but 30,819 elsewhere, so
-       routing is open
+       probe (run r06) has no overflow at the gap but 30,819 elsewhere. In
+       run r14 global routing left 453 overflowing gcells, about half of them
+       in the north-west corner, on the Doppler memory's port-1 tie nets and
+       clock leaf that reach its pins through the core margin, so routing is
+       open
    * - R7
      - high
      - South band in plain R90: TS3 and TS5 put their address corner on the
@@ -94,8 +97,10 @@ those of the 12 runs at the commit named in the README.
        die, port 1 ties routed through that margin from cells in the nearest
        gap or slot.
      - floorplan check script (macro orientation): passes. Routed design
-       with no open or unread macro input: open, and the port 1 ties are not
-       yet placed beside their pins
+       with no open or unread macro input: open. The port 1 ties stand in
+       the nearest rows, buffered; from run r14 each macro's constant port 1
+       inputs share one tie net per polarity, which took the south margin's
+       overflow from 421 gcells (r12) to 118
    * - R8
      - high
      - The rotation of the new observation in one cycle: a complex multiply

@@ -114,7 +114,40 @@ puts "eco: [llength $changed] cells new or resized, $rerouted nets rerouted"
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_congestion.rpt
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
-detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
+# The router can stop on a pin that has lost its access points (DRT-1231), on a net that was not
+# touched (run r14: a reset pin of u_traj_store.issue_column[0]). Such nets lose their wires too, and
+# the router runs again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt \
+    -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {$attempt >= 3 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
+    error "detailed route failed: $message"
+  }
+  foreach {match pin} $pins {
+    # The log escapes the brackets of bus names; the database may keep them either way.
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      set pin [string map {\\ {}} $pin]
+      set slash [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    }
+    if {$inst eq "NULL"} {
+      error "detailed route: no instance for $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: pin $pin had no access point, net [$net getName] routed again"
+  }
+}
 check_antennas -report_file $::env(REPORT_DIR)/eco_antenna.txt
 
 # REPORT

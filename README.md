@@ -13,44 +13,50 @@ The block is one flat sky130hd partition, `hagen_che`, clocked at 91.43 MHz (10.
 coefficient memory. The specification is the Hagen-CHE plan and specification and the Hagen-CHE
 interface, both in `doc/`.
 
-![Routed design of run r12, met1 to met4 from the GDS](doc/layout.png)
+![Routed design of run r14, met1 to met4 from the GDS](doc/layout.png)
 
 ## Status
 
-Run r12 took the RTL of commit `dc305ad` (the centring sweep, and the SRAM reset copy on the
-reset synchronizer's second stage) through the whole flow of commits `b9b1ead` to `6e8b84f` at
-12 threads: 110 um slots and a 90 um pair gap that keep their rows, buffered macro ties, antenna
-repair at global route, and eight detailed route passes. The routed database was streamed to GDS
-and run through sign-off by group. It is not signed off, and the RTL is not frozen: setup misses
-by 0.761 ns in the fit's multiply and accumulate stages, which calls for an RTL change. The
-figures below come from run r12 unless the row names another run. Runs are listed in
-`runs/runs.csv`, and `runs/r12_slots_with_rows.rst` has the report lines.
+Run r14 took the RTL of commit `cccfddb` (the fit's operand registers copied for each
+accumulator) through the flow at 12 threads: synthesis to clock tree of `cccfddb`, global and
+detailed route of `c409fe8` (antenna repair on the detailed wires). Its repair stage on the
+routed database stopped on a pin without access point (DRT-1231), so the database that was
+streamed and signed off is the router's (`make gds ECO_REPAIR=0`). It was run through sign-off
+by group, not by a full `make signoff`. It is not signed off: setup misses by 0.124 ns on 4
+fit endpoints and hold by 0.517 ns on SRAM inputs, among other items below. The RTL is not
+frozen. The figures below come from run r14 unless the row names another run. Runs are listed
+in `runs/runs.csv`, and `runs/r14_fit_copies.rst` has the report lines.
+
+Some commits change the next run, not r14: synthesis without FSM recoding (in `c409fe8`, after
+r14 was synthesized), without and2_0 (`80a4b10`), and the repair stage's retry of the router on
+a pin without access point (after `80a4b10`).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at ss_100C_1v60, placed | 10.937 ns | WNS -0.784 ns, TNS -3.98 ns (fit accumulate stage) | r12 |
-| core clock after the clock tree, both corners repaired | 10.937 ns | WNS -0.391 ns, hold +0.096 ns (placement parasitics) | r12 |
-| core clock at global route | 10.937 ns | WNS -1.120 ns, hold -0.659 ns | r12 |
-| global route overflow | none | 960, in the core margins beside port-1 pins (4,883 in r11) | r12 |
-| detailed route violations | none | 340 after 8 passes (13,739 in r11) | r12 |
-| setup and hold at sign-off, extracted | not negative | setup -0.761 ns (fit, 37 endpoints), hold -0.374 ns (bank 3 inputs) | r12 sign-off |
+| core clock at ss_100C_1v60, placed | 10.937 ns | WNS 0.000 ns (fit stages +0.19 to +0.87 ns) | r14 |
+| core clock after the clock tree, both corners repaired | 10.937 ns | WNS 0.000 ns, hold +0.098 ns (placement parasitics) | r14 |
+| core clock at global route | 10.937 ns | WNS -0.734 ns, hold -0.437 ns | r14 |
+| global route overflow | none | 453 (960 in r12), half round the Doppler memory's port-1 pins | r14 |
+| detailed route violations | none | 491 after antenna repair and a second route (202 before it) | r14 |
+| setup and hold at sign-off, extracted | not negative | setup -0.124 ns (fit, 4 endpoints), hold -0.517 ns (bank 6 and 5 inputs, 28 endpoints) | r14 sign-off |
 | symbol clearance, 8K extended PP7 back to back | at most 14,000 cycles | 13,984 cycles | bench run workload |
 | latency, completing column to first estimate | at most 14 cycles | 14 cycles on every span of every run | bench, 12 runs |
-| fit format stage slack at ss | at least 7.5 ns | 9.158 ns at placement | CI dry run of a6f6099, scripts/format_slack.tcl |
-| cells | about 36,000 (size check: at most 108,000) | 80,228 at synthesis | r12 |
-| utilization, core less macros and halos | 44% | 42.4% at placement | r12, scripts/check_floorplan.py |
-| testbench on the RTL | every run passes | 16 of 16 items | r12 sign-off bench |
-| coverage | 90% of lines and branches | passes (3 of 3 items) | r12 sign-off coverage |
-| mutants | 26 of 30, and 14 of 20 in control logic | passes (2 of 2 items) | r12 sign-off mutants |
+| fit format stage slack at ss | at least 7.5 ns | 8.968 ns at placement | CI dry run of 80a4b10, scripts/format_slack.tcl |
+| cells | about 36,000 (size check: at most 108,000) | 79,725 at synthesis | r14 |
+| utilization, core less macros and halos | 44% | 42.1% at placement | r14, scripts/check_floorplan.py |
+| testbench on the RTL | every run passes | 16 of 16 items | r14 sign-off bench |
+| coverage | 90% of lines and branches | passes (3 of 3 items) | r14 sign-off coverage |
+| mutants | 26 of 30, and 14 of 20 in control logic | passes (2 of 2 items), survivors listed below | r14 sign-off mutants |
 | four-state check | no unknown control output after reset | passes | scripts/xcheck.sh |
-| scan shift, every chain | each chain shifts its pattern | 9 of 9 chains of the routed netlist (1,218 to 1,219 flops on core_clk, 235 on ring_clk) | r12, scripts/scan_shift.py |
-| static IR drop, 5 mW per SRAM | at most 3% per rail | 0.32% (5.8 mV, 165.7 mW, feeds at the top's met5 straps) | r12 sign-off |
+| scan shift, every chain | each chain shifts its pattern | 9 of 9 chains of the routed netlist (1,258 to 1,259 flops on core_clk, 235 on ring_clk), 270 s | r14, scripts/scan_shift.py |
+| static IR drop, 5 mW per SRAM | at most 3% per rail | 0.33% (5.9 mV, 166.7 mW, feeds at the top's met5 straps) | r14 sign-off |
 
-Sign-off of run r12, checks run by group on the routed database (not a full run of
+Sign-off of run r14, checks run by group on the router's database (not a full run of
 `make signoff`): lock, design, bench, coverage, mutants, gatesim, goals, size, structure, equiv,
-crossings, placement, macros, grid, power, ir, parasitics, corners, exceptions, constrained and
-sdc pass. slack, electrical, clocks, routing, antenna, rtl, drc and lvs fail. Each miss stands in
-`signoff/pending` with its figure.
+crossings, placement, macros, grid, power, ir, parasitics, corners, exceptions, constrained, sdc
+and clocks pass (clock slew is within 150 ps on every pin, which r12 missed on two). slack,
+electrical, routing, antenna and rtl fail. The decks (DRC and LVS) of r14 were still running when this was written; r12's figures stand. Each miss stands in `signoff/pending`
+with its figure.
 
 Closed:
 
@@ -63,42 +69,49 @@ Closed:
 - constraints of the modes func and shift, with a reason for every exception
 - flow from synthesis to GDS: read registers in strips in front of their SRAMs' data pins, clock
   gate copies at the leaf level, spare clusters for ECO 1 and ECO 2, clock tree with repair at
-  both corners, antenna repair, global and detailed route, fill, GDS and hand-off views
+  both corners, global and detailed route with antenna repair on the detailed wires, fill, GDS
+  and hand-off views
 - scan shift check through every chain, ECO 2 bit check, feed points of the top's straps, and
-  the reset crossing of r11 (crossings passes in r12)
+  the reset crossing of r11 (crossings pass in r12 and r14)
+- the fit's setup miss of r12 (-0.761 ns on 37 endpoints): with the operand registers copied
+  for each accumulator it is -0.124 ns on 4 endpoints at sign-off in r14, and setup is met at
+  placement and after the tree
 
 Open:
 
-- Setup: -0.761 ns on 37 endpoints at ss, all in the fit's multiply and accumulate stages
-  (multiply_sample to partial, partial to accumulator). The accumulate stage's adder was placed
-  round the coefficient memory, 500 um tall, behind wire buffers, and the stage's clock gate
-  copies arrive 0.47 ns apart. A denser placement with heavier timing weights met setup after
-  the tree but not at global route (-0.949 ns, run r13 trial, not routed). The two stages hold
-  six and two carry-save levels (the second with the final adder), and the latency is at its
-  limit of 14 cycles, so the fix is an RTL change to the stages' split or the adder's depth. The
-  RTL is not frozen until then.
-- Hold: -0.374 ns at ss on 10 to 23 inputs of bank 3 (data and address into the SRAM). The
-  repair stage on the routed database (`make eco`: extraction at each corner, repair, and an
-  incremental reroute of the changed nets, as of commit `05c6b35`) was run on r12 beside
-  sign-off. Our own extraction after its reroute gives setup -0.161 ns, TNS -0.48 ns and hold
-  +0.044 ns, with 228 router violations. That database has not been streamed or signed off.
-- rtl: sign-off's comparison of the routed netlist with the RTL finds 1,881 of 9,998 registers
-  and 78 SRAM inputs that differ (1,466 unmatched, 415 differing, 167 undecided), with layout
-  and RTL of the same commit, so a stale layout (as in r11) is not the cause. Equivalence with
-  the synthesized netlist is proved and the gate-level bench passes. The cause is not found.
-- Electrical: 762 slew pins over at ss, worst the port-1 tie nets of bank 6 (4.45 ns) that run
-  400 um along the south core margin, and 32 capacitance pins, the Doppler memory's read data
-  (76 fF against 27.6 fF) whose registers sit at the 60 um gap's mouth.
-- Clock slew: 2 of 9,989 pins over 150 ps at typical (803 ps at u_traj_store.bank_data[9]), down
-  from 263 pins with gate copies of 12 registers within 60 um.
-- Routing: 340 router violations and 960 overflowing gcells, most where port-1 tie nets and
-  SRAM clock leaves reach pins on a core edge through the 10 um margin and cross the macro's
-  obstruction. Antenna: 335 nets after repair at global route, which stacked up to 11 diodes
-  on one tie net.
-- LVS: 4 shorts (449 in r11) and 124 wires that touch an SRAM's inner met1 at its edge (4,415 in
-  r11), all at the router's violations. DRC (79 minutes): 162 markers of 7 rules, m1.2 (49),
-  m4.2 (51), npc.2 (24), m4.4a (16), m3.2 (13), m2.2 (7) and m1.7 (2).
-- The outline is not fixed and `make signoff` has not run from a clean checkout. Size: 80,228
+- Setup: -0.124 ns at ss on 4 endpoints of the fit's accumulate stage (partial to
+  accumulator_slope_q), 0.264 ns in all. Met at placement and after the tree; the misses come
+  from the routes.
+- Hold: -0.517 ns at ss (-0.355 at tt, -0.216 at ff) on 28 to 48 address and data inputs of
+  banks 6 and 5. The repair stage on the routed database met hold on our own extraction
+  (+0.040 ns) but left setup at -0.419 ns on a clock gate enable of the Doppler settings with the
+  scan controls free, and then stopped in the router on a reset pin without access point
+  (DRT-1231). The stage now routes such nets again (after `80a4b10`); its rerun on r14 was still running when this was written.
+- Electrical: 974 slew pins over at ss, worst the scan enable pins of the bank read registers
+  (2.27 ns), and the port-1 tie net of bank 5 (2.06 ns); 23 capacitance pins, the Doppler
+  memory's read data (57.3 fF against 27.6 fF). The repair stage's repair_design mended all 188
+  slew and 29 capacitance misses that its own extraction found, but the stage did not finish, and
+  constant nets such as the tie nets are not repaired by it.
+- Routing: 282 router violations and 34 shorts (sign-off's count), nearly all in one 200 um
+  square above bank 6's north-west corner between repair buffer nets. Global route overflow
+  453, half of it round the Doppler memory's port-1 tie nets and clock leaf in the north-west
+  corner. Antenna: 47 nets (335 in r12).
+- rtl: 1,606 of 10,324 registers and 78 SRAM inputs differ from the RTL. The cause is the FSM
+  pass, which recoded u_pilot_extract.state and sym_dy: on r14's RTL, synthesis without it
+  leaves 558 registers and no SRAM input in the same comparison before layout (the fit's
+  carry-save rows, the weight engine's products and the interpolator's rotation rows, not yet
+  read further). Equivalence with the synthesized netlist is proved and the gate-level bench
+  passes.
+- DRC and LVS, as of run r12: 162 DRC markers of 7 rules (m1.2 49, m4.2 51, npc.2 24, m4.4a 16,
+  m3.2 13, m2.2 7, m1.7 2); LVS 4 shorts and 124 wires that touch an SRAM's inner met1. Every
+  npc.2 marker lies on the left edge of an and2_0, which synthesis no longer uses (`80a4b10`);
+  the m4.2 markers stand where met4 stripes pass the north banks' lower edge (y = 1,138 um) and
+  bank 6's upper edge, and were not read further.
+- Mutants that survive the bench (the check passes at its bar): an inverted weight bit in the
+  fit's Booth sign select (che_traj_fit.sv line 269), '~write0' stuck at 1 in the coefficient
+  memory's read flag, ici_order without reset, an inverted bit of a weight engine record, and two
+  in the Doppler unit's list and job control. No test has been added for them yet.
+- The outline is not fixed and `make signoff` has not run from a clean checkout. Size: 79,725
   cells against the planned 36,000, so the main channel is 450 um.
 - The quadratic fit takes the three newest observations, not a four-point least-squares fit.
 - WRITE_PENDING and OVERRUN are never provoked by the bench.
