@@ -29,7 +29,7 @@ in `runs/runs.csv`, and `runs/r14_fit_copies.rst` has the report lines.
 
 Some commits change the next run, not r14: synthesis without FSM recoding (in `c409fe8`, after
 r14 was synthesized), without and2_0 (`80a4b10`), and the repair stage's retry of the router on
-a pin without access point (after `80a4b10`).
+a pin without access point (`7d5fb6b`).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -86,7 +86,7 @@ Open:
   banks 6 and 5. The repair stage on the routed database met hold on our own extraction
   (+0.040 ns) but left setup at -0.419 ns on a clock gate enable of the Doppler settings with the
   scan controls free, and then stopped in the router on a reset pin without access point
-  (DRT-1231). The stage now routes such nets again (after `80a4b10`); its rerun on r14 was still running when this was written.
+  (DRT-1231). The stage now routes such nets again (`7d5fb6b`); its rerun on r14 was still running when this was written.
 - Electrical: 974 slew pins over at ss, worst the scan enable pins of the bank read registers
   (2.27 ns), and the port-1 tie net of bank 5 (2.06 ns); 23 capacitance pins, the Doppler
   memory's read data (57.3 fF against 27.6 fF). The repair stage's repair_design mended all 188
