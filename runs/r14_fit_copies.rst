@@ -162,3 +162,19 @@ The project's scan shift check traced and flushed the nine chains of the routed 
 1,259 flops on core_clk, 235 on ring_clk, the 8 spare flops of ECO 1 off the chains) in 270 s. A
 first attempt, started beside the sign-off groups and the repair stage at low priority, timed out
 in its simulation after 900 s and was run again on its own.
+
+The square of the router's violations (x 1,400 to 1,600 um, y 700 to 820 um) was read from the
+final database: 129 a222oi_1, 129 a22oi_1 (the store's read-data select), 578 buffers, 402 diodes,
+41 flops and smaller gates, 12,158 um2 of cells in 24,000 um2 before decap, fill and taps. LVS
+found 15 shorts; the five that its report names lie in this square. No wire touches an SRAM's
+inner met1 any longer (124 in r12).
+
+The repair stage was run again on r14 with the router retry (commit 7d5fb6b). The same pin
+stopped the first pass; the stage destroyed the wires of its net, the core reset net net26469,
+and ran the router again. That pass started from 10,180 violations and stalled::
+
+   10180  5665  5531  4811  4477  4350  4313  4297
+   Viol/Layer         li1   mcon   met1    via   met2   met3   met4
+   Short                0      0   1400      2   1089    728    311
+
+It was stopped after eight of its twenty passes, so no repaired database of r14 exists.

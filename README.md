@@ -86,14 +86,20 @@ Open:
   banks 6 and 5. The repair stage on the routed database met hold on our own extraction
   (+0.040 ns) but left setup at -0.419 ns on a clock gate enable of the Doppler settings with the
   scan controls free, and then stopped in the router on a reset pin without access point
-  (DRT-1231). The stage now routes such nets again (`7d5fb6b`); its rerun on r14 was still running when this was written.
+  (DRT-1231). The stage now routes such nets again (`7d5fb6b`). Its rerun on r14 did so for the reset net
+  (net26469), and the router then stalled at about 4,300 violations, with shorts on every layer,
+  after 8 of its 20 passes; it was stopped. Destroying a whole reset net is too much; a narrower
+  mend (the pin's own cell moved, or only the wire at the pin) is still to be found.
 - Electrical: 974 slew pins over at ss, worst the scan enable pins of the bank read registers
   (2.27 ns), and the port-1 tie net of bank 5 (2.06 ns); 23 capacitance pins, the Doppler
   memory's read data (57.3 fF against 27.6 fF). The repair stage's repair_design mended all 188
   slew and 29 capacitance misses that its own extraction found, but the stage did not finish, and
   constant nets such as the tie nets are not repaired by it.
 - Routing: 282 router violations and 34 shorts (sign-off's count), nearly all in one 200 um
-  square above bank 6's north-west corner between repair buffer nets. Global route overflow
+  square above bank 6's north-west corner between repair buffer nets. That area (200 x 120 um)
+  holds the store's read-data select, 129 a222oi_1 and 129 a22oi_1, with 578 buffers and 402
+  diodes, at 51% cell area before decap and fill; the pin density of a222oi_1 is the likely
+  cause, not yet tried. Global route overflow
   453, half of it round the Doppler memory's port-1 tie nets and clock leaf in the north-west
   corner. Antenna: 47 nets (335 in r12).
 - rtl: 1,606 of 10,324 registers and 78 SRAM inputs differ from the RTL. The cause is the FSM
