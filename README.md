@@ -41,7 +41,7 @@ a pin without access point (`7d5fb6b`).
 | setup and hold at sign-off, extracted | not negative | setup -0.124 ns (fit, 4 endpoints), hold -0.517 ns (bank 6 and 5 inputs, 28 endpoints) | r14 sign-off |
 | symbol clearance, 8K extended PP7 back to back | at most 14,000 cycles | 13,984 cycles | bench run workload |
 | latency, completing column to first estimate | at most 14 cycles | 14 cycles on every span of every run | bench, 12 runs |
-| fit format stage slack at ss | at least 7.5 ns | 8.968 ns at placement | CI dry run of 80a4b10, scripts/format_slack.tcl |
+| fit format stage slack at ss | at least 7.5 ns | 8.537 ns at placement | CI dry runs of 80a4b10 and a923607, scripts/format_slack.tcl |
 | cells | about 36,000 (size check: at most 108,000) | 79,725 at synthesis | r14 |
 | utilization, core less macros and halos | 44% | 42.1% at placement | r14, scripts/check_floorplan.py |
 | testbench on the RTL | every run passes | 16 of 16 items | r14 sign-off bench |
@@ -55,8 +55,8 @@ Sign-off of run r14, checks run by group on the router's database (not a full ru
 `make signoff`): lock, design, bench, coverage, mutants, gatesim, goals, size, structure, equiv,
 crossings, placement, macros, grid, power, ir, parasitics, corners, exceptions, constrained, sdc
 and clocks pass (clock slew is within 150 ps on every pin, which r12 missed on two). slack,
-electrical, routing, antenna and rtl fail. The decks (DRC and LVS) of r14 were still running when this was written; r12's figures stand. Each miss stands in `signoff/pending`
-with its figure.
+electrical, routing, antenna, rtl and lvs fail. The DRC of r14 was still running when this was
+written, so r12's DRC figures stand. Each miss stands in `signoff/pending` with its figure.
 
 Closed:
 
@@ -86,9 +86,9 @@ Open:
   banks 6 and 5. The repair stage on the routed database met hold on our own extraction
   (+0.040 ns) but left setup at -0.419 ns on a clock gate enable of the Doppler settings with the
   scan controls free, and then stopped in the router on a reset pin without access point
-  (DRT-1231). The stage now routes such nets again (`7d5fb6b`). Its rerun on r14 did so for the reset net
-  (net26469), and the router then stalled at about 4,300 violations, with shorts on every layer,
-  after 8 of its 20 passes; it was stopped. Destroying a whole reset net is too much; a narrower
+  (DRT-1231). The stage now routes such nets again (`7d5fb6b`). Its rerun on r14 did so for the
+  reset net (net26469), and the router then stalled at about 4,300 violations, with shorts on
+  every layer, after 8 of its 20 passes; it was stopped. Destroying a whole reset net is too much; a narrower
   mend (the pin's own cell moved, or only the wire at the pin) is still to be found.
 - Electrical: 974 slew pins over at ss, worst the scan enable pins of the bank read registers
   (2.27 ns), and the port-1 tie net of bank 5 (2.06 ns); 23 capacitance pins, the Doppler
@@ -99,20 +99,20 @@ Open:
   square above bank 6's north-west corner between repair buffer nets. That area (200 x 120 um)
   holds the store's read-data select, 129 a222oi_1 and 129 a22oi_1, with 578 buffers and 402
   diodes, at 51% cell area before decap and fill; the pin density of a222oi_1 is the likely
-  cause, not yet tried. Global route overflow
-  453, half of it round the Doppler memory's port-1 tie nets and clock leaf in the north-west
-  corner. Antenna: 47 nets (335 in r12).
+  cause, not yet tried. Global route overflow 453, half of it round the Doppler memory's port-1
+  tie nets and clock leaf in the north-west corner. Antenna: 47 nets (335 in r12).
 - rtl: 1,606 of 10,324 registers and 78 SRAM inputs differ from the RTL. The cause is the FSM
   pass, which recoded u_pilot_extract.state and sym_dy: on r14's RTL, synthesis without it
   leaves 558 registers and no SRAM input in the same comparison before layout (the fit's
   carry-save rows, the weight engine's products and the interpolator's rotation rows, not yet
   read further). Equivalence with the synthesized netlist is proved and the gate-level bench
   passes.
-- DRC and LVS, as of run r12: 162 DRC markers of 7 rules (m1.2 49, m4.2 51, npc.2 24, m4.4a 16,
-  m3.2 13, m2.2 7, m1.7 2); LVS 4 shorts and 124 wires that touch an SRAM's inner met1. Every
-  npc.2 marker lies on the left edge of an and2_0, which synthesis no longer uses (`80a4b10`);
-  the m4.2 markers stand where met4 stripes pass the north banks' lower edge (y = 1,138 um) and
-  bank 6's upper edge, and were not read further.
+- LVS: 15 shorts, in the square of the router's violations above bank 6; no wire touches an
+  SRAM's inner met1 any longer (124 in r12).
+- DRC, as of run r12: 162 markers of 7 rules (m1.2 49, m4.2 51, npc.2 24, m4.4a 16, m3.2 13,
+  m2.2 7, m1.7 2). Every npc.2 marker lies on the left edge of an and2_0, which synthesis no
+  longer uses (`80a4b10`); the m4.2 markers stand where met4 stripes pass the north banks' lower
+  edge (y = 1,138 um) and bank 6's upper edge, and were not read further.
 - Mutants that survive the bench (the check passes at its bar): an inverted weight bit in the
   fit's Booth sign select (che_traj_fit.sv line 269), '~write0' stuck at 1 in the coefficient
   memory's read flag, ici_order without reset, an inverted bit of a weight engine record, and two
