@@ -178,3 +178,14 @@ and ran the router again. That pass started from 10,180 violations and stalled::
    Short                0      0   1400      2   1089    728    311
 
 It was stopped after eight of its twenty passes, so no repaired database of r14 exists.
+
+DRC took 66 minutes and found 195 markers of eight rules (162 of seven in r12)::
+
+   fail rule/m1.2: 92 of 'm1.2 : min. m1 spacing : 0.14um' at (1484.45, 798.74) ...
+   fail rule/m4.2: 50 of 'm4.2 : min. m4 spacing : 0.3um' at (2109.20, 1140.09) ...
+   fail rule/npc.2: 27 of 'npc.2 : min. npc spacing ...' at (2406.80, 1007.92) ...
+   m4.4a (16) at (1568.60, 688.08) ..., m2.2 (4), ct.2 (3), m1.1 (2), m1.7 (1)
+
+The met1, met2 and mcon markers lie in the square of the router's violations. r14 was synthesized
+with and2_0, whose left edge carried every npc.2 marker of r12; it is left out from commit
+80a4b10. The m4.2 and m4.4a markers were not read further.

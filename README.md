@@ -55,8 +55,8 @@ Sign-off of run r14, checks run by group on the router's database (not a full ru
 `make signoff`): lock, design, bench, coverage, mutants, gatesim, goals, size, structure, equiv,
 crossings, placement, macros, grid, power, ir, parasitics, corners, exceptions, constrained, sdc
 and clocks pass (clock slew is within 150 ps on every pin, which r12 missed on two). slack,
-electrical, routing, antenna, rtl and lvs fail. The DRC of r14 was still running when this was
-written, so r12's DRC figures stand. Each miss stands in `signoff/pending` with its figure.
+electrical, routing, antenna, rtl, lvs and drc fail. Each miss stands in `signoff/pending` with
+its figure.
 
 Closed:
 
@@ -109,10 +109,13 @@ Open:
   passes.
 - LVS: 15 shorts, in the square of the router's violations above bank 6; no wire touches an
   SRAM's inner met1 any longer (124 in r12).
-- DRC, as of run r12: 162 markers of 7 rules (m1.2 49, m4.2 51, npc.2 24, m4.4a 16, m3.2 13,
-  m2.2 7, m1.7 2). Every npc.2 marker lies on the left edge of an and2_0, which synthesis no
-  longer uses (`80a4b10`); the m4.2 markers stand where met4 stripes pass the north banks' lower
-  edge (y = 1,138 um) and bank 6's upper edge, and were not read further.
+- DRC (66 minutes): 195 markers of 8 rules, m1.2 (92), m4.2 (50), npc.2 (27), m4.4a (16),
+  m2.2 (4), ct.2 (3), m1.1 (2) and m1.7 (1); r12 had 162 of 7. The met1, met2 and mcon markers
+  lie in the square of the router's violations above bank 6. Every npc.2 marker of r12 lies on
+  the left edge of an and2_0, which synthesis no longer uses (`80a4b10`, after r14's synthesis).
+  The m4.2 markers stand where met4 stripes pass the north banks' lower edge (y = 1,140 um) and
+  bank 6's upper edge, and the m4.4a markers at bank 6's north-west corner; neither was read
+  further.
 - Mutants that survive the bench (the check passes at its bar): an inverted weight bit in the
   fit's Booth sign select (che_traj_fit.sv line 269), '~write0' stuck at 1 in the coefficient
   memory's read flag, ici_order without reset, an inverted bit of a weight engine record, and two
