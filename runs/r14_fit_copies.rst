@@ -187,5 +187,5 @@ DRC took 66 minutes and found 195 markers of eight rules (162 of seven in r12)::
    m4.4a (16) at (1568.60, 688.08) ..., m2.2 (4), ct.2 (3), m1.1 (2), m1.7 (1)
 
 The met1, met2 and mcon markers lie in the square of the router's violations. r14 was synthesized
-with and2_0, whose left edge carried every npc.2 marker of r12; it is left out from commit
-80a4b10. The m4.2 and m4.4a markers were not read further.
+with and2_0; all 27 npc.2 markers were located in the final database, and each lies on the left
+edge of an and2_0, as in r12. The cell is left out from commit 80a4b10. The m4.2 and m4.4a markers were not read further.

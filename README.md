@@ -111,8 +111,9 @@ Open:
   SRAM's inner met1 any longer (124 in r12).
 - DRC (66 minutes): 195 markers of 8 rules, m1.2 (92), m4.2 (50), npc.2 (27), m4.4a (16),
   m2.2 (4), ct.2 (3), m1.1 (2) and m1.7 (1); r12 had 162 of 7. The met1, met2 and mcon markers
-  lie in the square of the router's violations above bank 6. Every npc.2 marker of r12 lies on
-  the left edge of an and2_0, which synthesis no longer uses (`80a4b10`, after r14's synthesis).
+  lie in the square of the router's violations above bank 6. Every npc.2 marker, in r12 and in
+  r14, lies on the left edge of an and2_0, which synthesis no longer uses (`80a4b10`, after r14's
+  synthesis).
   The m4.2 markers stand where met4 stripes pass the north banks' lower edge (y = 1,140 um) and
   bank 6's upper edge, and the m4.4a markers at bank 6's north-west corner; neither was read
   further.
