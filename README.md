@@ -114,9 +114,8 @@ Open:
   lie in the square of the router's violations above bank 6. Every npc.2 marker, in r12 and in
   r14, lies on the left edge of an and2_0, which synthesis no longer uses (`80a4b10`, after r14's
   synthesis).
-  The m4.2 markers stand where met4 stripes pass the north banks' lower edge (y = 1,140 um) and
-  bank 6's upper edge, and the m4.4a markers at bank 6's north-west corner; neither was read
-  further.
+  The m4.2 markers stand along the north banks' lower edge (y = 1,140 um) and at bank 6's upper
+  edge, and the m4.4a markers at bank 6's north-west corner; neither was read further.
 - Mutants that survive the bench (the check passes at its bar): an inverted weight bit in the
   fit's Booth sign select (che_traj_fit.sv line 269), '~write0' stuck at 1 in the coefficient
   memory's read flag, ici_order without reset, an inverted bit of a weight engine record, and two
