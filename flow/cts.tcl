@@ -21,9 +21,37 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # LEGALISATION OF THE SPARES
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__a222oi_1} -left 1 -right 1
 detailed_placement
 check_placement -verbose
+
+# SRAM CLOCK PINS
+# The tree builder gives the macros' clock pins a tree of their own and balances it against the
+# registers' tree by estimate. In run r14 one leaf of that macro tree joined the port-0 clock pins of
+# banks 5 and 6, on their north edges, with the port-1 pins of banks 4 and 5 on the core's south edge
+# 650 um away; routed and with 20 antenna diodes it took 1.86 ns at ss, so the banks were clocked
+# 2.4 ns after the registers that drive their address and data (hold -0.517 ns at sign-off). The
+# macros' clock pins are taken off the clock net here, and after the tree is built each joins the
+# register leaf whose buffer is nearest, so that the SRAMs are clocked with their registers.
+set block [ord::get_db_block]
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && ![regexp {^clk[0-9]$} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "macro clock pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+    }
+    lappend macro_clock_pins [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "macro clock pins taken off their nets: [llength $macro_clock_pins]"
 
 # CLOCK TREE
 # One tree from each root buffer. The order selector's registers and ECO 1's spare flops hang on
@@ -33,10 +61,71 @@ clock_tree_synthesis -clk_nets {core_clk_root ring_clk_root} -root_buf sky130_fd
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-# The macro tree's delay buffers are dropped near the clock pin, among the north banks, and may need
-# to move a long way to a row.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# The tree's buffers over a macro may need to move a long way to a row.
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__a222oi_1} -left 1 -right 1
 detailed_placement -max_displacement {1500 800}
+
+# Each macro clock pin joins the nearest leaf of the tree built from the net it was on.
+set dbu [$block getDbUnitsPerMicron]
+set farthest 0
+set macro_clock_buffers 0
+foreach entry $macro_clock_pins {
+  lassign $entry iterm root
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![string match clknet_leaf_* $name] || !([string match *_$root $name] || [string match *_${root}_regs $name])} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set box [[$driver getInst] getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of $root for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set distance_um [expr {$best_distance / double($dbu)}]
+  set farthest [expr {max($farthest, $distance_um)}]
+  if {$distance_um <= $::env(MACRO_CLOCK_REACH)} {
+    $iterm connect $best
+  } else {
+    # The unused port-1 clock pins face a core edge, up to 730 um from any leaf. Such a pin gets a
+    # buffer beside the leaf's own, so that the long wire loads neither the leaf nor its registers.
+    foreach pin [$best getITerms] {
+      if {[$pin isOutputSignal]} {
+        set leaf_box [[$pin getInst] getBBox]
+      }
+    }
+    set name macro_clock_buffer_$macro_clock_buffers
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)] $name]
+    $buffer setLocation [$leaf_box xMin] [$leaf_box yMin]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm X] connect $net
+    $iterm connect $net
+    incr macro_clock_buffers
+  }
+  puts [format "macro clock pin %s/%s on %s, %.0f um from its buffer%s" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] $distance_um \
+    [expr {$distance_um > $::env(MACRO_CLOCK_REACH) ? ", through a buffer of its own" : ""}]]
+}
+puts [format "macro clock pins on register leaves: %d, farthest %.0f um, %d through a buffer of their own" \
+  [llength $macro_clock_pins] $farthest $macro_clock_buffers]
+global_connect
+detailed_placement -max_displacement {1500 800}
+check_placement -verbose
 write_db $::env(TREE_OUTPUT)
 
 # CONSTRAINTS WITH THE TREE
@@ -54,9 +143,16 @@ report_worst_slack -min -digits 3 >> $report
 
 # TIMING REPAIR
 repair_design -slew_margin 20 -cap_margin 20
+
+# Setup is repaired in the functional view. With the test controls free, paths through them reach
+# the clock gates' enables, and in run r14 the repair spent 1,042 moves on them and left 33 misses
+# there that sign-off, with the controls held, did not see. Hold is repaired with them free, so
+# that the shift paths get buffers too.
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin 0.10
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__a222oi_1} -left 1 -right 1
 detailed_placement
 check_placement -verbose
 

@@ -58,7 +58,9 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 0.02 -repair_tns 100
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin 0.04
 set file [open $report a]
 puts $file "\nafter repair, before rerouting"
@@ -68,10 +70,13 @@ report_tns -digits 3 >> $report
 report_worst_slack -min -digits 3 >> $report
 
 # LEGALISATION
-# With every unchanged cell locked, the legaliser found no room for one upsized gate (run r12), so
-# all cells may move, and the nets of every moved cell are routed again.
+# Unchanged cells are locked, so that only new and resized cells move: with every cell free (run
+# r14), legalisation moved neighbours under wires that were kept, and the router's first pass met
+# 4,147 violations. In run r12 the locked legaliser found no room for one upsized gate; if it fails,
+# the cells are freed and legalised again, and the nets of every moved cell are routed again.
 # A resized cell that was held (FIRM) may no longer fit its row end, so it is freed (run r12).
 set changed {}
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists master_of($name)] || $master_of($name) ne [[$inst getMaster] getName]} {
@@ -79,10 +84,20 @@ foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "FIRM"} {
       $inst setPlacementStatus PLACED
     }
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__a222oi_1} -left 1 -right 1
+set legalised [expr {![catch {detailed_placement} message]}]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {!$legalised} {
+  puts "eco: legalisation with unchanged cells locked failed ($message), all cells freed"
+  detailed_placement
+}
 check_placement -verbose
 
 # REROUTE

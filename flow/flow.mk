@@ -30,9 +30,14 @@ RC_FAST = $(PLATFORM)/rc_fast.tcl
 
 # Enable flops are left out because their scan twins are slower than a mux and a plain scan flop.
 # and2_0 is left out because its implant shape breaks npc.2 beside some neighbours: all 24 npc.2
-# markers of run r12's DRC lie on the left edge of an and2_0 (7 of them beside an o21ai_0).
+# markers of run r12's DRC lie on the left edge of an and2_0 (7 of them beside an o21ai_0). The other
+# cells of the kit's own DRC exclusion list (libs.tech/openlane/sky130_fd_sc_hd/drc_exclude.cells)
+# are left out as well, o21ai_0 among them.
 DONT_USE_CELLS = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_* \
-  sky130_fd_sc_hd__and2_0 \
+  sky130_fd_sc_hd__and2_0 sky130_fd_sc_hd__or2_0 sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__o311ai_0 \
+  sky130_fd_sc_hd__a2111oi_0 sky130_fd_sc_hd__a21boi_0 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__fa_4 \
+  sky130_fd_sc_hd__mux4_4 sky130_fd_sc_hd__xor3_* sky130_fd_sc_hd__xnor3_* \
+  sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_1 \
   sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1 sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__sdf* \
   sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*
 
@@ -71,6 +76,10 @@ MAX_ROUTING_LAYER = met4
 GATE_GROUP = 12
 GATE_SPAN = 60
 ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
+# A macro clock pin farther than this from the nearest leaf buffer (in um) is driven by a buffer of its
+# own, placed beside that leaf's.
+MACRO_CLOCK_REACH = 200
+MACRO_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_8
 CLOCK_PORTS = core_clk ring_clk
 
 # GLOBAL ROUTE
@@ -175,6 +184,7 @@ $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/4_place.odb FORCE
 	  SDC=$(SDC) RC_SLOW=$(RC_SLOW) RC_FAST=$(RC_FAST) \
 	  DONT_USE_CELLS="$(DONT_USE_CELLS)" MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  THREADS=$(THREADS) REPORT_DIR=$(REPORTS) GATE_GROUP=$(GATE_GROUP) GATE_SPAN=$(GATE_SPAN) ROOT_BUFFER=$(ROOT_BUFFER) CLOCK_PORTS="$(CLOCK_PORTS)" \
+	  MACRO_CLOCK_REACH=$(MACRO_CLOCK_REACH) MACRO_CLOCK_BUFFER=$(MACRO_CLOCK_BUFFER) \
 	  sh -c 'INPUT=$< OUTPUT=$(FLOW_BUILD)/5_1_gates.odb $(RUN) $(LOGS)/5_1_gates.log $(OPENROAD_PYTHON) flow/clone_gates.py && \
 	    INPUT=$(FLOW_BUILD)/5_1_gates.odb OUTPUT=$(FLOW_BUILD)/5_2_spares.odb $(RUN) $(LOGS)/5_2_spares.log $(OPENROAD_PYTHON) flow/spares.py && \
 	    INPUT=$(FLOW_BUILD)/5_2_spares.odb TREE_OUTPUT=$(FLOW_BUILD)/5_3_tree.odb OUTPUT=$@ \

@@ -90,7 +90,10 @@ foreach inst [$block getInsts] {
 puts "port-1 tie cells merged away: $merged"
 
 # GLOBAL PLACEMENT
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Legalisation keeps a site free on each side of a tie cell, since conb_1 beside some cells breaks
+# npc.2, and of an a222oi_1: in run r14, 129 of them with their 129 a22oi_1 partners made the store's
+# read select over bank 6, where the router left 34 shorts and DRC found 92 met1 spacing markers.
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__a222oi_1} -left 1 -right 1
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 
 # The read registers were held in front of their SRAMs through global placement, and are free again

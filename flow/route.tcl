@@ -32,7 +32,7 @@ if {$violations > 0} {
   }
   remove_fillers
   global_route -start_incremental
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__a222oi_1} -left 1 -right 1
   if {[catch {repair_antennas -ratio_margin 30} message]} {
     puts "antenna repair stopped: $message"
     detailed_placement -max_displacement {1500 800}
