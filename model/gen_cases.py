@@ -450,6 +450,20 @@ def table_case(bounds):
         case.symbol(data_mode(FFT_1K, PP2, index), doppler=0.2, mutate=with_pilots(values))
         previous = values
     case.symbol(data_mode(FFT_1K, PP2, 12), doppler=0.2)
+
+    # A short table whose last entry is Kmax - 13, just past the trigger sample. Had the list gone on, that
+    # pilot's job would start 6 samples after the trigger and its power would reach the divisor by the first
+    # division step. It is near full scale and the other pilots repeat unchanged, so symbol 15 keeps class 0
+    # only if the list stops at the trigger.
+    late = [100 * step for step in range(1, 9)] + [852 - 13]
+    case.write(CP_VALID, 0)
+    case.table(852, len(late), at=case.cycle, positions=late)
+    case.write(CP_VALID, 1)
+    case.idle(4000)
+    values = pilot_grid(rng, late[:-1], None, 1.0)
+    values[late[-1]] = [(2032, -2032), (-2032, 2032)]
+    for index in range(13, 16):
+        case.symbol(data_mode(FFT_1K, PP2, index), doppler=0.2, mutate=with_pilots(values))
     return case
 
 

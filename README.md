@@ -116,10 +116,24 @@ Open:
   synthesis).
   The m4.2 markers stand along the north banks' lower edge (y = 1,140 um) and at bank 6's upper
   edge, and the m4.4a markers at bank 6's north-west corner; neither was read further.
-- Mutants that survive the bench (the check passes at its bar): an inverted weight bit in the
-  fit's Booth sign select (che_traj_fit.sv line 269), '~write0' stuck at 1 in the coefficient
-  memory's read flag, ici_order without reset, an inverted bit of a weight engine record, and two
-  in the Doppler unit's list and job control. No test has been added for them yet.
+- Mutants that survived the bench in r14's mutation run (the check passes at its bar): of six,
+  only one was a gap in the bench, the continual-pilot list still active after the Doppler trigger
+  (che_doppler.sv line 165). The `table` run now ends on a short table whose last entry is
+  Kmax - 13 with a near full-scale pilot, and a hand-made copy of that mutant fails from symbol 14
+  on (class 4 against 0) while the design passes; signoff's mutants check has not been run again
+  since. The other five cannot change an output, by the reading below, and their equivalence
+  proofs time out on the full design, so they will stay survivors:
+
+  | mutant | why no output changes |
+  | --- | --- |
+  | che_traj_fit.sv line 269, a Booth digit's bit 0 inverted in `digit >= 3'b100` | the comparison reads only bit 2 |
+  | che_sram_256x32.sv line 37, `~write0` stuck at 1 | the extra load of the read register after a write is never read before the next real read |
+  | che_order_select.sv line 13, ici_order without reset | it is read one cycle after it is written, and a reset in that cycle also clears sym_valid |
+  | weight engine record 1's restart value 3 for 2 | while the count is 0, 3 acts like 2 for every reader |
+  | che_doppler.sv line 216, first_read stuck at 1 | the extra reads return the word already held |
+
+  The bench's SRAM models hold dout after a write or an idle cycle, where the kit's model drives
+  X; the design also passes all runs with a stricter copy that drives X, which is not in the bench.
 - The outline is not fixed and `make signoff` has not run from a clean checkout. Size: 79,725
   cells against the planned 36,000, so the main channel is 450 um.
 - The quadratic fit takes the three newest observations, not a four-point least-squares fit.
