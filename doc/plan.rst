@@ -712,6 +712,19 @@ edges. Note that a ring write to the coefficient or Doppler memory that
 has reached its port by then is applied, although RESET_ERR reports it as
 lost. In scan_mode this reset also comes straight from core_rst_n.
 
+Each clock has one tree from a root buffer beside its pin. The SRAM clock
+pins are taken off the clock net before the tree is built and join the
+nearest register leaf afterwards, so that every SRAM is clocked with the
+registers that drive its address and data. Left to the tree builder, they
+got a tree of their own that was balanced against the registers by
+estimate. In run r14 one leaf of it reached the port-0 clock pins of banks
+5 and 6 and the port-1 pins of banks 4 and 5 on the core's south edge,
+650 um away. Routed, and with 20 antenna diodes, that leaf took 1.86 ns at
+ss, the banks were clocked 2.4 ns after their address registers, and hold
+failed by 0.517 ns at sign-off. Port-1 clock pins that face a core edge lie
+up to 730 um from any leaf, so each is driven by a clkbuf_8 of its own placed
+beside its leaf's buffer, and the long wire loads no register's clock.
+
 In mode ``shift`` both clocks run at 25 MHz with scan_en and scan_mode high.
 In scan_mode the reset synchronizers pass the reset port through, and the
 clock gates (sky130_fd_sc_hd__sdlclkp through che_clock_gate) are opened by
