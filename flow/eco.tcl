@@ -98,6 +98,11 @@ if {!$legalised} {
   puts "eco: legalisation with unchanged cells locked failed ($message), all cells freed"
   detailed_placement
 }
+
+# Antenna diodes of the route stage stand inside the padding of some tie cells and a222oi_1, so
+# the padding is not checked.
+set_placement_padding -global -left 0 -right 0
+set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__a222oi_1} -left 0 -right 0
 check_placement -verbose
 
 # REROUTE

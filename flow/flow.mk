@@ -201,12 +201,20 @@ $(FLOW_BUILD)/6_1_groute.odb: $(FLOW_BUILD)/5_cts.odb FORCE
 	  THREADS=$(THREADS) REPORT_DIR=$(REPORTS) INPUT=$< OUTPUT=$@ \
 	  $(RUN) $(LOGS)/6_1_groute.log $(OPENROAD) flow/groute.tcl
 
-$(FLOW_BUILD)/6_2_route.odb: $(FLOW_BUILD)/6_1_groute.odb FORCE
+# The first detailed route is kept on its own, so that the antenna step can start again from it.
+$(FLOW_BUILD)/6_2_1_droute.odb: $(FLOW_BUILD)/6_1_groute.odb FORCE
+	@$(STAMP) $(STAMPS)/droute $@ $< flow/droute.tcl $(MACRO_LIBS) -- \
+	  env LIB_SLOW=$(LIB_SLOW) MACRO_LIBS="$(MACRO_LIBS)" FILL_CELLS="$(FILL_CELLS)" DROUTE_END_ITER=$(DROUTE_END_ITER) \
+	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  THREADS=$(THREADS) REPORT_DIR=$(REPORTS) INPUT=$< OUTPUT=$@ \
+	  $(RUN) $(LOGS)/6_2_1_droute.log $(OPENROAD) flow/droute.tcl
+
+$(FLOW_BUILD)/6_2_route.odb: $(FLOW_BUILD)/6_2_1_droute.odb FORCE
 	@$(STAMP) $(STAMPS)/route $@ $< flow/route.tcl $(MACRO_LIBS) -- \
 	  env LIB_SLOW=$(LIB_SLOW) MACRO_LIBS="$(MACRO_LIBS)" FILL_CELLS="$(FILL_CELLS)" DROUTE_END_ITER=$(DROUTE_END_ITER) \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  THREADS=$(THREADS) REPORT_DIR=$(REPORTS) INPUT=$< OUTPUT=$@ \
-	  $(RUN) $(LOGS)/6_2_route.log $(OPENROAD) flow/route.tcl
+	  $(RUN) $(LOGS)/6_2_2_route.log $(OPENROAD) flow/route.tcl
 
 # Repair on the routed database with extracted parasitics, each corner extracted in a session of its
 # own.

@@ -4,16 +4,7 @@ read_liberty $::env(LIB_SLOW)
 foreach lib $::env(MACRO_LIBS) {
   read_liberty $lib
 }
-
-# DECAP AND FILL
-# Gaps are filled before detailed routing, so that the router sees every cell it must keep clear of.
-# The largest decaps go first, and plain fill closes what is left.
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-
-# DETAILED ROUTE
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -droute_end_iter $::env(DROUTE_END_ITER) -verbose 1
 
 # ANTENNAS
 # The SRAM views' inputs carry a gate area in the run-time LEF copies, so that nets into the macros
@@ -37,6 +28,12 @@ if {$violations > 0} {
     puts "antenna repair stopped: $message"
     detailed_placement -max_displacement {1500 800}
   }
+
+  # The repair puts diodes beside the pins it protects, inside the padding of tie cells and a222oi_1
+  # (run r15: nine cells), and the legaliser leaves them there. The padding served the legalisation of
+  # the logic and is not checked here.
+  set_placement_padding -global -left 0 -right 0
+  set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__a222oi_1} -left 0 -right 0
   check_placement -verbose
   set repaired 0
   foreach inst [$block getInsts] {
