@@ -3,10 +3,14 @@ design = "design.json"
 # About 100,000 cells and 4.7 mm2 of die: every tool gets four times its usual time.
 patience = 4
 
+# A database other than the flow's last one is checked with -D final=PATH (no extension).
+[vars]
+final = "build/hagen_che/6_final"
+
 [files]
 synth = "build/hagen_che/1_synth.v"
-odb = "build/hagen_che/6_final.odb"
-gds = "build/hagen_che/6_final.gds"
+odb = "$final.odb"
+gds = "$final.gds"
 
 [[mode]]
 name = "func"

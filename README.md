@@ -17,46 +17,44 @@ interface, both in `doc/`.
 
 ## Status
 
-Run r14 took the RTL of commit `cccfddb` (the fit's operand registers copied for each
-accumulator) through the flow at 12 threads: synthesis to clock tree of `cccfddb`, global and
-detailed route of `c409fe8` (antenna repair on the detailed wires). Its repair stage on the
-routed database stopped on a pin without access point (DRT-1231), so the database that was
-streamed and signed off is the router's (`make gds ECO_REPAIR=0`). It was run through sign-off
-by group, not by a full `make signoff`. It is not signed off: setup misses by 0.124 ns on 4
-fit endpoints and hold by 0.517 ns on SRAM inputs, among other items below. The RTL is not
-frozen. The figures below come from run r14 unless the row names another run. Runs are listed
-in `runs/runs.csv`, and `runs/r14_fit_copies.rst` has the report lines.
-
-Some commits change the next run, not r14: synthesis without FSM recoding (in `c409fe8`, after
-r14 was synthesized), without and2_0 (`80a4b10`), and the repair stage's retry of the router on
-a pin without access point (`7d5fb6b`).
+The last full run, r15, took the RTL of commit `cccfddb` (unchanged since r14) through the
+flow of commits `8af99b5` to `ca635e0` at 12 threads: synthesis without FSM recoding and without
+the kit's DRC-excluded cells, the SRAM clock pins on register leaves, setup repair in the
+functional view, and the first detailed route kept as a stage of its own. Its router's database
+was streamed and signed off by group (`make gds ECO_REPAIR=0`, read with
+`-D final=build/r15_router/6_final`); the repair stage on the routed database was started beside
+it and had not finished when this was written. r15 is worse than r14. The tree builder gave one
+branch of the core_clk tree five leaf buffers spread over 1,800 um (5,160 um of wire, 854 fF),
+whose leaves took 3.8 ns at ss, and every large timing miss of r15 is behind that branch. The
+figures below come from run r15 unless the row names r14, which is still the best routed state.
+Runs are listed in `runs/runs.csv`; `runs/r15_sram_clocks.rst` and `runs/r14_fit_copies.rst`
+have the report lines.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at ss_100C_1v60, placed | 10.937 ns | WNS 0.000 ns (fit stages +0.19 to +0.87 ns) | r14 |
-| core clock after the clock tree, both corners repaired | 10.937 ns | WNS 0.000 ns, hold +0.098 ns (placement parasitics) | r14 |
-| core clock at global route | 10.937 ns | WNS -0.734 ns, hold -0.437 ns | r14 |
-| global route overflow | none | 453 (960 in r12), half round the Doppler memory's port-1 pins | r14 |
-| detailed route violations | none | 491 after antenna repair and a second route (202 before it) | r14 |
-| setup and hold at sign-off, extracted | not negative | setup -0.124 ns (fit, 4 endpoints), hold -0.517 ns (bank 6 and 5 inputs, 28 endpoints) | r14 sign-off |
+| core clock at ss_100C_1v60, placed | 10.937 ns | WNS -0.584 ns (weight engine's second product); r14 0.000 | r15 |
+| core clock after the clock tree, both corners repaired | 10.937 ns | WNS -0.658 ns, hold +0.100 ns, setup skew 1.51 ns (r14 2.20), 431 hold buffers (r14 854) | r15 |
+| core clock at global route | 10.937 ns | WNS -0.897 ns, hold +0.054 ns (r14 -0.734 and -1.125) | r15 |
+| global route overflow | none | 473, in the core margins beside the macros' port-1 pins | r15 |
+| detailed route violations | none | 671 after antenna repair and a second route (254 before it), 576 of them above bank 6 | r15 |
+| setup and hold at sign-off, extracted | not negative | r15: setup -2.001 ns, hold -2.616 ns, removal -0.461 ns, behind the long clock branch; r14: setup -0.124 ns, hold -0.517 ns | r15 and r14 sign-off |
 | symbol clearance, 8K extended PP7 back to back | at most 14,000 cycles | 13,984 cycles | bench run workload |
 | latency, completing column to first estimate | at most 14 cycles | 14 cycles on every span of every run | bench, 12 runs |
-| fit format stage slack at ss | at least 7.5 ns | 8.537 ns at placement | CI dry runs of 80a4b10 and a923607, scripts/format_slack.tcl |
-| cells | about 36,000 (size check: at most 108,000) | 79,725 at synthesis | r14 |
-| utilization, core less macros and halos | 44% | 42.1% at placement | r14, scripts/check_floorplan.py |
-| testbench on the RTL | every run passes | 16 of 16 items | r14 sign-off bench |
-| coverage | 90% of lines and branches | passes (3 of 3 items) | r14 sign-off coverage |
-| mutants | 26 of 30, and 14 of 20 in control logic | passes (2 of 2 items), survivors listed below | r14 sign-off mutants |
+| fit format stage slack at ss | at least 7.5 ns | 8.515 ns at placement | CI dry run of 09ca027, scripts/format_slack.tcl |
+| cells | about 36,000 (size check: at most 108,000) | 80,516 at synthesis | r15 |
+| utilization, core less macros and halos | 44% | 41.0% at placement, 44.9% after the tree | r15, scripts/check_floorplan.py |
+| testbench on the RTL | every run passes | 16 of 16 items | sign-off bench at 3b43b93 |
+| coverage | 90% of lines and branches | passes (3 of 3 items) | sign-off coverage at 3b43b93 |
+| mutants | 26 of 30, and 14 of 20 in control logic | passes (2 of 2 items), survivors listed below | sign-off mutants at 3b43b93 |
 | four-state check | no unknown control output after reset | passes | scripts/xcheck.sh |
-| scan shift, every chain | each chain shifts its pattern | 9 of 9 chains of the routed netlist (1,258 to 1,259 flops on core_clk, 235 on ring_clk), 270 s | r14, scripts/scan_shift.py |
+| scan shift, every chain | each chain shifts its pattern | 9 of 9 chains of the routed netlist, 375 s | r15, scripts/scan_shift.py |
 | static IR drop, 5 mW per SRAM | at most 3% per rail | 0.33% (5.9 mV, 166.7 mW, feeds at the top's met5 straps) | r14 sign-off |
 
-Sign-off of run r14, checks run by group on the router's database (not a full run of
-`make signoff`): lock, design, bench, coverage, mutants, gatesim, goals, size, structure, equiv,
-crossings, placement, macros, grid, power, ir, parasitics, corners, exceptions, constrained, sdc
-and clocks pass (clock slew is within 150 ps on every pin, which r12 missed on two). slack,
-electrical, routing, antenna, rtl, lvs and drc fail. Each miss stands in `signoff/pending` with
-its figure.
+Sign-off of run r15's router's database, by group (not a full run of `make signoff`): lock,
+design, bench, coverage, mutants, grid, macros, placement, parasitics, corners, size, structure,
+equiv and crossings pass. slack, electrical and antenna fail. The other groups of r15 (routing,
+power, ir, rtl, goals, gatesim, clocks, sdc, constrained, exceptions, drc and lvs) had not
+finished when this was written, so their rows in `signoff/pending` still give r14's figures.
 
 Closed:
 
@@ -72,50 +70,56 @@ Closed:
   both corners, global and detailed route with antenna repair on the detailed wires, fill, GDS
   and hand-off views
 - scan shift check through every chain, ECO 2 bit check, feed points of the top's straps, and
-  the reset crossing of r11 (crossings pass in r12 and r14)
+  the reset crossing of r11 (crossings pass in r12, r14 and r15)
 - the fit's setup miss of r12 (-0.761 ns on 37 endpoints): with the operand registers copied
   for each accumulator it is -0.124 ns on 4 endpoints at sign-off in r14, and setup is met at
   placement and after the tree
+- hold at the SRAM inputs on the macro tree's slow leaf (r14: -0.517 ns on banks 5 and 6): the
+  SRAM clock pins hang on register leaves, and in r15 banks 5 and 6 meet hold at sign-off
+- a test for each surviving mutant that can change an output (one of six, below)
 
 Open:
 
-- Setup: -0.124 ns at ss on 4 endpoints of the fit's accumulate stage (partial to
-  accumulator_slope_q), 0.264 ns in all. Met at placement and after the tree; the misses come
-  from the routes.
-- Hold: -0.517 ns at ss (-0.355 at tt, -0.216 at ff) on 28 to 48 address and data inputs of
-  banks 6 and 5. The repair stage on the routed database met hold on our own extraction
-  (+0.040 ns) but left setup at -0.419 ns on a clock gate enable of the Doppler settings with the
-  scan controls free, and then stopped in the router on a reset pin without access point
-  (DRT-1231). The stage now routes such nets again (`7d5fb6b`). Its rerun on r14 did so for the
-  reset net (net26469), and the router then stalled at about 4,300 violations, with shorts on
-  every layer, after 8 of its 20 passes; it was stopped. Destroying a whole reset net is too much; a narrower
-  mend (the pin's own cell moved, or only the wire at the pin) is still to be found.
-- Electrical: 974 slew pins over at ss, worst the scan enable pins of the bank read registers
-  (2.27 ns), and the port-1 tie net of bank 5 (2.06 ns); 23 capacitance pins, the Doppler
-  memory's read data (57.3 fF against 27.6 fF). The repair stage's repair_design mended all 188
-  slew and 29 capacitance misses that its own extraction found, but the stage did not finish, and
-  constant nets such as the tie nets are not repaired by it.
-- Routing: 282 router violations and 34 shorts (sign-off's count), nearly all in one 200 um
-  square above bank 6's north-west corner between repair buffer nets. That area (200 x 120 um)
-  holds the store's read-data select, 129 a222oi_1 and 129 a22oi_1, with 578 buffers and 402
-  diodes, at 51% cell area before decap and fill; the pin density of a222oi_1 is the likely
-  cause, not yet tried. Global route overflow 453, half of it round the Doppler memory's port-1
-  tie nets and clock leaf in the north-west corner. Antenna: 47 nets (335 in r12).
-- rtl: 1,606 of 10,324 registers and 78 SRAM inputs differ from the RTL. The cause is the FSM
-  pass, which recoded u_pilot_extract.state and sym_dy: on r14's RTL, synthesis without it
-  leaves 558 registers and no SRAM input in the same comparison before layout (the fit's
-  carry-save rows, the weight engine's products and the interpolator's rotation rows, not yet
-  read further). Equivalence with the synthesized netlist is proved and the gate-level bench
-  passes.
-- LVS: 15 shorts, in the square of the router's violations above bank 6; no wire touches an
-  SRAM's inner met1 any longer (124 in r12).
-- DRC (66 minutes): 195 markers of 8 rules, m1.2 (92), m4.2 (50), npc.2 (27), m4.4a (16),
-  m2.2 (4), ct.2 (3), m1.1 (2) and m1.7 (1); r12 had 162 of 7. The met1, met2 and mcon markers
-  lie in the square of the router's violations above bank 6. Every npc.2 marker, in r12 and in
-  r14, lies on the left edge of an and2_0, which synthesis no longer uses (`80a4b10`, after r14's
-  synthesis).
-  The m4.2 markers stand along the north banks' lower edge (y = 1,140 um) and at bank 6's upper
-  edge, and the m4.4a markers at bank 6's north-west corner; neither was read further.
+- Clock tree: in r15 one branch net of the core_clk tree, clknet_6_48_0_core_clk_root, drives
+  five leaf buffers from x = 360 to 2,152 um (5,160 um, 854 fF), and the leaves behind it take
+  3.8 ns at ss. The tree builder counts the clock gate copies as macro sinks (2,304 on core_clk)
+  and clusters those in groups of up to 4 within 1,366 um. Its leaves clock the Doppler unit,
+  bank 3 and the west end of the channel. Nothing in the tree stage caught it: the stage has no
+  check of clock slew or clock net length yet.
+- Setup at sign-off, r15: -2.001 ns at ss on 150 endpoints, nearly all in the Doppler unit behind
+  that branch; outside it, fit_column to the interpolator's port-0 address (-0.976 ns, with
+  1.18 ns of skew after the tree) and bank 3's read data (-0.553 ns). r14: -0.124 ns on 4 fit
+  endpoints.
+- Hold and removal at sign-off, r15: hold -2.616 ns at ss (Doppler unit), bank 3's inputs
+  -1.62 ns (its clock pin is on a leaf behind the branch), removal -0.461 ns on 7 Doppler
+  registers. Banks 5 and 6, which missed by up to 0.517 ns in r14 on the macro tree's slow leaf,
+  meet hold now that the SRAM clock pins hang on register leaves.
+- Repair stage: it now locks unchanged cells through legalisation and repairs setup in the
+  functional view, but it has not yet run to the end on any database. On r14 it stopped on a pin
+  without access point (DRT-1231), and its retry, which routed the whole reset net again,
+  stalled. It repairs no clock net, so r15's branch needs a fix in the tree stage.
+- Electrical, r15: 1,359 slew pins over at ss, worst the leaf buffers behind the long branch
+  (4.74 ns), and 30 capacitance pins, among them the Doppler memory's read data (80 fF against
+  27.6 fF). r14: 974 and 23.
+- Routing, r15: 671 router violations after the antenna step, 576 of them in the 200 um square
+  above bank 6 that holds the store's read-data select (127 a222oi_1, 95 a22oi_1, 516 repair
+  buffers and 526 antenna diodes). Each select line drives the same input of 8 to 32 a222oi_1, so
+  each needs diodes, and they crowd the square. Padding a222oi_1 by a site did not thin it out.
+  Global route overflow 473, in the core margins beside the macros' port-1 pins, where bank 3's
+  port-1 clock net keeps 30 shorts against its macro. Antenna: 74 nets (r14 47).
+- rtl (r14 figures): 1,606 of 10,324 registers and 78 SRAM inputs differ from the RTL, from the
+  FSM pass, which r15's synthesis no longer runs. r15's own rtl check had not finished.
+- LVS and DRC (r14 figures, r15's had not finished): LVS 15 shorts in the square above bank 6.
+  DRC 195 markers of 8 rules, m1.2 (92), m4.2 (50), npc.2 (27), m4.4a (16), m2.2 (4), ct.2 (3),
+  m1.1 (2) and m1.7 (1). The met1, met2 and mcon markers lie in the square above bank 6. Every
+  npc.2 marker, in r12 and r14, lies on the left edge of an and2_0, which r15 no longer uses. The
+  m4.2 markers came from the supply pins: pdngen drew them from the stripes before the macro
+  joins cut the stripe ends, and the old pin boxes stood 0.24 um beside the new ends; the final
+  stage now draws the pins from the stripes as they stand (`ca635e0`, in r15's final stage). The
+  m4.4a markers at bank 6's north-west corner are a via array of a macro join that lands past
+  the end of the macro's met4 ring line, which the macro's LEF and GDS both show starting at
+  x = 1,573.8 um; a fix in the macro join script moves that strap onto the line, and is not yet
+  in a run.
 - Mutants that survived the bench in r14's mutation run (the check passes at its bar): of six,
   only one was a gap in the bench, the continual-pilot list still active after the Doppler trigger
   (che_doppler.sv line 165). The `table` run now ends on a short table whose last entry is
@@ -134,8 +138,10 @@ Open:
 
   The bench's SRAM models hold dout after a write or an idle cycle, where the kit's model drives
   X; the design also passes all runs with a stricter copy that drives X, which is not in the bench.
-- The outline is not fixed and `make signoff` has not run from a clean checkout. Size: 79,725
-  cells against the planned 36,000, so the main channel is 450 um.
+- The RTL is not frozen and the outline is not fixed, since setup and hold are not yet met at
+  sign-off; `make signoff` has not run from a clean checkout. Size: 80,516 cells in r15 against
+  the planned 36,000, so the main channel is 450 um. r15's utilization after the tree (44.9%)
+  is already near the 44% that the outline is to be derived for.
 - The quadratic fit takes the three newest observations, not a four-point least-squares fit.
 - WRITE_PENDING and OVERRUN are never provoked by the bench.
 - SRAM views are typical only, so SRAM timing and power are estimates.
