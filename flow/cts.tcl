@@ -57,9 +57,14 @@ puts "macro clock pins taken off their nets: [llength $macro_clock_pins]"
 # One tree from each root buffer. The order selector's registers and ECO 1's spare flops hang on
 # ungated core_clk leaves. The clock gate copies are sinks of the same tree and drive their few
 # registers directly, so their nets are left out of the list and get no tree of their own.
+# The tree builder counts the clock gate copies as macro sinks and by default clusters them in
+# fours within 1,366 um. In run r15 one branch net so reached five leaf buffers 1,800 um apart
+# (5,160 um of wire, 854 fF), and the leaves behind it took 3.8 ns at ss. Clusters of at most 12
+# within 100 um left no clock net longer than 810 um on the same placement.
 clock_tree_synthesis -clk_nets {core_clk_root ring_clk_root} -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -macro_clustering_max_diameter $::env(MACRO_CLUSTER_DIAMETER) -macro_clustering_size $::env(MACRO_CLUSTER_SIZE)
 
 # The tree's buffers over a macro may need to move a long way to a row.
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__a222oi_1} -left 1 -right 1
@@ -126,6 +131,22 @@ puts [format "macro clock pins on register leaves: %d, farthest %.0f um, %d thro
 global_connect
 detailed_placement -max_displacement {1500 800}
 check_placement -verbose
+
+# CLOCK NET SPAN
+# A clock net whose pins span more than this is a tree fault, and the stage stops on it.
+set spans {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set box [$net getTermBBox]
+  lappend spans [list [expr {([$box dx] + [$box dy]) / double($dbu)}] [$net getName]]
+}
+set spans [lsort -real -decreasing -index 0 $spans]
+puts "longest clock nets (um): [lrange $spans 0 4]"
+if {[lindex $spans 0 0] > $::env(CLOCK_NET_SPAN)} {
+  error "clock net [lindex $spans 0 1] spans [lindex $spans 0 0] um, more than $::env(CLOCK_NET_SPAN)"
+}
 write_db $::env(TREE_OUTPUT)
 
 # CONSTRAINTS WITH THE TREE

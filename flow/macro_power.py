@@ -71,10 +71,13 @@ def clear(shapes, net, layer, area):
     return True
 
 
-def ring_line(shapes, net, edge_y, inward):
-    """The supply pin shape of this net that runs along the edge inside the ring band."""
+def ring_line(shapes, net, edge_y, inward, span=None):
+    """The supply pin shape of this net that runs along the edge inside the ring band, under the
+    whole span in x if one is given."""
     for owner, layer, shape in shapes:
         if owner != net or layer not in ("met3", "met4") or shape[2] - shape[0] < shape[3] - shape[1]:
+            continue
+        if span is not None and (shape[0] > span[0] or shape[2] < span[1]):
             continue
         depth = (shape[3] - edge_y) if inward > 0 else (edge_y - shape[1])
         if 0 < depth <= ring_band:
@@ -102,14 +105,9 @@ def join(shapes, net_name, x0, x1, far, edge_y, inward):
     """Shapes that carry one stripe into the ring of a macro, or None where the edge is blocked there.
 
     Each entry is (layer, rect) or ("via", rect) for an array of via3 cuts."""
-    line = ring_line(shapes, net_name, edge_y, inward)
-    if line is None:
+    if ring_line(shapes, net_name, edge_y, inward) is None:
         return None
-    layer, shape = line
-    deep = shape[3] if inward > 0 else shape[1]
-    near = shape[1] if inward > 0 else shape[3]
     other = ring_line(shapes, "VSS" if net_name == "VDD" else "VDD", edge_y, inward)
-    outer = other is None or abs(near - edge_y) < abs((other[1][1] if inward > 0 else other[1][3]) - edge_y)
     jog_y = edge_y - inward * halo // 2
     half = (x1 - x0) // 2
 
@@ -117,6 +115,17 @@ def join(shapes, net_name, x0, x1, far, edge_y, inward):
         for sign in (1, -1) if step else (1,):
             dx = sign * step * shift_pitch
             left, right = x0 + dx, x1 + dx
+
+            # The vias land only where the ring line runs under the whole strap. Near a macro's corner
+            # the line can end short of the stripe, and the via array then stood on no met4 (run r14:
+            # 16 m4.4a markers at bank 6's north-west corner).
+            line = ring_line(shapes, net_name, edge_y, inward, (left, right))
+            if line is None:
+                continue
+            layer, shape = line
+            deep = shape[3] if inward > 0 else shape[1]
+            near = shape[1] if inward > 0 else shape[3]
+            outer = other is None or abs(near - edge_y) < abs((other[1][1] if inward > 0 else other[1][3]) - edge_y)
             wires = [("met4", rect(x0, far, x1, jog_y)),
                      ("met4", rect(min(x0, left), jog_y - half, max(x1, right), jog_y + half))]
             if layer == "met3" or outer:

@@ -157,3 +157,28 @@ the interpolator's port-0 address (-0.976 ns, 1.18 ns of skew after the tree) an
 data (-0.553 ns). grid, macros,
 placement, parasitics, corners, size, structure, equiv and crossings pass, and the ECO 2 bit
 check passes on the routed netlist.
+
+power 165.4 mW and static drop 0.32% (VDD, 5.8 mV at bank 2) pass. The clocks check fails on one
+register clock pin at 276 ps at tt (u_freq_interp.port0_address[1]). rtl: 1,378 of 10,366
+registers and one SRAM input differ from the RTL (r14: 1,606 and 78). goals could not judge in
+a group without the bench. drc and lvs were still running when this record was written.
+
+Repair stage
+------------
+
+The repair stage was started on the routed database beside sign-off, at a lower priority, and had
+not finished when this record was written. It cannot mend the branch net, since it repairs no
+clock net.
+
+For the next run
+----------------
+
+- Tree: the clock gate copies are clustered in groups of at most 12 within 100 um
+  (``-macro_clustering_max_diameter``, ``-macro_clustering_size``). On r15's placement, at 3
+  threads, the longest clock net then spans 810 um (half-perimeter), against 1,950, 1,383, 1,370
+  and 1,311 um in r15's tree. The stage now stops on any clock net that spans more than 1,000 um;
+  on r15's tree that check fails on clknet_6_48_0_core_clk_root, and on the new one it passes.
+- Macro joins: the via array of a stripe's join now lands only where the macro's ring line runs
+  under the whole strap. On r15's grid the join at bank 6's north-west corner moves from
+  x = 1,568.4 to 1,574.3 um, onto the line (the 16 m4.4a markers of r14).
+- The read-select square above bank 6 and the port-1 clock net of bank 3 are not yet addressed.

@@ -51,10 +51,12 @@ have the report lines.
 | static IR drop, 5 mW per SRAM | at most 3% per rail | 0.33% (5.9 mV, 166.7 mW, feeds at the top's met5 straps) | r14 sign-off |
 
 Sign-off of run r15's router's database, by group (not a full run of `make signoff`): lock,
-design, bench, coverage, mutants, grid, macros, placement, parasitics, corners, size, structure,
-equiv and crossings pass. slack, electrical and antenna fail. The other groups of r15 (routing,
-power, ir, rtl, goals, gatesim, clocks, sdc, constrained, exceptions, drc and lvs) had not
-finished when this was written, so their rows in `signoff/pending` still give r14's figures.
+design, bench, coverage, mutants, gatesim, grid, macros, placement, parasitics, corners, size,
+structure, equiv, crossings, power, sdc and constrained pass. slack, electrical, clocks (one
+register clock pin at 276 ps at tt), routing, antenna and rtl fail. goals could not judge, since
+it ran in a group without the bench (it passed in r14). ir, exceptions, drc and lvs of r15 had
+not finished when this was written, so the drc and lvs rows in `signoff/pending` still give
+r14's figures.
 
 Closed:
 
@@ -101,14 +103,17 @@ Open:
 - Electrical, r15: 1,359 slew pins over at ss, worst the leaf buffers behind the long branch
   (4.74 ns), and 30 capacitance pins, among them the Doppler memory's read data (80 fF against
   27.6 fF). r14: 974 and 23.
-- Routing, r15: 671 router violations after the antenna step, 576 of them in the 200 um square
+- Routing, r15: 671 router violations after the antenna step (sign-off's count 654, with 93
+  shorts; r14 282 and 34), 576 of them in the 200 um square
   above bank 6 that holds the store's read-data select (127 a222oi_1, 95 a22oi_1, 516 repair
   buffers and 526 antenna diodes). Each select line drives the same input of 8 to 32 a222oi_1, so
   each needs diodes, and they crowd the square. Padding a222oi_1 by a site did not thin it out.
   Global route overflow 473, in the core margins beside the macros' port-1 pins, where bank 3's
   port-1 clock net keeps 30 shorts against its macro. Antenna: 74 nets (r14 47).
-- rtl (r14 figures): 1,606 of 10,324 registers and 78 SRAM inputs differ from the RTL, from the
-  FSM pass, which r15's synthesis no longer runs. r15's own rtl check had not finished.
+- rtl, r15: 1,378 of 10,366 registers and one SRAM input (the coefficient memory's web0) differ
+  from the RTL (r14: 1,606 and 78, before synthesis left out the FSM pass). The remaining points
+  were not read further. Equivalence with the synthesized netlist is proved, and the gate-level
+  bench passes 24 of 24 items on r15's routed netlist.
 - LVS and DRC (r14 figures, r15's had not finished): LVS 15 shorts in the square above bank 6.
   DRC 195 markers of 8 rules, m1.2 (92), m4.2 (50), npc.2 (27), m4.4a (16), m2.2 (4), ct.2 (3),
   m1.1 (2) and m1.7 (1). The met1, met2 and mcon markers lie in the square above bank 6. Every
