@@ -84,10 +84,9 @@ those of the 12 runs at the commit named in the README.
        the east end of the channel.
      - floorplan check script (pin sides, gaps): passes. A global route
        probe (run r06) has no overflow at the gap but 30,819 elsewhere. In
-       run r14 global routing left 453 overflowing gcells, about half of them
-       in the north-west corner, on the Doppler memory's port-1 tie nets and
-       clock leaf that reach its pins through the core margin, so routing is
-       open
+       run r15 global routing left 473 overflowing gcells (r14: 453), nearly
+       all in the core margins beside the macros' port-1 pins, where the tie
+       nets and the longest port-1 clock nets reach them, so routing is open
    * - R7
      - high
      - South band in plain R90: TS3 and TS5 put their address corner on the
@@ -100,7 +99,9 @@ those of the 12 runs at the commit named in the README.
        with no open or unread macro input: open. The port 1 ties stand in
        the nearest rows, buffered; from run r14 each macro's constant port 1
        inputs share one tie net per polarity, which took the south margin's
-       overflow from 421 gcells (r12) to 118
+       overflow from 421 gcells (r12) to 118. From run r15 each port-1 clock
+       pin that faces a core edge has a buffer of its own; bank 3's still
+       has 30 router violations against its macro
    * - R8
      - high
      - The rotation of the new observation in one cycle: a complex multiply

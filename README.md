@@ -13,7 +13,7 @@ The block is one flat sky130hd partition, `hagen_che`, clocked at 91.43 MHz (10.
 coefficient memory. The specification is the Hagen-CHE plan and specification and the Hagen-CHE
 interface, both in `doc/`.
 
-![Routed design of run r14, met1 to met4 from the GDS](doc/layout.png)
+![Routed design of run r15 (the router's database), met1 to met4 from the GDS](doc/layout.png)
 
 ## Status
 
@@ -48,7 +48,7 @@ have the report lines.
 | mutants | 26 of 30, and 14 of 20 in control logic | passes (2 of 2 items), survivors listed below | sign-off mutants at 3b43b93 |
 | four-state check | no unknown control output after reset | passes | scripts/xcheck.sh |
 | scan shift, every chain | each chain shifts its pattern | 9 of 9 chains of the routed netlist, 375 s | r15, scripts/scan_shift.py |
-| static IR drop, 5 mW per SRAM | at most 3% per rail | 0.33% (5.9 mV, 166.7 mW, feeds at the top's met5 straps) | r14 sign-off |
+| static IR drop, 5 mW per SRAM | at most 3% per rail | 0.32% (5.8 mV at bank 2, 165.4 mW, feeds at the top's met5 straps) | r15 sign-off |
 
 Sign-off of run r15's router's database, by group (not a full run of `make signoff`): lock,
 design, bench, coverage, mutants, gatesim, grid, macros, placement, parasitics, corners, size,
