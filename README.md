@@ -30,6 +30,11 @@ figures below come from run r15 unless the row names r14, which is still the bes
 Runs are listed in `runs/runs.csv`; `runs/r15_sram_clocks.rst` and `runs/r14_fit_copies.rst`
 have the report lines.
 
+Commit `0160ed0` changes the next run, not r15: the tree builder clusters the clock gate copies
+within 100 um (on r15's placement no clock net then spans more than 810 um, against 1,950 um),
+the tree stage stops on a clock net over 1,000 um, and the macro joins land only on the macros'
+ring lines.
+
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | core clock at ss_100C_1v60, placed | 10.937 ns | WNS -0.584 ns (weight engine's second product); r14 0.000 | r15 |
