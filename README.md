@@ -57,11 +57,11 @@ ring lines.
 
 Sign-off of run r15's router's database, by group (not a full run of `make signoff`): lock,
 design, bench, coverage, mutants, gatesim, grid, macros, placement, parasitics, corners, size,
-structure, equiv, crossings, power, sdc and constrained pass. slack, electrical, clocks (one
-register clock pin at 276 ps at tt), routing, antenna and rtl fail. goals could not judge, since
-it ran in a group without the bench (it passed in r14). ir, exceptions, drc and lvs of r15 had
-not finished when this was written, so the drc and lvs rows in `signoff/pending` still give
-r14's figures.
+structure, equiv, crossings, power, ir, sdc, constrained and exceptions pass. slack,
+electrical, clocks (one register clock pin at 276 ps at tt), routing, antenna, rtl and lvs fail.
+goals could not judge, since it ran in a group without the bench (it passed in r14). r15's drc
+had not finished when this was written, so its row in `signoff/pending` still gives r14's
+figures.
 
 Closed:
 
@@ -119,8 +119,9 @@ Open:
   from the RTL (r14: 1,606 and 78, before synthesis left out the FSM pass). The remaining points
   were not read further. Equivalence with the synthesized netlist is proved, and the gate-level
   bench passes 24 of 24 items on r15's routed netlist.
-- LVS and DRC (r14 figures, r15's had not finished): LVS 15 shorts in the square above bank 6.
-  DRC 195 markers of 8 rules, m1.2 (92), m4.2 (50), npc.2 (27), m4.4a (16), m2.2 (4), ct.2 (3),
+- LVS, r15: 21 shorts (r14 15), all but one in the square above bank 6; the other joins VDD to
+  bank 3's port-1 clock net, whose route also touches the macro's inner met2 at (143.75, 19.62).
+- DRC (r14 figures, r15's had not finished): 195 markers of 8 rules, m1.2 (92), m4.2 (50), npc.2 (27), m4.4a (16), m2.2 (4), ct.2 (3),
   m1.1 (2) and m1.7 (1). The met1, met2 and mcon markers lie in the square above bank 6. Every
   npc.2 marker, in r12 and r14, lies on the left edge of an and2_0, which r15 no longer uses. The
   m4.2 markers came from the supply pins: pdngen drew them from the stripes before the macro
