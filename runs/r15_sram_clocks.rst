@@ -161,7 +161,9 @@ check passes on the routed netlist.
 power 165.4 mW and static drop 0.32% (VDD, 5.8 mV at bank 2) pass. The clocks check fails on one
 register clock pin at 276 ps at tt (u_freq_interp.port0_address[1]). rtl: 1,378 of 10,366
 registers and one SRAM input differ from the RTL (r14: 1,606 and 78). goals could not judge in
-a group without the bench. drc and lvs were still running when this record was written.
+a group without the bench. LVS (35 minutes) finds 21 shorts (r14: 15): 20 between nets of the
+read-select square above bank 6, and VDD with bank 3's port-1 clock net, whose route also touches
+the macro's inner met2 at (143.75, 19.62). drc was still running when this record was written.
 
 Repair stage
 ------------
