@@ -168,9 +168,14 @@ the macro's inner met2 at (143.75, 19.62). drc was still running when this recor
 Repair stage
 ------------
 
-The repair stage was started on the routed database beside sign-off, at a lower priority, and had
-not finished when this record was written. It cannot mend the branch net, since it repairs no
-clock net.
+The repair stage was started on the routed database beside sign-off, at a lower priority. On its
+own extraction it read setup -2.040 ns and hold -2.616 ns, as sign-off did. repair_design mended
+259 slew and 31 capacitance misses (156 cells resized, 121 buffers), the setup repair in the
+functional view ended at -0.587 ns on u_doppler.term[24] (344 cells resized), and the hold repair
+reached +0.045 ns with 282 buffers. Legalisation with the unchanged cells locked succeeded, for
+the first time: 974 cells new or resized, 1,175 nets rerouted. Its router had reached 415
+violations after 6 of 20 passes, with no DRT-1231, when the session's runs were stopped, so no
+repaired database of r15 exists. It cannot mend the branch net, since it repairs no clock net.
 
 For the next run
 ----------------

@@ -18,13 +18,13 @@ interface, both in `doc/`.
 ## Status
 
 The last full run, r15, took the RTL of commit `cccfddb` (unchanged since r14) through the
-flow of commits `8af99b5` to `ca635e0` at 12 threads: synthesis without FSM recoding and without
+flow of commits `8af99b5` to `3b43b93` at 12 threads: synthesis without FSM recoding and without
 the kit's DRC-excluded cells, the SRAM clock pins on register leaves, setup repair in the
 functional view, and the first detailed route kept as a stage of its own. Its router's database
 was streamed and signed off by group (`make gds ECO_REPAIR=0`, read with
-`-D final=build/r15_router/6_final`); the repair stage on the routed database was started beside
-it and had not finished when this was written. r15 is worse than r14. The tree builder gave one
-branch of the core_clk tree five leaf buffers spread over 1,800 um (5,160 um of wire, 854 fF),
+`-D final=build/r15_router/6_final`); the repair stage on the routed database was started
+beside it and did not finish before the session's runs were stopped. r15 is worse than r14.
+The tree builder gave one branch of the core_clk tree five leaf buffers spread over 1,800 um (5,160 um of wire, 854 fF),
 whose leaves took 3.8 ns at ss, and every large timing miss of r15 is behind that branch. The
 figures below come from run r15 unless the row names r14, which is still the best routed state.
 Runs are listed in `runs/runs.csv`; `runs/r15_sram_clocks.rst` and `runs/r14_fit_copies.rst`
@@ -101,10 +101,12 @@ Open:
   -1.62 ns (its clock pin is on a leaf behind the branch), removal -0.461 ns on 7 Doppler
   registers. Banks 5 and 6, which missed by up to 0.517 ns in r14 on the macro tree's slow leaf,
   meet hold now that the SRAM clock pins hang on register leaves.
-- Repair stage: it now locks unchanged cells through legalisation and repairs setup in the
-  functional view, but it has not yet run to the end on any database. On r14 it stopped on a pin
-  without access point (DRT-1231), and its retry, which routed the whole reset net again,
-  stalled. It repairs no clock net, so r15's branch needs a fix in the tree stage.
+- Repair stage: it has not yet run to the end on any database. On r15, started beside sign-off,
+  it reached hold +0.045 ns and setup -0.587 ns on its own extraction (the branch's Doppler paths),
+  legalised with the unchanged cells locked (974 cells new or resized, 1,175 nets rerouted), and
+  its router was at 415 violations after 6 of 20 passes, without DRT-1231, when the runs were
+  stopped. On r14 it had stopped on DRT-1231 and its retry stalled. It repairs no clock net, so
+  r15's branch needs the tree stage's fix.
 - Electrical, r15: 1,359 slew pins over at ss, worst the leaf buffers behind the long branch
   (4.74 ns), and 30 capacitance pins, among them the Doppler memory's read data (80 fF against
   27.6 fF). r14: 974 and 23.
