@@ -48,9 +48,9 @@ ring lines.
 | fit format stage slack at ss | at least 7.5 ns | 8.515 ns at placement | CI dry run of 09ca027, scripts/format_slack.tcl |
 | cells | about 36,000 (size check: at most 108,000) | 80,516 at synthesis | r15 |
 | utilization, core less macros and halos | 44% | 41.0% at placement, 44.9% after the tree | r15, scripts/check_floorplan.py |
-| testbench on the RTL | every run passes | 16 of 16 items | sign-off bench at 3b43b93 |
-| coverage | 90% of lines and branches | passes (3 of 3 items) | sign-off coverage at 3b43b93 |
-| mutants | 26 of 30, and 14 of 20 in control logic | passes (2 of 2 items), survivors listed below | sign-off mutants at 3b43b93 |
+| testbench on the RTL | every run passes | 16 of 16 items | sign-off bench at ca635e0 |
+| coverage | 90% of lines and branches | passes (3 of 3 items) | sign-off coverage at ca635e0 |
+| mutants | 26 of 30, and 14 of 20 in control logic | passes (2 of 2 items), survivors listed below | sign-off mutants at ca635e0 |
 | four-state check | no unknown control output after reset | passes | scripts/xcheck.sh |
 | scan shift, every chain | each chain shifts its pattern | 9 of 9 chains of the routed netlist, 375 s | r15, scripts/scan_shift.py |
 | static IR drop, 5 mW per SRAM | at most 3% per rail | 0.32% (5.8 mV at bank 2, 165.4 mW, feeds at the top's met5 straps) | r15 sign-off |
