@@ -274,8 +274,10 @@ repair_design -slew_margin 20 -cap_margin 20
 # the clock gates' enables, and in run r14 the repair spent 1,042 moves on them and left 33 misses
 # there that sign-off, with the controls held, did not see. Hold is repaired with them free, so
 # that the shift paths get buffers too.
+# The margin covers what routing costs: in run r16 a repair to 0.05 ns here left the weight engine's
+# second product at -0.095 ns at sign-off of the routed database.
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.12 -repair_tns 100
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin 0.10
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__a222oi_1} -left 1 -right 1

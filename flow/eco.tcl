@@ -54,12 +54,89 @@ foreach net [$block getNets] {
   }
 }
 
+# NEW BUFFERS
+# The nets that the repair makes have no parasitics in the extracted SPEF, so it sizes its new
+# buffers for their pin loads alone: in run r16 it left clkbuf_1 cells on 600 to 1,250 um of wire
+# (wire38526: 252 fF against the cell's 81 fF, its loads at 4.62 ns of slew). Each new buffer is
+# therefore sized again for its output net: 0.35 fF for each um of half-perimeter (r16's new nets
+# were routed 1.2 to 1.8 times their half-perimeter at about 0.2 fF/um) and 3 fF a load pin. It gets
+# the smallest buffer whose slow-corner max_capacitance (Liberty) is at least twice that load, so
+# that the slew stays within the SDC's limit, half the Liberty's; a buffer is never made smaller.
+set buffer_limit_ff {
+  sky130_fd_sc_hd__buf_1 81.5 sky130_fd_sc_hd__buf_2 198.7 sky130_fd_sc_hd__buf_4 353.4
+  sky130_fd_sc_hd__buf_6 495.3 sky130_fd_sc_hd__buf_8 5000.0 sky130_fd_sc_hd__buf_12 5000.0
+  sky130_fd_sc_hd__buf_16 5000.0 sky130_fd_sc_hd__clkbuf_1 81.5 sky130_fd_sc_hd__clkbuf_2 181.3
+  sky130_fd_sc_hd__clkbuf_4 330.5 sky130_fd_sc_hd__clkbuf_8 585.9 sky130_fd_sc_hd__clkbuf_16 1017.2
+}
+set buffer_ladder {
+  sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__buf_8
+}
+proc size_new_buffers {stage} {
+  global master_of buffer_ladder buffer_limit_ff
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[info exists master_of($name)] || ![dict exists $buffer_limit_ff $master]} {
+      continue
+    }
+    set net NULL
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      # A pin's own shapes, since an SRAM's middle may lie hundreds of um from its pin.
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      lappend xs $x
+      lappend ys $y
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set load_ff [expr {0.35 * $span + 3.0 * $loads}]
+    if {[dict get $buffer_limit_ff $master] >= 2.0 * $load_ff} {
+      continue
+    }
+    foreach cell $buffer_ladder {
+      if {[dict get $buffer_limit_ff $cell] >= 2.0 * $load_ff} {
+        break
+      }
+    }
+    if {[dict get $buffer_limit_ff $cell] > [dict get $buffer_limit_ff $master]} {
+      replace_cell $name $cell
+      incr resized
+    }
+  }
+  puts "eco: $resized new buffers sized again for their wires after $stage"
+}
+
 # REPAIR
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+size_new_buffers repair_design
+# Setup is repaired with 0.08 ns in hand: in run r16 this stage's own timing (the SPEF from before the
+# repair, new nets estimated) read +0.033 ns after a repair to 0.02, and sign-off -0.027.
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
-repair_timing -setup -setup_margin 0.02 -repair_tns 100
+repair_timing -setup -setup_margin 0.08 -repair_tns 100
+size_new_buffers repair_timing
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin 0.04
 set file [open $report a]
@@ -168,6 +245,13 @@ for {set attempt 1} {1} {incr attempt} {
     puts "eco: pin $pin had no access point, net [$net getName] routed again"
   }
 }
+
+# ANTENNAS
+# The reroute has its own antennas: run r16's final database had 60 nets over the rule, against 36
+# on the route stage's. They are repaired as in the route stage, with its margin.
+source [file join [file dirname [info script]] antenna.tcl]
+repair_antenna_nets $::env(ANTENNA_MARGIN) $::env(REPORT_DIR)/eco_antenna_first.txt \
+  $::env(REPORT_DIR)/eco_antenna_drc.rpt $::env(DROUTE_END_ITER)
 check_antennas -report_file $::env(REPORT_DIR)/eco_antenna.txt
 
 # REPORT

@@ -81,7 +81,9 @@ ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 # A macro clock pin farther than this from the nearest leaf buffer (in um) is driven by a buffer of its
 # own, placed beside that leaf's.
 MACRO_CLOCK_REACH = 200
-MACRO_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_8
+# clkbuf_16: in run r16 a clkbuf_8 drove bank 4's unused port-1 clock pin over 1,808 um of wire at
+# 1.32 ns of slew (ss), against the SDC's 0.75.
+MACRO_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
 # Clustering of the tree builder's macro sinks (the clock gate copies), and the longest clock net
 # that the stage accepts, half-perimeter in um.
 MACRO_CLUSTER_DIAMETER = 100
@@ -225,7 +227,7 @@ $(FLOW_BUILD)/6_2_1_droute.odb: $(FLOW_BUILD)/6_1_groute.odb FORCE
 	  $(RUN) $(LOGS)/6_2_1_droute.log $(OPENROAD) flow/droute.tcl
 
 $(FLOW_BUILD)/6_2_route.odb: $(FLOW_BUILD)/6_2_1_droute.odb FORCE
-	@$(STAMP) $(STAMPS)/route $@ $< flow/route.tcl $(MACRO_LIBS) -- \
+	@$(STAMP) $(STAMPS)/route $@ $< flow/route.tcl flow/antenna.tcl $(MACRO_LIBS) -- \
 	  env ANTENNA_MARGIN=$(ANTENNA_MARGIN) LIB_SLOW=$(LIB_SLOW) MACRO_LIBS="$(MACRO_LIBS)" FILL_CELLS="$(FILL_CELLS)" DROUTE_END_ITER=$(DROUTE_END_ITER) \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
 	  THREADS=$(THREADS) REPORT_DIR=$(REPORTS) INPUT=$< OUTPUT=$@ \
@@ -234,11 +236,11 @@ $(FLOW_BUILD)/6_2_route.odb: $(FLOW_BUILD)/6_2_1_droute.odb FORCE
 # Repair on the routed database with extracted parasitics, each corner extracted in a session of its
 # own.
 $(FLOW_BUILD)/6_3_eco.odb: $(FLOW_BUILD)/6_2_route.odb FORCE
-	@$(STAMP) $(STAMPS)/eco $@ $< flow/extract.tcl flow/eco.tcl $(SDC) $(MACRO_LIBS) $(MACRO_LIBS_FAST) $(RC_SLOW) $(RC_FAST) $(RCX_SLOW) $(RCX_FAST) -- \
+	@$(STAMP) $(STAMPS)/eco $@ $< flow/extract.tcl flow/eco.tcl flow/antenna.tcl $(SDC) $(MACRO_LIBS) $(MACRO_LIBS_FAST) $(RC_SLOW) $(RC_FAST) $(RCX_SLOW) $(RCX_FAST) -- \
 	  env LIB_SLOW=$(LIB_SLOW) LIB_FAST=$(LIB_FAST) MACRO_LIBS="$(MACRO_LIBS)" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST)" \
 	  SDC=$(SDC) RC_SLOW=$(RC_SLOW) RC_FAST=$(RC_FAST) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) FILL_CELLS="$(FILL_CELLS)" \
-	  DROUTE_END_ITER=$(ECO_DROUTE_END_ITER) THREADS=$(THREADS) REPORT_DIR=$(REPORTS) \
+	  DROUTE_END_ITER=$(ECO_DROUTE_END_ITER) ANTENNA_MARGIN=$(ANTENNA_MARGIN) THREADS=$(THREADS) REPORT_DIR=$(REPORTS) \
 	  SPEF_SLOW=$(FLOW_BUILD)/6_3_slow.spef SPEF_FAST=$(FLOW_BUILD)/6_3_fast.spef \
 	  sh -c 'INPUT=$< CORNER=slow RCX_RULES=$(RCX_SLOW) SPEF=$(FLOW_BUILD)/6_3_slow.spef $(RUN) $(LOGS)/6_3_extract_slow.log $(OPENROAD) flow/extract.tcl && \
 	    INPUT=$< CORNER=fast RCX_RULES=$(RCX_FAST) SPEF=$(FLOW_BUILD)/6_3_fast.spef $(RUN) $(LOGS)/6_3_extract_fast.log $(OPENROAD) flow/extract.tcl && \

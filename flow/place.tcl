@@ -184,17 +184,37 @@ foreach inst [[ord::get_db_block] getInsts] {
       continue
     }
     set far 0
+    set xs [list [$tie_box xMin]]
+    set ys [list [$tie_box yMin]]
+    set loads 0
     foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      lassign [$load getAvgXY] found x y
+      if {!$found} {
+        lassign [[$load getInst] getLocation] x y
+      }
+      lappend xs $x
+      lappend ys $y
+      incr loads
       if {[[[$load getInst] getMaster] isBlock]} {
-        lassign [$load getAvgXY] found x y
         set distance [expr {abs($x - [$tie_box xMin]) + abs($y - [$tie_box yMin])}]
         if {$distance > 60 * $dbu} {
           set far 1
         }
       }
     }
+    # The buffer is sized for the net's span, as the repair would, at 0.35 fF for each um of
+    # half-perimeter and 3 fF a load: run r16's buf_4 on bank 5's port-1 ties drove 1,354 um of
+    # wire and 27 pins at 1.6 ns of slew, against the SDC's 0.75.
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set load_ff [expr {0.35 * $span + 3.0 * $loads}]
+    set tie_buffer [expr {$load_ff < 100 ? "sky130_fd_sc_hd__buf_4" :
+      ($load_ff < 250 ? "sky130_fd_sc_hd__buf_8" : "sky130_fd_sc_hd__buf_12")}]
     if {$far} {
-      insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] \
+      insert_buffer -buffer_cell $tie_buffer -net [$net getName] \
         -location [list [expr {[$tie_box xMin] / double($dbu)}] [expr {[$tie_box yMin] / double($dbu)}]] \
         -buffer_name macro_tie_buffer_$tie_buffers -net_name macro_tie_net_$tie_buffers
       incr tie_buffers

@@ -1,0 +1,53 @@
+# Antenna repair on detailed wires, shared by the route and repair stages.
+#
+# The SRAM views' inputs carry a gate area in the run-time LEF copies, so that nets into the macros
+# are repaired too. Diodes go in on the detailed wires, with fill taken out so that they can be
+# legalised; diodes beside pins on a core edge have no row within the repair's own reach, so they
+# are then legalised with a wider one. Each net that gained a diode loses its wires and is routed
+# again from new guides. Returns the number of nets over the rule before the repair.
+proc repair_antenna_nets {margin first_report drc_report end_iter} {
+  set violations [check_antennas -report_file $first_report]
+  if {$violations == 0} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set diodes_before {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+      lappend diodes_before [$inst getName]
+    }
+  }
+  remove_fillers
+  global_route -start_incremental
+  set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__a222oi_1} -left 1 -right 1
+  if {[catch {repair_antennas -ratio_margin $margin} message]} {
+    puts "antenna repair stopped: $message"
+    detailed_placement -max_displacement {1500 800}
+  }
+
+  # The repair puts diodes beside the pins it protects, inside the padding of tie cells and a222oi_1
+  # (run r15: nine cells), and the legaliser leaves them there. The padding served the legalisation
+  # of the logic and is not checked here.
+  set_placement_padding -global -left 0 -right 0
+  set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__a222oi_1} -left 0 -right 0
+  check_placement -verbose
+  set repaired 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_ANTENNACELL" || [$inst getName] in $diodes_before} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr repaired
+      }
+    }
+  }
+  puts "antenna repair: $violations nets over the rule, $repaired nets rerouted"
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1
+  return $violations
+}
