@@ -48,9 +48,10 @@ RTL_FILES := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$
 # FLOORPLAN
 CORE_MARGIN = 10
 MACRO_HALO = 10
-# The main channel is 450 um rather than 210, since the synthesized cell area is about 1.9 times the
-# planned one and the narrower outline cannot hold it.
-MAIN_CHANNEL = 450
+# The main channel sets the outline, frozen at RTL freeze: run r16's routed cell area (1,050,280 um2,
+# taps included, fill, decap and diodes excluded) at 44% needs 2,387,000 um2 of free core, which a
+# channel of 459 um gives (450 gave 45.3%).
+MAIN_CHANNEL = 459
 DOPPLER_GAP = 60
 NORTH_GAP = 40
 SOUTH_SLOT = 110
