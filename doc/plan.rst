@@ -792,17 +792,14 @@ sets the whole outline. The macros with their halos take about 2.50 mm2 of
 the core whatever the channel, and every um of channel adds about
 6,000 um2 of free area.
 
-The channel is sized for 44% at placement, where the cell area is about
-1.43 times the synthesized area (scan flops, taps and repair buffers, run
-r07). The centring sweep brought the synthesized area to 677,000 um2, which
-placed at 44.8% in 2.09 mm2 of free area with a channel of 410 um and at
-44.0% in 2.21 mm2 with 430 um (CI placements of commits e57d1eb and 735c8a6),
-since repair grows with the cell count. A channel of 450 um gives about
-2.33 mm2 and about 42%, with a die of about 3,150 x 1,575 um. The planned
-channel of 210 um leaves about 0.86 mm2, less than the placed cell area,
-because the cells came out at about 2.2 times the planned 36,000. The outline is
-fixed at RTL freeze from the routed cell area, and the channel setting
-(MAIN_CHANNEL in flow/flow.mk) follows it until then.
+The outline is fixed from run r16, the first full pass. Its final database
+holds 1,050,280 um2 of standard cells and taps (fill, decap and antenna diodes
+excluded), which is 45.3% of the 2.319 mm2 of free core that a 450 um channel
+gives. At 44% the cells need 2.387 mm2, and a channel of 459 um gives exactly
+that: a core of 3,145.48 x 1,561.28 um in a die of 3,166.08 x 1,583.04 um
+(MAIN_CHANNEL in flow/flow.mk). The synthesized cell count is about 2.2 times
+the planned 36,000, so the planned channel of 210 um would have left about
+0.86 mm2, less than the placed cell area.
 
 The grid has met1 rails and met4 stripes, which are the block's supply pins.
 The top's met5 straps cross the met4 stripes, and the static drop limit is

@@ -7,6 +7,8 @@ from openroad import Design, Tech
 LAYERS = ["met1", "met2", "met3", "met4", "met5"]
 TOP_LAYER = "met4"
 UTILISATION_LIMIT = 44.0
+FROZEN_DIE = (3166.08, 1583.04)
+FROZEN_CHANNEL = 459
 ORIENTATIONS = {
     "u_doppler": "R90",
     "u_traj_store.u_bank0": "R0", "u_traj_store.u_bank1": "R0", "u_traj_store.u_bank2": "R0",
@@ -181,6 +183,14 @@ for inst in block.getInsts():
                 box.yMax() > macro.yMin() - halo and box.yMin() < macro.yMax() + halo:
             fail(f"{inst.getName()} lies within the halo of {prefix}")
             break
+
+# OUTLINE
+die = block.getDieArea()
+if (round(um(die.dx()), 2), round(um(die.dy()), 2)) != FROZEN_DIE or die.xMin() != 0 or die.yMin() != 0:
+    fail(f"die {um(die.dx()):.2f} x {um(die.dy()):.2f} um is not the frozen outline "
+         f"{FROZEN_DIE[0]} x {FROZEN_DIE[1]} um", "outline")
+if number("MAIN_CHANNEL") != FROZEN_CHANNEL:
+    fail(f"MAIN_CHANNEL is {number('MAIN_CHANNEL'):g}, not the frozen outline's {FROZEN_CHANNEL}", "outline")
 
 # UTILISATION
 # Standard cells and taps over the core less the macros and their halos.
