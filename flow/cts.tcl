@@ -186,22 +186,10 @@ proc worst_load_slew {net} {
   return $worst
 }
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set spans [clock_spans $block $dbu]
-puts "longest clock nets (um): [lrange $spans 0 4]"
-set splits 0
-foreach entry $spans {
-  lassign $entry span name
-  if {$span <= $::env(CLOCK_NET_SPAN)} {
-    break
-  }
-  set net [$block findNet $name]
-  set worst [worst_load_slew $net]
-  puts [format "clock net %s spans %.1f um, worst load slew %.3f ns at ss" $name $span $worst]
-  if {$worst <= $::env(CLOCK_NET_SLEW)} {
-    continue
-  }
+# A half can still span as far as the whole when its loads lie at both ends (run r17: 1,029 um of
+# 1,151 um), so the halves are judged again, for at most four rounds.
+proc split_clock_net {block dbu net name} {
+  global splits
   set box [$net getTermBBox]
   set keyed {}
   foreach iterm [clock_loads $net] {
@@ -230,14 +218,36 @@ foreach entry $spans {
     incr splits
   }
 }
-if {$splits > 0} {
+
+set_propagated_clock [all_clocks]
+set splits 0
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set spans [clock_spans $block $dbu]
+  puts "round $round, longest clock nets (um): [lrange $spans 0 4]"
+  set splits_before $splits
+  foreach entry $spans {
+    lassign $entry span name
+    if {$span <= $::env(CLOCK_NET_SPAN)} {
+      break
+    }
+    set net [$block findNet $name]
+    set worst [worst_load_slew $net]
+    puts [format "clock net %s spans %.1f um, worst load slew %.3f ns at ss" $name $span $worst]
+    if {$worst > $::env(CLOCK_NET_SLEW) && [llength [clock_loads $net]] > 1} {
+      split_clock_net $block $dbu $net $name
+    }
+  }
+  if {$splits == $splits_before} {
+    break
+  }
   global_connect
   detailed_placement -max_displacement {1500 800}
   check_placement -verbose
-  estimate_parasitics -placement
-  set spans [clock_spans $block $dbu]
-  puts "longest clock nets after $splits split buffers (um): [lrange $spans 0 4]"
 }
+estimate_parasitics -placement
+set spans [clock_spans $block $dbu]
+puts "longest clock nets after $splits split buffers (um): [lrange $spans 0 4]"
 foreach entry $spans {
   lassign $entry span name
   if {$span <= $::env(CLOCK_NET_SPAN)} {

@@ -29,6 +29,11 @@ yosys chformal -remove
 yosys proc
 yosys setattr -set keep 1 a:keep %ci1 t:\$dff t:\$adff %u %i
 yosys tee -o $::env(REPORT_DIR)/synth_kept.txt select -count a:keep %ci1 t:\$dff t:\$adff %u %i
+# Arrays are mapped to flops before the memory passes can drop constant bit lanes, join words into
+# wider ones or move the phasor table's address register behind the table. Each flop then keeps the
+# name and place of its RTL register, which sign-off's register-by-register comparison relies on.
+yosys memory_collect
+yosys memory_map
 # No FSM extraction: recoding changed the encoding of u_pilot_extract.state and sym_dy, and sign-off's
 # register-by-register comparison with the RTL then failed on 1,737 registers and 78 SRAM inputs
 # downstream of them. Without it the same comparison left 558 registers and no SRAM input (run r14's
