@@ -80,8 +80,9 @@ those of the 12 runs at the commit named in the README.
      - Doppler memory at R90 in the north band: its 68 data pins face east
        toward TS0's address corner with no gap, 64 tracks for about 80
        signals.
-     - A 60 um gap between the Doppler memory and TS0, and the ring node at
-       the east end of the channel.
+     - A gap between the Doppler memory and TS0 (60 um, and 90 um from run
+       r17 so that its rows reach the data pins), and the ring node at the
+       east end of the channel.
      - floorplan check script (pin sides, gaps): passes. A global route
        probe (run r06) has no overflow at the gap but 30,819 elsewhere. In
        run r15 global routing left 473 overflowing gcells (r14: 453), nearly

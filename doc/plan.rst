@@ -748,7 +748,7 @@ it is 44% on the routed design. The outline is fixed at RTL freeze from the
 routed cell area of the first full pass.
 
 The north band holds the Doppler memory (R90, north-west corner, data pins
-east), a 60 um gap, and banks TS0 to TS2 (R0, pins facing the channel) with
+east), a 90 um gap, and banks TS0 to TS2 (R0, pins facing the channel) with
 40 um gaps. The south band holds TS3 to TS6 in two facing pairs (TS3 and TS5
 in MYR90, TS4 and TS6 in R270) around shared vertical slots of 110 um, with a
 90 um gap between the pairs and a 70 um gap west of TS3, and the coefficient memory raised off the
@@ -785,7 +785,7 @@ macro: 30 shorts against TS3, one of which LVS read as a short to VDD.
 
 The sizes follow from the macros. A bank is 683.1 x 416.5 um and the
 Doppler and coefficient memories 479.8 x 397.5 um. The north band is
-397.5 + 60 + 3 x 683.1 + 2 x 40 = 2,587 um long, and the core height stacks
+397.5 + 90 + 3 x 683.1 + 2 x 40 = 2,617 um long, and the core height stacks
 the north band (416.5 um), the main channel and the rotated south band
 (683.1 um). The die is twice as wide as it is high, so the channel height
 sets the whole outline. The macros with their halos take about 2.50 mm2 of

@@ -52,7 +52,10 @@ MACRO_HALO = 10
 # taps included, fill, decap and diodes excluded) at 44% needs 2,387,000 um2 of free core, which a
 # channel of 459 um gives (450 gave 45.3%).
 MAIN_CHANNEL = 459
-DOPPLER_GAP = 60
+# 70 um between the halos keeps rows in the gap in front of the Doppler memory's data pins. With 60
+# (40 between the halos, no rows), its read registers stood at the gap's south end, up to 440 um
+# from the pins, and 20 read-data pins drove up to 51 fF against the macro's 27.6 fF (run r16).
+DOPPLER_GAP = 90
 NORTH_GAP = 40
 SOUTH_SLOT = 110
 SOUTH_GAP = 90
