@@ -170,7 +170,11 @@ check_placement -verbose
 # MACRO TIES
 # Port-1 pins that face a core edge have no row beside them, so their tie cells land in the nearest
 # gap, slot or channel, up to about 450 um away. A tie cell cannot drive that wire within the slew
-# limit (5.3 ns in run r11) and the repair skips constant nets, so each such tie gets a buffer.
+# limit (5.3 ns in run r11) and the repair skips constant nets, so the macro pins of each such tie
+# get a buffer of their own. It goes to the middle of the pins, and the legaliser takes it to the
+# nearest row: placed beside the tie (run r17's first placement), bank 5's buffer stood 700 um east
+# of its pins and they saw 1.05 ns. It is sized for the pins' span and 100 um to reach a row, at
+# 0.35 fF for each um and 3 fF a pin (run r16: a buf_4 on 1,354 um and 27 pins, 1.6 ns).
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set tie_buffers 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -184,41 +188,35 @@ foreach inst [[ord::get_db_block] getInsts] {
       continue
     }
     set far 0
-    set xs [list [$tie_box xMin]]
-    set ys [list [$tie_box yMin]]
-    set loads 0
+    set xs {}
+    set ys {}
+    set pins {}
     foreach load [$net getITerms] {
-      if {![$load isInputSignal]} {
+      if {![$load isInputSignal] || ![[[$load getInst] getMaster] isBlock]} {
         continue
       }
       lassign [$load getAvgXY] found x y
-      if {!$found} {
-        lassign [[$load getInst] getLocation] x y
-      }
       lappend xs $x
       lappend ys $y
-      incr loads
-      if {[[[$load getInst] getMaster] isBlock]} {
-        set distance [expr {abs($x - [$tie_box xMin]) + abs($y - [$tie_box yMin])}]
-        if {$distance > 60 * $dbu} {
-          set far 1
-        }
+      lappend pins [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      if {abs($x - [$tie_box xMin]) + abs($y - [$tie_box yMin]) > 60 * $dbu} {
+        set far 1
       }
     }
-    # The buffer is sized for the net's span, as the repair would, at 0.35 fF for each um of
-    # half-perimeter and 3 fF a load: run r16's buf_4 on bank 5's port-1 ties drove 1,354 um of
-    # wire and 27 pins at 1.6 ns of slew, against the SDC's 0.75.
-    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
-      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
-    set load_ff [expr {0.35 * $span + 3.0 * $loads}]
+    if {!$far} {
+      continue
+    }
+    set x0 [tcl::mathfunc::min {*}$xs]
+    set x1 [tcl::mathfunc::max {*}$xs]
+    set y0 [tcl::mathfunc::min {*}$ys]
+    set y1 [tcl::mathfunc::max {*}$ys]
+    set load_ff [expr {0.35 * (($x1 - $x0 + $y1 - $y0) / double($dbu) + 100) + 3.0 * [llength $pins]}]
     set tie_buffer [expr {$load_ff < 100 ? "sky130_fd_sc_hd__buf_4" :
       ($load_ff < 250 ? "sky130_fd_sc_hd__buf_8" : "sky130_fd_sc_hd__buf_12")}]
-    if {$far} {
-      insert_buffer -buffer_cell $tie_buffer -net [$net getName] \
-        -location [list [expr {[$tie_box xMin] / double($dbu)}] [expr {[$tie_box yMin] / double($dbu)}]] \
-        -buffer_name macro_tie_buffer_$tie_buffers -net_name macro_tie_net_$tie_buffers
-      incr tie_buffers
-    }
+    insert_buffer -buffer_cell $tie_buffer -load_pins $pins \
+      -location [list [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]] \
+      -buffer_name macro_tie_buffer_$tie_buffers -net_name macro_tie_net_$tie_buffers
+    incr tie_buffers
   }
 }
 puts "macro ties buffered: $tie_buffers"
