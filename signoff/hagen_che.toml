@@ -83,3 +83,15 @@ reason = "memory write and status clear held in the ring domain while the reques
 scheme = "qualified"
 from = ["u_ring_node.snapshot_data"]
 reason = "status snapshot held in the core domain while the snapshot toggle crosses to the ring"
+
+# RESHAPED REGISTERS
+# In run r18's synthesized netlist, sign-off's rtl comparison pairs 152 registers of the
+# interpolation datapath with no RTL register (1,378 in r16, before the arrays were mapped to flops
+# ahead of the memory passes): the held rows of rotation trees 2 and 3, bit 19 of filters 0 and 1's
+# high_first and bit 18 of filter sums 2 and 3. Filters 2 and 3 keep 18 of their 20 high_first bits
+# and every rotation tree loses the constant carry bits 28 and 56 of its held rows. With these
+# registers listed, the comparison passes on that netlist, 374 of its 30,948 points resting on the
+# random runs rather than a proof.
+[[retimed]]
+registers = ["u_freq_interp.u_datapath.g_rotation[2].g_late[0].rows*", "u_freq_interp.u_datapath.g_rotation[3].g_late[0].rows*", "u_freq_interp.u_datapath.g_filter[*].high_first*", "u_freq_interp.u_datapath.filter_sum*"]
+reason = "synthesis reshapes the interpolation's carry-save trees (bits removed, next-state logic restructured), so these registers have no partner of the same function in the netlist"
