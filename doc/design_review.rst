@@ -91,7 +91,10 @@ those of the 12 runs at the commit named in the README.
        rows west of TS3, 326 are left, along the west margin beside the
        Doppler memory's port-1 pins and the north margin beside those of
        TS0 to TS2, and about 75 of the first detailed route's 180
-       violations lie there, so routing is open
+       violations lie there. Run r18 leaves 331 there and about 130 of its
+       first route's 215 violations; its repair stage's reroutes end with
+       none, and sign-off's routing and lvs checks pass on its final
+       database. The margins still overflow in global routing
    * - R7
      - high
      - South band in plain R90: TS3 and TS5 put their address corner on the
@@ -101,9 +104,9 @@ those of the 12 runs at the commit named in the README.
        die, port 1 ties routed through that margin from cells in the nearest
        gap or slot.
      - floorplan check script (macro orientation): passes. Routed design
-       with no open or unread macro input: passes on run r16's final
-       database (sign-off routing, lvs and structure pass; its drc has not
-       run). The port 1 ties stand in
+       with no open or unread macro input: passes on run r16's and run
+       r18's final databases (sign-off routing, lvs and structure pass).
+       The port 1 ties stand in
        the nearest rows, buffered; from run r14 each macro's constant port 1
        inputs share one tie net per polarity, which took the south margin's
        overflow from 421 gcells (r12) to 118. From run r15 each port-1 clock
@@ -130,7 +133,8 @@ those of the 12 runs at the commit named in the README.
        7.5 ns of setup slack at ss. The order selector sits on an ungated
        leaf with ECO 1's spare flops on it.
      - format stage slack by scripts/format_slack.tcl: 7.82 ns at placement
-       in run r07 against 7.5 ns. ECO runs and their sign-off: open
+       in run r07 and 8.643 ns in the CI dry run of commit 6b9b06e, against
+       7.5 ns. ECO runs and their sign-off: open
    * - R10
      - medium
      - Both ECO scripts apply to the base and share one spare cluster, so

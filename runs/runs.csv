@@ -14,3 +14,5 @@ r14_fit_copies,cccfddb (flow cccfddb; route c409fe8),detailed route (8 passes; a
 r15_sram_clocks,cccfddb (flow 8af99b5 to 3b43b93),detailed route (8 passes; antenna repair; 8 passes) and sign-off by group of the router's database,-2.001 (sign-off),-119.1 (sign-off),-2.616 (sign-off),473,671,3418630
 r16_west_gap,cccfddb (flow 0160ed0 to 5d4fe35),detailed route (8 passes; antenna repair; 8 passes) and sign-off by group of the router's database,-0.095 (sign-off),-0.204 (sign-off),0.028 (sign-off),326,72,3422045
 r16_west_gap (repair stage),cccfddb (flow 0160ed0 to 5d4fe35),repair stage on the routed database (11 passes of the router) and sign-off by group of the final database,-0.027 (sign-off),-0.027 (sign-off),0.041 (sign-off),326,0,3434062
+r17_frozen_outline,cccfddb (flow 0e87a53 to 6b9b06e),global route (detailed route ended by a machine replacement),-1.461 (global route),-60.6 (global route),0.027 (global route),331,not finished,
+r18_frozen_outline_repeat,cccfddb (flow 0e87a53 to 6b9b06e),repair stage on the routed database (15 and 4 passes of the router) and sign-off by group of the final database,0.083 (sign-off),0.000 (sign-off),0.041 (sign-off),331,0,3424356
