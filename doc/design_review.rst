@@ -93,7 +93,7 @@ those of the 12 runs at the commit named in the README.
        TS0 to TS2, and about 75 of the first detailed route's 180
        violations lie there. Run r18 leaves 331 there and about 130 of its
        first route's 215 violations; its repair stage's reroutes end with
-       none, and sign-off's routing and lvs checks pass on its final
+       none, and sign-off's routing, lvs and drc checks pass on its final
        database. The margins still overflow in global routing
    * - R7
      - high

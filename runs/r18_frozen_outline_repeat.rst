@@ -153,7 +153,7 @@ detailed route.
      - passes (31 minutes)
    * - DRC
      - not run
-     - DRC_ROW
+     - passes (63 minutes; the SRAMs are black boxes, density not checked)
    * - power on the workload
      - 157.9 mW
      - 157.4 mW
@@ -167,9 +167,14 @@ antenna diodes of the route stage; its loads saw 1.67 ns before the repair stage
 after it, so that stage's repair_design lowered its slew but did not mend it. 70 of the 119 pins
 over are diode pins on such nets. The stage's log warns three times that there are no estimated
 parasitics and that wire load models are used (EST-0027), and repair_design reports no miss left
-after its pass (224 slew misses found, "Remaining 0"). That it judges the nets it changes
-without their wires is a reading of this, not yet confirmed; it is the first thing to read on
-the repair stage's database.
+after its pass (224 slew misses found, "Remaining 0"). A probe on the final database (OpenROAD, the slow
+Liberty, sign-off's ss extraction read as SPEF, the functional SDC, ``repair_design -slew_margin
+10 -cap_margin 10`` as in the stage) showed the same: EST-0027, 55 slew and 5 capacitance misses
+found, all 55 nets reported repaired with 4 buffers and 5 resizes, and ``report_check_types``
+on the extracted timing still listing 109 of its 111 violating pins; net25642, with 0.498 pF of
+routed wire and its loads up to 870 um from the driver (253 um east and 620 um south), kept 1.496 ns. The
+repair stage therefore needs parasitics that repair_design uses, or a wire length limit, for the
+next run.
 
 Of the 5 antenna nets, 4 are shared port-1 address tie nets, on met3
 and met4 (banks 1, 3 and 6 and the Doppler memory), on which the router's repair puts no more
@@ -182,3 +187,11 @@ first ir run failed (ERROR): one feed point of r17's file, generated before the 
 widened, lay on no VDD wire; the points were generated again from r18's final database (commit
 2f6e2c9) and ir ran again. scan_shift.py shifts all 9 chains of the final netlist (10,283 flops
 on chains, the 8 ECO 1 spares on none, 458 s), and the ECO 2 bit check finds all 28 bits.
+
+A stray report in the project's root
+------------------------------------
+
+``global_route -end_incremental`` in ``flow/antenna.tcl`` has no ``-congestion_report_file``,
+and the run left a congestion report named ``-output_guide_coverage`` in the project's root
+(written at 15:25, during the repair stage's antenna repair). It was deleted and not committed;
+the call needs a report file of its own in the next change to that script.

@@ -13,54 +13,59 @@ The block is one flat sky130hd partition, `hagen_che`, clocked at 91.43 MHz (10.
 coefficient memory. The specification is the Hagen-CHE plan and specification and the Hagen-CHE
 interface, both in `doc/`.
 
-![Routed design of run r16 (the final database, after the repair stage), met1 to met4 from the GDS](doc/layout.png)
+![Routed design of run r18 (the final database, after the repair stage), met1 to met4 from the GDS](doc/layout.png)
 
 ## Status
 
-The last full run, r16, took the RTL of commit `cccfddb` (unchanged since r14) through the flow
-of commits `0160ed0` to `5d4fe35` at 12 threads: TS3 moved 70 um off the west core edge, the
-write-data bus buffered at each slot's mouth before global placement, the clock gate copies
-clustered within 100 um, long clock nets timed and split in the tree stage, and an antenna
-margin of 15%. Both its router's database (`make gds ECO_REPAIR=0`, copied to
-`build/r16_router`, read with `-D final=build/r16_router/6_final`) and the flow's final
-database after the repair stage (`build/hagen_che/6_final`) were streamed and signed off by
-group; the repair stage finished on a routed database for the first time. Two earlier attempts of r16 were
-stopped at global route and one in the tree stage; `runs/r16_west_gap.rst` says what each
-decided. The figures below come from run r16 unless the row names another; runs are listed in
-`runs/runs.csv`.
+The RTL is frozen at commit `cccfddb` (unchanged since run r14), and the outline with it: die
+3,166.08 x 1,583.04 um, main channel 459 um, from run r16's routed cell area at 44% utilization
+(doc/plan.rst, Floorplan). Later RTL changes need a reason from a report, a review or a failing
+test; ECO 1 and ECO 2 are such changes and are not built yet.
+
+The last full run, r18, took that RTL through the flow of commits `0e87a53` to `6b9b06e` at 12
+threads, on a new machine, from synthesis to the final database and its GDS in 3 h 24 min
+(12:16 to 15:40). It repeats run r17, whose detailed route the replacement of its machine ended;
+every figure the two share came out the same (`runs/r18_frozen_outline_repeat.rst`). The final
+database was signed off by group, each group into its own folder (`signoff run
+signoff/hagen_che.toml --only GROUP --out build/signoff/r18_GROUP`), with the configuration of
+commit `da6c2d8` (ir again with the feed points of `2f6e2c9`); lock, design, bench, coverage
+and mutants ran as one group on the same RTL at `da6c2d8`. It is not a full run of `make
+signoff`. The figures below come from
+run r18 unless the row names another; runs are listed in `runs/runs.csv`.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| core clock at ss_100C_1v60, placed | 10.937 ns | WNS -0.134 ns (weight engine's second product); r15 -0.584 | r16 |
-| core clock after the clock tree, both corners repaired | 10.937 ns | WNS 0.000 ns, hold +0.099 ns, setup skew 1.43 ns (r15 1.51), 386 hold buffers (r15 431) | r16 |
-| core clock at global route | 10.937 ns | WNS -0.885 ns, hold -0.024 ns (r15 -0.897 and +0.054) | r16 |
-| global route overflow | none | 326, in the west and north core margins beside the Doppler memory's and TS0 to TS2's port-1 pins (r15 473) | r16 |
-| detailed route violations | none | none after the repair stage's reroute; 72 after antenna repair and a second route (180 before it), all in the read-select square above bank 6 (r15 671) | r16 |
-| setup and hold at sign-off, extracted | not negative | final database: setup -0.027 ns on 1 endpoint (weight engine's second product), hold +0.041 ns, recovery and removal met; router's database: -0.095 ns on 3 endpoints, +0.028 ns (r15: -2.001, -2.616 and -0.461 ns) | r16 sign-off |
-| symbol clearance, 8K extended PP7 back to back | at most 14,000 cycles | 13,984 cycles | bench run workload |
-| latency, completing column to first estimate | at most 14 cycles | 14 cycles on every span of every run | bench, 12 runs |
-| fit format stage slack at ss | at least 7.5 ns | 8.286 ns at placement | CI dry run of dff7ac9, scripts/format_slack.tcl |
-| cells | about 36,000 (size check: at most 108,000) | 80,516 at synthesis | r15 and r16 (same netlist) |
-| utilization, core less macros and halos | 44% | 41.7% at placement, 45.2% after the tree | r16, scripts/check_floorplan.py |
-| testbench on the RTL | every run passes | 16 of 16 items | sign-off bench, r16 group |
-| gate-level bench, synthesized and routed netlists | every run passes | 24 of 24 items on each of r16's two databases | r16 sign-off gatesim |
-| coverage | 90% of lines and branches | passes (3 of 3 items) | sign-off coverage at ca635e0 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20, survivors listed below | sign-off mutants at ca635e0 |
-| four-state check | no unknown control output after reset | passes | scripts/xcheck.sh |
-| scan shift, every chain | each chain shifts its pattern | 9 of 9 chains of each of r16's two routed netlists (456 and 490 s) | r16, scripts/scan_shift.py |
-| static IR drop, 5 mW per SRAM | at most 3% per rail | 0.32% (5.8 mV at bank 2, 157.9 mW on the workload, feeds at the top's met5 straps), both databases | r16 sign-off |
+| setup and hold at sign-off, extracted, every mode and corner | not negative | setup +0.083 ns, hold +0.041 ns, recovery, removal, gating and pulse width met (r16: -0.027 and +0.041 ns) | r18 sign-off |
+| core clock at ss_100C_1v60, placed | 10.937 ns | WNS -0.239 ns (interpolation's filter_sum[1][18]) | r18 |
+| core clock after the clock tree, both corners repaired | 10.937 ns | WNS 0.000 ns, hold +0.100 ns, setup skew 1.337 ns (r16 1.43), 463 hold buffers | r18 |
+| core clock at global route | 10.937 ns | WNS -1.461 ns, hold +0.027 ns (r16 -0.885 ns and -0.024 ns) | r18 |
+| global route overflow | none | 331, in the west and north core margins beside the Doppler memory's and TS0 to TS2's port-1 pins (r16 326) | r18 |
+| detailed route violations | none | none after the repair stage's two reroutes; 19 after antenna repair and a second route (215 before it) | r18 |
+| router, LVS and DRC of the final database | clean | routing, LVS and DRC pass (DRC in 63 minutes; the SRAMs are the kit's black boxes, density not checked) | r18 sign-off |
+| antenna | none | 5 nets, 4 of them shared port-1 address tie nets on met3 and met4 (r16: 60) | r18 sign-off |
+| slew and capacitance at ss | within Liberty's and the SDC's limits | 119 slew pins over (70 of them antenna diodes), worst 1.496 ns; 1 capacitance pin, 28.61 fF against 27.56 (r16: 310 and 36) | r18 sign-off |
+| clock slew at tt | at most 150 ps | 178.5 ps on 1 of 10,291 pins (bank 3's read_issued) | r18 sign-off |
+| symbol clearance, 8K extended PP7 back to back | at most 14,000 cycles | 13,984 cycles | r18 sign-off bench and goals |
+| latency, completing column to first estimate | at most 14 cycles | 14 cycles on every span of every run | r18 sign-off bench and goals |
+| fit format stage slack at ss | at least 7.5 ns | 8.643 ns at placement | CI dry run of 6b9b06e, scripts/format_slack.tcl |
+| cells | about 36,000 (size check: at most 108,000) | 80,193 at synthesis (sign-off's size check counts 80,184) | r17 and r18 (same netlist) |
+| utilization, core less macros and halos | 44% | 40.2% at placement, 43.6% after the tree | r18, scripts/check_floorplan.py |
+| testbench on the RTL | every run passes | 16 of 16 items | r18 sign-off bench |
+| gate-level bench, synthesized and final netlists | every run passes | 24 of 24 items | r18 sign-off gatesim |
+| coverage | 90% of lines and branches | 99.6% of lines, 98.9% of branches | r18 function group |
+| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 and 19 of 20, 5 survivors, listed below | r18 function group |
+| RTL against the final netlist | equal | passes; 374 of 30,948 points rest on random runs | r18 sign-off rtl |
+| four-state check | no unknown control output after reset | passes | CI dry run of 6b9b06e, scripts/xcheck.sh |
+| scan shift, every chain | each chain shifts its pattern | 9 of 9 chains of the final netlist (10,283 flops on chains, 458 s) | r18, scripts/scan_shift.py |
+| ECO 2 bits kept | 28 bits, each the Q of a flip-flop | all 28 in the final database | r18, scripts/check_eco_bits.py |
+| static IR drop, 5 mW per SRAM | at most 3% per rail | 0.34% on VDD (6.11 mV at bank 0), 0.32% on VSS, 157.4 mW on the workload, feeds at the top's met5 straps | r18 sign-off |
 
-Sign-off by group (not a full run of `make signoff`). lock, design, coverage and mutants are
-r15's function group at ca635e0 (the RTL and bench are unchanged). On the final database, after
-the repair stage: bench, gatesim, goals, size, equiv, structure, crossings, placement, macros,
-grid, routing (no violation), clocks, corners, parasitics, sdc, constrained and exceptions pass;
-lvs, power (157.9 mW) and ir (0.32%) pass as well; slack (setup -0.027 ns on 1 endpoint),
-electrical (310 slew and 36 capacitance pins over at ss), antenna (60 nets) and rtl are open,
-and drc has not run on it (it takes over an hour).
-On the router's database: slack (-0.095 ns on 3 endpoints), clocks (11 pins at up to 150.28 ps
-at tt), electrical (937 and 25), routing (72 violations, 8 shorts), antenna (36 nets), rtl and
-lvs (6 shorts, all in the read-select square; r15 21) are open, power (157.9 mW) and ir pass,
-and drc finds 38 markers of 3 rules, all in the square (r14 195 of 8 rules).
+Sign-off by group of r18's final database: lock, design, bench, coverage, mutants, gatesim,
+goals, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, power (157.4
+mW), ir, lvs, corners, parasitics, slack, sdc, constrained, exceptions and drc pass;
+electrical (119 slew pins and 1 capacitance pin at ss), clocks (1 pin at tt) and antenna (5
+nets) are open; rebuilt, levels and faults have nothing to judge here (no view, hardened block
+or fault is listed); record has not run, since it needs the figures of a whole run.
 
 Closed:
 
@@ -74,64 +79,61 @@ Closed:
 - flow from synthesis to GDS: read registers in strips in front of their SRAMs' data pins, slot
   feeds for the write-data bus, clock gate copies at the leaf level, spare clusters for ECO 1
   and ECO 2, clock tree with its long nets timed and split and repair at both corners, global
-  and detailed route with antenna repair on the detailed wires, fill, GDS and hand-off views
+  and detailed route with antenna repair on the detailed wires, a repair stage on the routed
+  database that sizes its new buffers for their wires and repairs antennas after its reroute,
+  fill, GDS and hand-off views
+- setup and hold at sign-off: met in every mode at every corner in r18 (+0.083 ns and +0.041
+  ns), with recovery, removal, gating and pulse width
+- the RTL comparison: sign-off's rtl check passes on r18's final netlist. Synthesis now maps
+  arrays to flops before the memory passes (r16: 1,378 registers and web0 unpaired); the 152
+  interpolation registers that synthesis still reshapes are listed under `[[retimed]]` in
+  `signoff/hagen_che.toml`, so what they feed rests on 64 random runs of 20,000 cycles and not
+  on a proof
+- routing, LVS and DRC of the final database: no router violation, no open, no short, LVS
+  passes, and the kit's DRC deck finds nothing (r18; r16's router's database had 38 markers)
+- static IR drop: 0.34% at the workload's 157.4 mW, fed at the top's met5 straps (r18)
+- RTL freeze and the outline: frozen, and `scripts/check_floorplan.py` fails on any other die or
+  channel
 - scan shift check through every chain, ECO 2 bit check, feed points of the top's straps, and
-  the reset crossing of r11 (crossings pass in r12, r14, r15 and r16)
-- hold at sign-off: met at every corner in r16 (+0.028 ns at ff), with recovery and removal;
-  r15's misses behind the long clock branch (-2.616 ns) are gone with the tree's new clustering,
-  under which no clock net spans more than 951 um
-- TS3's port-1 clock net across the macro (r15: 30 router shorts, one LVS short to VDD): with
-  70 um of rows west of TS3, r16's routes have no violation there
-- routing and LVS of the final database: both pass in r16 (no router violation, no short)
-- the repair stage on the routed database: it ran to the end in r16 (42 minutes, locked
-  legalisation, the router from 3,686 violations to none), where on r14 it had stopped on
-  DRT-1231 and on r15 had not finished
+  the reset crossing of r11 (crossings pass in r12 and every run since)
 - a test for each surviving mutant that can change an output (one of six, below)
 
 Open:
 
-- Setup at sign-off: -0.027 ns at ss on 1 endpoint of the final database (router's database:
-  -0.095 ns on 3), the weight engine's second product, a 22-cell path from first_ages.
-- Repair stage: it finished on r16's routed database in 42 minutes (setup repair to +0.033 ns
-  and hold to +0.043 ns on its own extraction, 275 cells new or resized, 282 nets rerouted, the
-  router from 3,686 violations to none in 11 passes). Its repair_design put in clkbuf_1 cells
-  that drive 600 to 860 um of wire (wire38526 at 252 fF, 4.62 ns of slew at its loads), and its
-  reroute has no antenna repair (60 nets against the router's 36).
-- Read-select square above bank 6 (x 1,400 to 1,800 um, y 600 to 1,000): all 72 router
-  violations of r16's route stage, its 8 shorts, its 6 LVS shorts and its 38 DRC markers; the
-  repair stage's reroute cleared the router's violations, and the final database passes routing
-  and LVS, but its DRC has not run. It holds the store's
-  three 7-to-1 read-data selects (126 a222oi_1 within 200 x 100 um) with their repair buffers
-  and diodes. With the antenna margin at 15% the diodes fell from 6,544 to 4,231 over the whole
-  block and the square's violations from 576 to 72; they are not yet gone.
-- Electrical, r16: 310 slew and 36 capacitance pins over at ss on the final database, worst the
-  repair stage's clkbuf_1 wires above; 937 and 25 on the router's (r15 1,359 and 30), worst the
-  shared port-1 tie nets of bank 5 (1.764 ns) and the Doppler memory's read data (53.7 fF
-  against 27.6). The clock root buffers: the tree builder moves them to the centre of their trees, so
-  core_clk's port wire is about 1,080 um long (1.54 ns of slew at ss at the root buffer's
-  input, 0.75 allowed). A fix that puts each root buffer back beside its pin after the tree is
-  committed in the tree stage and is not yet in a run.
-- Clocks: pass on the final database; on the router's, 11 register clock pins at up to
-  150.28 ps of slew at tt, against 150 ps (r15: one pin at 276 ps).
-- Routing margins: global route leaves 326 overflowing gcells in the west margin beside the
-  Doppler memory's port-1 pins and the north margin beside TS0 to TS2's; the detailed router
-  clears them in r16, and they cost tie-net detours.
-- Antenna: 60 nets on the final database, 36 on the router's after the repair (r15 74), among
-  them the Doppler memory's port-1 select.
-- rtl: 1,378 of 10,365 registers and one SRAM input (the coefficient memory's web0) differ
-  from the RTL in sign-off's comparison of the router's database, as in r15. The remaining
-  points were not read further. Equivalence with the synthesized netlist is proved on both
-  databases, and the gate-level bench passes 24 of 24 items on each.
-- DRC, r16's router's database: 38 markers of 3 rules, m1.2 (35), m1.1 (2) and m2.2 (1), all in
-  the read-select square (r14: 195 of 8 rules). r14's m4.2 markers (old supply pin boxes),
-  m4.4a markers (a macro join past bank 6's ring line) and npc.2 markers (and2_0) are gone with
-  the fixes of ca635e0, 0160ed0 and 80a4b10. The final database's DRC has not run.
+- Electrical, r18: 119 slew pins over at ss (70 of them antenna diode pins), worst net25642, a
+  placement clkbuf_16 driving `u_traj_fit.multiply_sample[247]` and `[119]` over 256 x 620 um
+  with 4 of the route stage's diodes (1.496 ns against 0.75; 1.67 ns before the repair stage);
+  1 capacitance pin, bank 5's dout0[9] (28.61 fF against 27.56). The repair stage's
+  repair_design reports no miss left, and its log warns that it has no estimated parasitics and
+  uses wire load models (EST-0027). A probe on the final database with sign-off's ss extraction
+  showed the same: repair_design found 55 slew misses and reported all 55 nets repaired (4
+  buffers, 5 resizes), while the extracted timing still had 109 of its 111 violating pins, and
+  net25642 (0.498 pF of routed wire, loads up to 870 um from the driver) kept 1.496 ns. The repair
+  stage needs parasitics that repair_design uses, or a length limit (r16: 310 and 36 pins).
+- Clocks: one register clock pin, bank 3's `read_issued`, at 178.5 ps of slew at tt against
+  150 ps.
+- Antenna: 5 nets on the final database (r16: 60), 4 of them the shared port-1 address tie
+  nets of banks 1, 3 and 6 and the Doppler memory on met3 and met4, where the router's repair
+  adds no diode to a net that has one (GRT-0243). The repair stage's antenna line prints "0
+  nets rerouted" although it put in 85 diodes and the router ran again; the count is wrong.
+- Routing margins: global route leaves 331 overflowing gcells in the west margin beside the
+  Doppler memory's port-1 pins and the north margin beside TS0 to TS2's; the first detailed
+  route has 215 violations, about 130 of them there and 74 in the read-select square above bank
+  6; the route stage's second route leaves 19 and the repair stage's reroutes none.
+- `make signoff` has not run from a clean checkout, so no whole sign-off run (and no record
+  check) exists; r18 was signed off by group. Later targets must be run with the thread count
+  of the run (`make THREADS=12 views`): the stamps hash the command lines, and another count
+  rebuilds from placement.
+- The rtl comparison of the 152 interpolation registers listed under `[[retimed]]` rests on 64
+  random runs of 20,000 cycles, not on a proof.
+- CI takes about 34 minutes (dry run of 6b9b06e at 3 threads), against an aim of 20.
 - Mutants that survived the bench in r14's mutation run (the check passes at its bar): of six,
   only one was a gap in the bench, the continual-pilot list still active after the Doppler trigger
   (che_doppler.sv line 165). The `table` run now ends on a short table whose last entry is
   Kmax - 13 with a near full-scale pilot, and a hand-made copy of that mutant fails from symbol 14
   on (class 4 against 0) while the design passes; signoff's mutants check, run again at
-  `ca635e0`, catches it (26 of 30 and 19 of 20). The other five cannot change an output, by the
+  `ca635e0`, catches it (26 of 30 and 19 of 20), and at `da6c2d8` (run r18's function
+  group) leaves the same five survivors. The other five cannot change an output, by the
   reading below, and their equivalence proofs time out on the full design, so they stay
   survivors:
 
@@ -145,10 +147,7 @@ Open:
 
   The bench's SRAM models hold dout after a write or an idle cycle, where the kit's model drives
   X; the design also passes all runs with a stricter copy that drives X, which is not in the bench.
-- The RTL is not frozen and the outline is not fixed, since setup is not yet met at sign-off;
-  `make signoff` has not run from a clean checkout. Size: 80,516 cells against the planned
-  36,000, so the main channel is 450 um. r16's utilization after the tree (45.2%) is already
-  near the 44% that the outline is to be derived for.
+- Size: 80,193 cells against the planned 36,000; the outline follows from the routed cell area.
 - The quadratic fit takes the three newest observations, not a four-point least-squares fit.
 - WRITE_PENDING and OVERRUN are never provoked by the bench.
 - SRAM views are typical only, so SRAM timing and power are estimates.
@@ -174,6 +173,10 @@ kit with `sky130_fd_sc_hd` and `sky130_sram_macros` under `$PDK_ROOT`.
 | `make signoff` | the whole flow, the hand-off views, the project's own checks and the sign-off command |
 | `make scan-shift SCAN_DATABASE=...` | traces and flushes every scan chain of a database |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
+
+Later targets need the thread count of the run that built the databases (`make THREADS=12
+views` after `make THREADS=12 gds`): the stamps hash each stage's command line, thread count
+included, and another count rebuilds from placement.
 
 `SCAN_DATABASE` and `ECO_DATABASE` that name one of the flow's own databases make it be built
 first, from the first stage whose script has changed since; to check a database as it stands,
