@@ -45,7 +45,10 @@ proc repair_antenna_nets {margin first_report drc_report end_iter} {
     }
   }
   puts "antenna repair: $violations nets over the rule, $repaired nets rerouted"
-  global_route -end_incremental
+  # Without a report file of its own, the call wrote its congestion report into the project's root
+  # under the name -output_guide_coverage (run r18).
+  global_route -end_incremental \
+    -congestion_report_file [file rootname $drc_report]_congestion.rpt
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1

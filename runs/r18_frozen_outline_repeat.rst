@@ -193,5 +193,7 @@ A stray report in the project's root
 
 ``global_route -end_incremental`` in ``flow/antenna.tcl`` has no ``-congestion_report_file``,
 and the run left a congestion report named ``-output_guide_coverage`` in the project's root
-(written at 15:25, during the repair stage's antenna repair). It was deleted and not committed;
-the call needs a report file of its own in the next change to that script.
+(written at 15:25, during the repair stage's antenna repair). It was deleted and not committed.
+The call now writes its report beside the router's report of the stage
+(``route_drc_congestion.rpt``, ``eco_antenna_drc_congestion.rpt``); no run has used that change
+yet.
