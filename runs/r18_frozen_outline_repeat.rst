@@ -174,7 +174,10 @@ found, all 55 nets reported repaired with 4 buffers and 5 resizes, and ``report_
 on the extracted timing still listing 109 of its 111 violating pins; net25642, with 0.498 pF of
 routed wire and its loads up to 870 um from the driver (253 um east and 620 um south), kept 1.496 ns. The
 repair stage therefore needs parasitics that repair_design uses, or a wire length limit, for the
-next run.
+next run. A second probe with ``-max_wire_length 500`` found 857 long wires (by its own length
+estimate) and put in 891 buffers in 875 nets, one of them on net25642 (a clkbuf_1, which the
+stage's buffer sizing would replace); how the extracted timing looks after such a change and its
+reroute was not run.
 
 Of the 5 antenna nets, 4 are shared port-1 address tie nets, on met3
 and met4 (banks 1, 3 and 6 and the Doppler memory), on which the router's repair puts no more
