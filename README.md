@@ -126,7 +126,7 @@ Open:
   rebuilds from placement.
 - The rtl comparison of the 152 interpolation registers listed under `[[retimed]]` rests on 64
   random runs of 20,000 cycles, not on a proof.
-- CI takes about 34 minutes (dry run of 6b9b06e at 3 threads), against an aim of 20.
+- CI takes about 27 minutes (dry runs of d8ad210 and 82847ae at 3 threads), against an aim of 20.
 - Mutants that survived the bench in r14's mutation run (the check passes at its bar): of six,
   only one was a gap in the bench, the continual-pilot list still active after the Doppler trigger
   (che_doppler.sv line 165). The `table` run now ends on a short table whose last entry is
