@@ -17,7 +17,11 @@ source $::env(RC_FAST)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports {scan_en scan_mode}]
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Clock nets that this stage routes again go on met3 and met4, whose resistance per um is a seventh
+# of met1's and met2's (rc_slow.tcl): in run r18 a leaf-level net of 955 um half-perimeter, routed
+# 626 um on met1 and met2 of its 1,886, gave 0.86 ns at ss against the limit of 0.75.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(ECO_CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
 
 # PARASITICS
@@ -127,9 +131,269 @@ proc size_new_buffers {stage} {
   puts "eco: $resized new buffers sized again for their wires after $stage"
 }
 
+# TIES, FAR CLOCK PINS AND SLOW CLOCK NETS
+# The placement stage gives each tie into a macro a buffer at the centre of its pins. Where that
+# buffer feeds several pins, as the unused port-1 addresses of the SRAMs, its net runs along the
+# macro's edge on met3 and met4 and breaks the antenna rule at the pins (run r18: 4 such nets, up
+# to a ratio of 4,341 against 400 with a diode on the net; the router's repair adds no more). Each
+# such pin gets a tie cell of its own beside it, and the buffer, its net, its diodes and, if it
+# feeds nothing else, its tie cell are removed.
+proc split_macro_ties {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+  set ties 0
+  set buffers 0
+  foreach buffer [$block getInsts] {
+    if {![string match macro_tie_buffer_* [$buffer getName]]} {
+      continue
+    }
+    set in_net [[$buffer findITerm A] getNet]
+    set out_net [[$buffer findITerm X] getNet]
+    set pins {}
+    set diodes {}
+    set others {}
+    foreach iterm [$out_net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] && [$iterm isInputSignal]} {
+        lappend pins $iterm
+      } elseif {[$master getType] eq "CORE_ANTENNACELL"} {
+        lappend diodes [$iterm getInst]
+      } elseif {[$iterm isInputSignal]} {
+        lappend others $iterm
+      }
+    }
+    if {[llength $pins] < 2 || [llength $others]} {
+      continue
+    }
+    set source ""
+    foreach iterm [$in_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source $iterm
+      }
+    }
+    if {$source eq "" || [[[$source getInst] getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+      error "[$buffer getName] is not fed by a tie cell"
+    }
+    set level [[$source getMTerm] getName]
+    foreach pin $pins {
+      # Beside the pin, outside the macro, on the side that is nearest to the pin and has rows: a
+      # pin on a side that faces the core's edge (run r18's probe: port-1 addresses 0 and 1 of banks
+      # 0 and 1, 0.5 um below the core's top) has its tie round the macro's corner.
+      set macro_box [[$pin getInst] getBBox]
+      lassign [$pin getAvgXY] found px py
+      set core [$block getCoreArea]
+      set margin [expr {3 * $dbu}]
+      set cy [expr {min(max($py, [$core yMin] + $margin), [$core yMax] - $margin)}]
+      set cx [expr {min(max($px, [$core xMin] + $margin), [$core xMax] - $margin)}]
+      set candidates [list \
+        [list [expr {[$macro_box xMin] - 5 * $dbu}] $cy] [list [expr {[$macro_box xMax] + $dbu}] $cy] \
+        [list $cx [expr {[$macro_box yMin] - 5 * $dbu}]] [list $cx [expr {[$macro_box yMax] + $dbu}]]]
+      set best ""
+      foreach candidate $candidates {
+        lassign $candidate x y
+        if {$x < [$core xMin] + $margin || $x > [$core xMax] - $margin ||
+            $y < [$core yMin] + $margin || $y > [$core yMax] - $margin} {
+          continue
+        }
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq "" || $distance < $best} {
+          set best $distance
+          set tx $x
+          set ty $y
+        }
+      }
+      if {$best eq ""} {
+        error "no room beside [[$pin getInst] getName]/[[$pin getMTerm] getName] for its tie cell"
+      }
+      set name macro_pin_tie_$ties
+      set tie [odb::dbInst_create $block $tie_master $name]
+      $tie setLocation [expr {int($tx)}] [expr {int($ty)}]
+      $tie setPlacementStatus PLACED
+      set net [odb::dbNet_create $block ${name}_net]
+      $pin disconnect
+      $pin connect $net
+      [$tie findITerm $level] connect $net
+      incr ties
+    }
+    foreach diode $diodes {
+      odb::dbInst_destroy $diode
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out_net
+    set loads 0
+    foreach iterm [$in_net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy [$source getInst]
+      odb::dbNet_destroy $in_net
+    }
+    incr buffers
+  }
+  puts "eco: $buffers macro tie buffers replaced by $ties tie cells beside their pins"
+}
+
+# A register clock pin far from its net's driver takes the whole wire's slew (run r18: bank 3's
+# read_issued, 701 um from a branch buffer of the tree, 178.5 ps at tt against 150). Each such pin
+# gets a clock buffer beside it.
+proc buffer_far_clock_pins {reach_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set far {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x0 y0
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" ||
+          ![string match {*__*df*} $master]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+      if {$distance > $reach_um} {
+        lappend far [list $iterm $x $y $distance]
+      }
+    }
+  }
+  set count 0
+  foreach entry $far {
+    lassign $entry iterm x y distance
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set buffer [insert_buffer -buffer_cell $::env(ECO_CLOCK_PIN_BUFFER) -load_pins [sta::find_pin $pin] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_pin_buffer_$count -net_name clock_pin_net_$count]
+    [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
+    puts [format "eco: clock pin %s, %.0f um from its driver, behind clock_pin_buffer_%d" $pin $distance $count]
+    incr count
+  }
+  puts "eco: $count far register clock pins buffered"
+}
+
+# Clock nets whose loads see more than ECO_CLOCK_NET_SLEW at ss on the extracted parasitics are routed
+# again, on the clock layers above. Their pins are touched so that the incremental global router
+# takes them up.
+proc slow_clock_nets {limit} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst > $limit} {
+      lappend nets $net
+      puts [format "eco: clock net %s, %.3f ns of slew at its loads, routed again" [$net getName] $worst]
+    }
+  }
+  return $nets
+}
+
+# Signal nets whose loads see more than ECO_NET_SLEW at ss on the extracted parasitics get buffers
+# along the line from their driver to their loads' centre, one for each ECO_NET_SLEW of slew past
+# the first, so that each stretch carries a share of the wire. repair_design alone does not mend
+# them here: it judges the nets that it changes without wires (EST-0027), and in run r18 it
+# reported 182 nets repaired while sign-off still found 119 pins over the limit on 32 nets, routed
+# 1,400 to 3,000 um for 500 to 950 um of half-perimeter. Its estimates from the global routes
+# stopped repair_timing on a net whose rebuilt route reached 2 of its 5 pins (RSZ-0074).
+proc slow_signal_nets {limit} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set worst 0.0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        set slew [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+        set worst [expr {max($worst, $slew)}]
+      }
+    }
+    if {$worst > $limit && $driver ne "" &&
+        [[[$driver getInst] getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+      lappend nets [list [$net getName] $worst]
+    }
+  }
+  return $nets
+}
+
+proc split_slow_nets {nets} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach entry $nets {
+    lassign $entry name worst
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {[$iterm isOutputSignal]} {
+        set x0 $x
+        set y0 $y
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    set x1 [expr {$sum_x / [llength $loads]}]
+    set y1 [expr {$sum_y / [llength $loads]}]
+    set stretches [expr {int(ceil($worst / $::env(ECO_NET_SLEW)))}]
+    # From the loads back to the driver: each new buffer drives the one after it.
+    for {set k [expr {$stretches - 1}]} {$k >= 1} {incr k -1} {
+      set f [expr {double($k) / $stretches}]
+      set buffer [insert_buffer -buffer_cell $::env(ECO_NET_BUFFER) -load_pins $loads \
+        -location [list [expr {($x0 + $f * ($x1 - $x0)) / $dbu}] [expr {($y0 + $f * ($y1 - $y0)) / $dbu}]] \
+        -buffer_name slew_buffer_$count -net_name slew_net_$count]
+      set loads [get_pins -of_objects $buffer -filter "direction==input"]
+      incr count
+    }
+    puts [format "eco: net %s, %.3f ns of slew at its loads, %d buffers" $name $worst [expr {$stretches - 1}]]
+  }
+  puts "eco: [llength $nets] slow signal nets, $count buffers"
+}
+
 # REPAIR
+set slow_clocks [slow_clock_nets $::env(ECO_CLOCK_NET_SLEW)]
+set slow_nets [slow_signal_nets $::env(ECO_NET_SLEW)]
 remove_fillers
 global_route -start_incremental
+split_macro_ties
+buffer_far_clock_pins $::env(ECO_CLOCK_PIN_REACH)
+foreach net $slow_clocks {
+  set iterm [lindex [$net getITerms] end]
+  $iterm disconnect
+  $iterm connect $net
+}
+split_slow_nets $slow_nets
 repair_design -slew_margin 10 -cap_margin 10
 size_new_buffers repair_design
 # Setup is repaired with 0.08 ns in hand: in run r16 this stage's own timing (the SPEF from before the
@@ -139,6 +403,7 @@ repair_timing -setup -setup_margin 0.08 -repair_tns 100
 size_new_buffers repair_timing
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin 0.04
+
 set file [open $report a]
 puts $file "\nafter repair, before rerouting"
 close $file
@@ -190,7 +455,8 @@ foreach net [$block getNets] {
     continue
   }
   set name [$net getName]
-  set dirty [expr {![info exists pins_of($name)] || $pins_of($name) ne [net_pins $net]}]
+  set dirty [expr {![info exists pins_of($name)] || $pins_of($name) ne [net_pins $net] ||
+    $net in $slow_clocks}]
   if {!$dirty} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]

@@ -114,6 +114,17 @@ DROUTE_END_ITER = 8
 # The repair stage's reroute starts from a nearly clean database, and its passes take about a minute
 # each (run r12: 250 -> 228 violations in its last three of eight), so it runs longer.
 ECO_DROUTE_END_ITER = 20
+# Repair stage, judged on the extracted parasitics at ss (see flow/eco.tcl): signal nets whose loads
+# see more than ECO_NET_SLEW (ns; 80% of the SDC's 0.75) get ECO_NET_BUFFER cells along their line;
+# clock nets over ECO_CLOCK_NET_SLEW are routed again on ECO_CLOCK_LAYERS, as is every clock net
+# that the stage reroutes; a register clock pin more than ECO_CLOCK_PIN_REACH um from its net's
+# driver gets an ECO_CLOCK_PIN_BUFFER beside it.
+ECO_NET_SLEW = 0.6
+ECO_NET_BUFFER = sky130_fd_sc_hd__buf_8
+ECO_CLOCK_NET_SLEW = 0.5
+ECO_CLOCK_LAYERS = met3-met4
+ECO_CLOCK_PIN_REACH = 300
+ECO_CLOCK_PIN_BUFFER = sky130_fd_sc_hd__clkbuf_2
 
 # FILL
 FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \
@@ -245,6 +256,8 @@ $(FLOW_BUILD)/6_3_eco.odb: $(FLOW_BUILD)/6_2_route.odb FORCE
 	  SDC=$(SDC) RC_SLOW=$(RC_SLOW) RC_FAST=$(RC_FAST) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) FILL_CELLS="$(FILL_CELLS)" \
 	  DROUTE_END_ITER=$(ECO_DROUTE_END_ITER) ANTENNA_MARGIN=$(ANTENNA_MARGIN) THREADS=$(THREADS) REPORT_DIR=$(REPORTS) \
+	  ECO_NET_SLEW=$(ECO_NET_SLEW) ECO_NET_BUFFER=$(ECO_NET_BUFFER) ECO_CLOCK_NET_SLEW=$(ECO_CLOCK_NET_SLEW) \
+	  ECO_CLOCK_LAYERS=$(ECO_CLOCK_LAYERS) ECO_CLOCK_PIN_REACH=$(ECO_CLOCK_PIN_REACH) ECO_CLOCK_PIN_BUFFER=$(ECO_CLOCK_PIN_BUFFER) \
 	  SPEF_SLOW=$(FLOW_BUILD)/6_3_slow.spef SPEF_FAST=$(FLOW_BUILD)/6_3_fast.spef \
 	  sh -c 'INPUT=$< CORNER=slow RCX_RULES=$(RCX_SLOW) SPEF=$(FLOW_BUILD)/6_3_slow.spef $(RUN) $(LOGS)/6_3_extract_slow.log $(OPENROAD) flow/extract.tcl && \
 	    INPUT=$< CORNER=fast RCX_RULES=$(RCX_FAST) SPEF=$(FLOW_BUILD)/6_3_fast.spef $(RUN) $(LOGS)/6_3_extract_fast.log $(OPENROAD) flow/extract.tcl && \
