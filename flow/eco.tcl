@@ -386,7 +386,9 @@ set slow_clocks [slow_clock_nets $::env(ECO_CLOCK_NET_SLEW)]
 set slow_nets [slow_signal_nets $::env(ECO_NET_SLEW)]
 remove_fillers
 global_route -start_incremental
-split_macro_ties
+if {$::env(ECO_SPLIT_TIES)} {
+  split_macro_ties
+}
 buffer_far_clock_pins $::env(ECO_CLOCK_PIN_REACH)
 foreach net $slow_clocks {
   set iterm [lindex [$net getITerms] end]
