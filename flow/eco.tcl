@@ -395,7 +395,9 @@ foreach net $slow_clocks {
   $iterm disconnect
   $iterm connect $net
 }
-split_slow_nets $slow_nets
+if {$::env(ECO_SLOW_NETS)} {
+  split_slow_nets $slow_nets
+}
 repair_design -slew_margin 10 -cap_margin 10
 size_new_buffers repair_design
 # Setup is repaired with 0.08 ns in hand: in run r16 this stage's own timing (the SPEF from before the

@@ -119,14 +119,19 @@ ECO_DROUTE_END_ITER = 20
 # clock nets over ECO_CLOCK_NET_SLEW are routed again on ECO_CLOCK_LAYERS, as is every clock net
 # that the stage reroutes; a register clock pin more than ECO_CLOCK_PIN_REACH um from its net's
 # driver gets an ECO_CLOCK_PIN_BUFFER beside it. ECO_SPLIT_TIES = 1 gives each macro pin of a shared
-# tie buffer a tie cell of its own. With ties split and clock nets on met3-met4 (run r19, first
-# attempt), the reroute stalled at 1,400 violations after seven passes (11,492 at the first); with
-# clock nets on met1-met4 its first pass was the same (11,405), so both are off until judged apart.
+# tie buffer a tie cell of its own, and ECO_SLOW_NETS = 1 turns the slow-net buffers on.
+# Run r19: with slow-net buffers (508 in 488 nets), the reroute stalled twice, with ties split and
+# clock nets on met3-met4 (11,492 violations at the first pass, 1,400 at the seventh) and with
+# neither (11,195, 3,510, 2,793, 1,771 at the first four passes; run r18: 4,144 to none in 15).
+# Of those buffers, 92 had their place on the line inside a macro and were legalised up to 258 um
+# away, 10 of them into the soft blockages of the macro channels. Slow-net buffers are off until
+# they are placed off the macros and channels; ties split are on, clock nets stay on met1-met4.
 ECO_NET_SLEW = 0.6
 ECO_NET_BUFFER = sky130_fd_sc_hd__buf_8
 ECO_CLOCK_NET_SLEW = 0.5
 ECO_CLOCK_LAYERS = met1-met4
-ECO_SPLIT_TIES = 0
+ECO_SPLIT_TIES = 1
+ECO_SLOW_NETS = 0
 ECO_CLOCK_PIN_REACH = 300
 ECO_CLOCK_PIN_BUFFER = sky130_fd_sc_hd__clkbuf_2
 
@@ -261,7 +266,7 @@ $(FLOW_BUILD)/6_3_eco.odb: $(FLOW_BUILD)/6_2_route.odb FORCE
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) FILL_CELLS="$(FILL_CELLS)" \
 	  DROUTE_END_ITER=$(ECO_DROUTE_END_ITER) ANTENNA_MARGIN=$(ANTENNA_MARGIN) THREADS=$(THREADS) REPORT_DIR=$(REPORTS) \
 	  ECO_NET_SLEW=$(ECO_NET_SLEW) ECO_NET_BUFFER=$(ECO_NET_BUFFER) ECO_CLOCK_NET_SLEW=$(ECO_CLOCK_NET_SLEW) \
-	  ECO_CLOCK_LAYERS=$(ECO_CLOCK_LAYERS) ECO_CLOCK_PIN_REACH=$(ECO_CLOCK_PIN_REACH) ECO_CLOCK_PIN_BUFFER=$(ECO_CLOCK_PIN_BUFFER) ECO_SPLIT_TIES=$(ECO_SPLIT_TIES) \
+	  ECO_CLOCK_LAYERS=$(ECO_CLOCK_LAYERS) ECO_CLOCK_PIN_REACH=$(ECO_CLOCK_PIN_REACH) ECO_CLOCK_PIN_BUFFER=$(ECO_CLOCK_PIN_BUFFER) ECO_SPLIT_TIES=$(ECO_SPLIT_TIES) ECO_SLOW_NETS=$(ECO_SLOW_NETS) \
 	  SPEF_SLOW=$(FLOW_BUILD)/6_3_slow.spef SPEF_FAST=$(FLOW_BUILD)/6_3_fast.spef \
 	  sh -c 'INPUT=$< CORNER=slow RCX_RULES=$(RCX_SLOW) SPEF=$(FLOW_BUILD)/6_3_slow.spef $(RUN) $(LOGS)/6_3_extract_slow.log $(OPENROAD) flow/extract.tcl && \
 	    INPUT=$< CORNER=fast RCX_RULES=$(RCX_FAST) SPEF=$(FLOW_BUILD)/6_3_fast.spef $(RUN) $(LOGS)/6_3_extract_fast.log $(OPENROAD) flow/extract.tcl && \
