@@ -124,13 +124,19 @@ ECO_DROUTE_END_ITER = 20
 # clock nets on met3-met4 (11,492 violations at the first pass, 1,400 at the seventh) and with
 # neither (11,195, 3,510, 2,793, 1,771 at the first four passes; run r18: 4,144 to none in 15).
 # Of those buffers, 92 had their place on the line inside a macro and were legalised up to 258 um
-# away, 10 of them into the soft blockages of the macro channels. Slow-net buffers are off until
-# they are placed off the macros and channels; ties split are on, clock nets stay on met1-met4.
+# away, 10 of them into the soft blockages of the macro channels; a diagnostic reroute of three
+# passes with them ended at 2,004 violations, 1,943 of them in one 200 um square (x 2,200 to
+# 2,400 um, y 400 to 600 um, the trajectory fit's multipliers, where r18's short slow nets were
+# routed three to five times their half-perimeter). Slow-net buffers are off until that square
+# has room. With ties split and no slow-net buffers (fourth attempt), the reroute went from 3,138
+# violations to none in seven passes, and the antenna repair after it crashed (signal 11 in
+# RepairAntennas::setDiodeLoc, reading an instance's box), after the split had deleted cells in the
+# session. Ties split are off until that is understood; clock nets stay on met1-met4.
 ECO_NET_SLEW = 0.6
 ECO_NET_BUFFER = sky130_fd_sc_hd__buf_8
 ECO_CLOCK_NET_SLEW = 0.5
 ECO_CLOCK_LAYERS = met1-met4
-ECO_SPLIT_TIES = 1
+ECO_SPLIT_TIES = 0
 ECO_SLOW_NETS = 0
 ECO_CLOCK_PIN_REACH = 300
 ECO_CLOCK_PIN_BUFFER = sky130_fd_sc_hd__clkbuf_2
