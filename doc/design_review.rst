@@ -113,7 +113,12 @@ those of the 12 runs at the commit named in the README.
        pin that faces a core edge has a buffer of its own; bank 3's still
        had 30 router violations against its macro. From run r16 the south
        band starts 70 um east of the core edge (floorplan check: passes),
-       and the first detailed route has no violation beside TS3
+       and the first detailed route has no violation beside TS3. Four of
+       run r18's five antenna nets are these shared tie nets. Run r19 tried
+       a tie cell beside each shared pin in the repair stage (71 cells for
+       8 buffers, set round the macro's corner where the pin faces the core
+       edge): the reroute went to no violation, and the antenna repair
+       after it crashed; the edit is off, and the shared ties stand
    * - R8
      - high
      - The rotation of the new observation in one cycle: a complex multiply

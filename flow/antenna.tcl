@@ -45,10 +45,13 @@ proc repair_antenna_nets {margin first_report drc_report end_iter} {
     }
   }
   puts "antenna repair: $violations nets over the rule, $repaired nets rerouted"
-  # Without a report file of its own, the call wrote its congestion report into the project's root
-  # under the name -output_guide_coverage (run r18).
-  global_route -end_incremental \
-    -congestion_report_file [file rootname $drc_report]_congestion.rpt
+  # The call writes a congestion report named "-output_guide_coverage" into the working folder,
+  # with or without -congestion_report_file (runs r18 and r19), so it runs from the folder of the
+  # stage's reports.
+  set here [pwd]
+  cd [file dirname $drc_report]
+  global_route -end_incremental
+  cd $here
   filler_placement $::env(FILL_CELLS)
   check_placement -verbose
   detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1

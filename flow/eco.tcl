@@ -478,7 +478,12 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: [llength $changed] cells new or resized, $rerouted nets rerouted"
-global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/eco_congestion.rpt
+# Its congestion report lands in the working folder under the name "-output_guide_coverage"
+# (flow/antenna.tcl), so it runs from the reports folder.
+set here [pwd]
+cd $::env(REPORT_DIR)
+global_route -end_incremental
+cd $here
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 # The router can stop on a pin that has lost its access points (DRT-1231), on a net that was not

@@ -200,3 +200,18 @@ and the run left a congestion report named ``-output_guide_coverage`` in the pro
 The call now writes its report beside the router's report of the stage
 (``route_drc_congestion.rpt``, ``eco_antenna_drc_congestion.rpt``); no run has used that change
 yet.
+
+A whole sign-off run
+--------------------
+
+``signoff run signoff/hagen_che.toml -D final=build/r18/6_final --out build/signoff/r18_whole``
+ran every check at once on the final database, from 18:05 to 19:14
+(4,105 s; drc 4,088 s and lvs 2,099 s of it, run beside the other checks). Its verdict was
+SIGNOFF FAIL: 26 checks passed; antenna, clocks and electrical were open with the figures of
+the by-group run above; frozen, rebuilt, levels and faults were not applicable; and record
+failed, since ``runs/signoff.csv`` still held figures of an older run (hold -0.517 ns, cell area
+1,051,310 um2, 1,944 excepted endpoints, 166.68 mW) and had no ``synth_cells``. The run's own
+figures: cell area 1,006,419 um2, utilisation 69.7% of the core by sign-off's measure (macros
+counted), 109,212 placed cells, wire 4,566,776 um, 789,102 vias, setup +0.083 ns and hold
++0.041 ns, clock skew 0.834 ns, power 157.4 mW. It was not recorded (no ``--record``), since the
+next run's repair stage was already changing the database.

@@ -29,9 +29,20 @@ every figure the two share came out the same (`runs/r18_frozen_outline_repeat.rs
 database was signed off by group, each group into its own folder (`signoff run
 signoff/hagen_che.toml --only GROUP --out build/signoff/r18_GROUP`), with the configuration of
 commit `da6c2d8` (ir again with the feed points of `2f6e2c9`); lock, design, bench, coverage
-and mutants ran as one group on the same RTL at `da6c2d8`. It is not a full run of `make
-signoff`. The figures below come from
-run r18 unless the row names another; runs are listed in `runs/runs.csv`.
+and mutants ran as one group on the same RTL at `da6c2d8`. A whole sign-off run of the same
+database (`signoff run signoff/hagen_che.toml -D final=build/r18/6_final`, 68 minutes, not
+through `make signoff` and not recorded) gave the same figures and the verdict SIGNOFF FAIL, on
+the record check alone: `runs/signoff.csv` still holds an older run's figures. The figures below
+come from run r18 unless the row names another; runs are listed in `runs/runs.csv`.
+
+Run r19 (`runs/r19_repair_stage_edits.rst`) tried repair-stage edits on r18's routed database
+for the open slew, clock pin and antenna items. Buffers along slow nets stalled the reroute
+(1,943 of a diagnostic's 2,004 violations in the trajectory fit's multiplier square), and
+splitting the macro ties into one tie cell a pin ended in a crash of the antenna repair; both
+are off in the flow. With neither, the fifth attempt reached a final database (flow `5d79b8c`):
+its sign-off by group passes the clock slew (worst 134.1 ps, with a clock buffer beside bank 3's
+`read_issued`), keeps r18's slew, capacitance and antenna misses (119 pins, 1 pin, 6 nets), and
+misses hold on one endpoint (-0.048 ns at ff), so r18 stays the reference.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -108,25 +119,41 @@ Open:
   uses wire load models (EST-0027). A probe on the final database with sign-off's ss extraction
   showed the same: repair_design found 55 slew misses and reported all 55 nets repaired (4
   buffers, 5 resizes), while the extracted timing still had 109 of its 111 violating pins, and
-  net25642 (0.498 pF of routed wire, loads up to 870 um from the driver) kept 1.496 ns. The repair
-  stage needs parasitics that repair_design uses, or a length limit (r16: 310 and 36 pins).
+  net25642 (0.498 pF of routed wire, loads up to 870 um from the driver) kept 1.496 ns (r16:
+  310 and 36 pins). Of the 32 nets behind the 119 pins, 27 span 500 to 955 um and were routed
+  1,400 to 3,000 um, much of it on met1 and met2; 5 span 111 to 176 um in the trajectory fit's
+  multiplier square (x 2,200 to 2,400 um, y 400 to 600 um) and were routed three to five times
+  that. In run r19, buffers along every net over 0.6 ns (508 in 488 nets) stalled the repair
+  stage's reroute at about 1,400 violations, nearly all in that square, so the square needs room
+  before such buffers can go in. repair_design on estimates from the global routes stopped on
+  RSZ-0074 in a probe.
 - Clocks: one register clock pin, bank 3's `read_issued`, at 178.5 ps of slew at tt against
-  150 ps.
+  150 ps, 701 um from its branch buffer. The repair stage now puts a clock buffer beside any
+  register clock pin more than 300 um from its driver (3 pins in r19), and r19's final database
+  passes the clocks check (134.1 ps). It misses hold instead on one endpoint,
+  `u_freq_interp.port1_address[2]`'s scan data pin (-0.048 ns at ff, -0.036 ns at tt): the
+  stage repairs hold before its clock edits are routed, and no hold repair follows the reroute.
 - Antenna: 5 nets on the final database (r16: 60), 4 of them the shared port-1 address tie
   nets of banks 1, 3 and 6 and the Doppler memory on met3 and met4, where the router's repair
-  adds no diode to a net that has one (GRT-0243). The repair stage's antenna line prints "0
-  nets rerouted" although it put in 85 diodes and the router ran again; the count is wrong.
+  adds no diode to a net that has one (GRT-0243). In run r19, a tie cell beside each such pin
+  (71 of them for 8 shared buffers) routed without trouble, but the antenna repair after the
+  reroute then crashed (signal 11 in RepairAntennas::setDiodeLoc) in the session that had
+  deleted the shared buffers and their diodes; the edit is off (`ECO_SPLIT_TIES = 0`). The
+  repair stage's antenna line prints "0 nets rerouted" although it put in 85 diodes and the
+  router ran again; the count is wrong.
 - Routing margins: global route leaves 331 overflowing gcells in the west margin beside the
   Doppler memory's port-1 pins and the north margin beside TS0 to TS2's; the first detailed
   route has 215 violations, about 130 of them there and 74 in the read-select square above bank
   6; the route stage's second route leaves 19 and the repair stage's reroutes none.
-- `make signoff` has not run from a clean checkout, so no whole sign-off run (and no record
-  check) exists; r18 was signed off by group. Later targets must be run with the thread count
-  of the run (`make THREADS=12 views`): the stamps hash the command lines, and another count
-  rebuilds from placement.
+- `make signoff` has not run from a clean checkout. The flow takes about 3 h 30 min at 12
+  threads and a whole sign-off run 68 minutes, so it needs a session of its own. A whole run of
+  r18's final database exists (above); it fails the record check, since `runs/signoff.csv` is
+  an older run's and is to be renewed with `SIGNOFF_ARGS=--record` from the clean run. Later
+  targets must be run with the thread count of the run (`make THREADS=12 views`): the stamps
+  hash the command lines, and another count rebuilds from placement.
 - The rtl comparison of the 152 interpolation registers listed under `[[retimed]]` rests on 64
   random runs of 20,000 cycles, not on a proof.
-- CI takes about 27 minutes (dry runs of d8ad210 and 82847ae at 3 threads), against an aim of 20.
+- CI takes about 27 minutes (dry runs of d8ad210 and 82847ae at 3 threads; 37 minutes for 5d79b8c on a loaded machine), against an aim of 20.
 - Mutants that survived the bench in r14's mutation run (the check passes at its bar): of six,
   only one was a gap in the bench, the continual-pilot list still active after the Doppler trigger
   (che_doppler.sv line 165). The `table` run now ends on a short table whose last entry is
