@@ -158,8 +158,9 @@ build/signoff/r19_GROUP``), from 22:48:
 
 rtl, equiv, structure, crossings, size, gatesim (24 of 24), placement, macros, grid, routing,
 power, corners, parasitics, sdc, constrained and exceptions pass. goals errored in the gatesim
-group, since the bench that gives its figures was not in that run. LVS and DRC were started and
-had not ended when this record was written.
+group, since the bench that gives its figures was not in that run. LVS passes (1,937 s). DRC
+was started with the other groups and was still running after 50 minutes, when this record was
+committed; it has no result (r18's took 63 minutes).
 
 The buffer beside bank 3's ``read_issued`` mended the clock pin. The hold miss is new: the
 repair stage fixes hold on the SPEF extracted before its edits, and the three clock nets that it

@@ -42,7 +42,8 @@ splitting the macro ties into one tie cell a pin ended in a crash of the antenna
 are off in the flow. With neither, the fifth attempt reached a final database (flow `5d79b8c`):
 its sign-off by group passes the clock slew (worst 134.1 ps, with a clock buffer beside bank 3's
 `read_issued`), keeps r18's slew, capacitance and antenna misses (119 pins, 1 pin, 6 nets), and
-misses hold on one endpoint (-0.048 ns at ff), so r18 stays the reference.
+misses hold on one endpoint (-0.048 ns at ff), so r18 stays the reference. Its LVS passes; its
+DRC did not finish in the session.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -153,7 +154,7 @@ Open:
   hash the command lines, and another count rebuilds from placement.
 - The rtl comparison of the 152 interpolation registers listed under `[[retimed]]` rests on 64
   random runs of 20,000 cycles, not on a proof.
-- CI takes about 27 minutes (dry runs of d8ad210 and 82847ae at 3 threads; 37 minutes for 5d79b8c on a loaded machine), against an aim of 20.
+- CI takes about 27 minutes (dry runs of d8ad210 and 82847ae at 3 threads; 37 minutes for 5d79b8c on a loaded machine, 31 for 7661135), against an aim of 20.
 - Mutants that survived the bench in r14's mutation run (the check passes at its bar): of six,
   only one was a gap in the bench, the continual-pilot list still active after the Doppler trigger
   (che_doppler.sv line 165). The `table` run now ends on a short table whose last entry is
