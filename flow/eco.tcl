@@ -17,9 +17,11 @@ source $::env(RC_FAST)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports {scan_en scan_mode}]
-# Clock nets that this stage routes again go on met3 and met4, whose resistance per um is a seventh
-# of met1's and met2's (rc_slow.tcl): in run r18 a leaf-level net of 955 um half-perimeter, routed
-# 626 um on met1 and met2 of its 1,886, gave 0.86 ns at ss against the limit of 0.75.
+# Clock nets that this stage routes again go on ECO_CLOCK_LAYERS. met3 and met4 have a seventh of
+# met1's and met2's resistance per um (rc_slow.tcl): in run r18 a leaf-level net of 955 um
+# half-perimeter, routed 626 um on met1 and met2 of its 1,886, gave 0.86 ns at ss against the limit
+# of 0.75. Run r19's attempts with them on met3-met4 also had the slow-net buffers and stalled, so
+# they stay on met1-met4 (flow/flow.mk).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(ECO_CLOCK_LAYERS)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -237,6 +239,24 @@ proc split_macro_ties {} {
 # A register clock pin far from its net's driver takes the whole wire's slew (run r18: bank 3's
 # read_issued, 701 um from a branch buffer of the tree, 178.5 ps at tt against 150). Each such pin
 # gets a clock buffer beside it.
+# A net whose pins change loses its extracted parasitics in the timer, so the repair below sees the
+# registers on such a clock net clocked as if by an ideal wire, earlier than they will be once routed.
+# In run r19 the hold repair so missed a path into a register behind a clock net that had been
+# touched (-0.048 ns at ff at sign-off, +0.264 ns in r18 with a hold buffer that r19's repair no
+# longer kept). Each register clock pin on a touched clock net therefore gets the hold uncertainty
+# ECO_TOUCHED_CLOCK_HOLD (ns) in this session, in place of the SDC's, so that the hold repair keeps
+# that much more in hand on the paths that it captures.
+proc hold_margin_behind {net} {
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" &&
+        [string match {*__*df*} $master]} {
+      set_clock_uncertainty -hold $::env(ECO_TOUCHED_CLOCK_HOLD) \
+        [sta::find_pin "[[$iterm getInst] getName]/CLK"]
+    }
+  }
+}
+
 proc buffer_far_clock_pins {reach_um} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -275,16 +295,20 @@ proc buffer_far_clock_pins {reach_um} {
     set buffer [insert_buffer -buffer_cell $::env(ECO_CLOCK_PIN_BUFFER) -load_pins [sta::find_pin $pin] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
       -buffer_name clock_pin_buffer_$count -net_name clock_pin_net_$count]
-    [[[$block findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
+    set pin_net [[[$block findInst [get_full_name $buffer]] findITerm X] getNet]
+    $pin_net setSigType CLOCK
+    hold_margin_behind $pin_net
+    hold_margin_behind [[[$block findInst [get_full_name $buffer]] findITerm A] getNet]
     puts [format "eco: clock pin %s, %.0f um from its driver, behind clock_pin_buffer_%d" $pin $distance $count]
     incr count
   }
   puts "eco: $count far register clock pins buffered"
 }
 
-# Clock nets whose loads see more than ECO_CLOCK_NET_SLEW at ss on the extracted parasitics are routed
-# again, on the clock layers above. Their pins are touched so that the incremental global router
-# takes them up.
+# Clock nets whose loads see more than ECO_CLOCK_NET_SLEW at ss on the extracted parasitics are listed
+# and, with ECO_SLOW_CLOCKS = 1, routed again on the clock layers above. Their pins are touched so that
+# the incremental global router takes them up. In run r19 that changed nothing: the worst,
+# clknet_5_21__leaf_core_clk_root_regs, gave 0.858 ns at sign-off against r18's 0.859.
 proc slow_clock_nets {limit} {
   set block [ord::get_db_block]
   set nets {}
@@ -390,10 +414,13 @@ if {$::env(ECO_SPLIT_TIES)} {
   split_macro_ties
 }
 buffer_far_clock_pins $::env(ECO_CLOCK_PIN_REACH)
-foreach net $slow_clocks {
-  set iterm [lindex [$net getITerms] end]
-  $iterm disconnect
-  $iterm connect $net
+if {$::env(ECO_SLOW_CLOCKS)} {
+  foreach net $slow_clocks {
+    set iterm [lindex [$net getITerms] end]
+    $iterm disconnect
+    $iterm connect $net
+    hold_margin_behind $net
+  }
 }
 if {$::env(ECO_SLOW_NETS)} {
   split_slow_nets $slow_nets

@@ -120,6 +120,12 @@ ECO_DROUTE_END_ITER = 20
 # that the stage reroutes; a register clock pin more than ECO_CLOCK_PIN_REACH um from its net's
 # driver gets an ECO_CLOCK_PIN_BUFFER beside it. ECO_SPLIT_TIES = 1 gives each macro pin of a shared
 # tie buffer a tie cell of its own, and ECO_SLOW_NETS = 1 turns the slow-net buffers on.
+# ECO_SLOW_CLOCKS = 1 routes the slow clock nets again; it is off, since in run r19 the worst of them
+# kept its slew (0.858 ns against 0.859) and the reroute, after the net had lost its parasitics in
+# the repair's timer, left a hold miss behind it (-0.048 ns at ff). Register clock pins on a clock
+# net that the stage touches get a hold uncertainty of ECO_TOUCHED_CLOCK_HOLD ns in the stage's
+# session: the SDC's 0.05 and 0.1 for the wire that the timer no longer sees (r19's miss was 0.088
+# ns below the repair's margin).
 # Run r19: with slow-net buffers (508 in 488 nets), the reroute stalled twice, with ties split and
 # clock nets on met3-met4 (11,492 violations at the first pass, 1,400 at the seventh) and with
 # neither (11,195, 3,510, 2,793, 1,771 at the first four passes; run r18: 4,144 to none in 15).
@@ -140,6 +146,8 @@ ECO_SPLIT_TIES = 0
 ECO_SLOW_NETS = 0
 ECO_CLOCK_PIN_REACH = 300
 ECO_CLOCK_PIN_BUFFER = sky130_fd_sc_hd__clkbuf_2
+ECO_SLOW_CLOCKS = 0
+ECO_TOUCHED_CLOCK_HOLD = 0.15
 
 # FILL
 FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \
@@ -273,6 +281,7 @@ $(FLOW_BUILD)/6_3_eco.odb: $(FLOW_BUILD)/6_2_route.odb FORCE
 	  DROUTE_END_ITER=$(ECO_DROUTE_END_ITER) ANTENNA_MARGIN=$(ANTENNA_MARGIN) THREADS=$(THREADS) REPORT_DIR=$(REPORTS) \
 	  ECO_NET_SLEW=$(ECO_NET_SLEW) ECO_NET_BUFFER=$(ECO_NET_BUFFER) ECO_CLOCK_NET_SLEW=$(ECO_CLOCK_NET_SLEW) \
 	  ECO_CLOCK_LAYERS=$(ECO_CLOCK_LAYERS) ECO_CLOCK_PIN_REACH=$(ECO_CLOCK_PIN_REACH) ECO_CLOCK_PIN_BUFFER=$(ECO_CLOCK_PIN_BUFFER) ECO_SPLIT_TIES=$(ECO_SPLIT_TIES) ECO_SLOW_NETS=$(ECO_SLOW_NETS) \
+	  ECO_SLOW_CLOCKS=$(ECO_SLOW_CLOCKS) ECO_TOUCHED_CLOCK_HOLD=$(ECO_TOUCHED_CLOCK_HOLD) \
 	  SPEF_SLOW=$(FLOW_BUILD)/6_3_slow.spef SPEF_FAST=$(FLOW_BUILD)/6_3_fast.spef \
 	  sh -c 'INPUT=$< CORNER=slow RCX_RULES=$(RCX_SLOW) SPEF=$(FLOW_BUILD)/6_3_slow.spef $(RUN) $(LOGS)/6_3_extract_slow.log $(OPENROAD) flow/extract.tcl && \
 	    INPUT=$< CORNER=fast RCX_RULES=$(RCX_FAST) SPEF=$(FLOW_BUILD)/6_3_fast.spef $(RUN) $(LOGS)/6_3_extract_fast.log $(OPENROAD) flow/extract.tcl && \
