@@ -326,7 +326,7 @@ proc slow_clock_nets {limit} {
     }
     if {$worst > $limit} {
       lappend nets $net
-      puts [format "eco: clock net %s, %.3f ns of slew at its loads, routed again" [$net getName] $worst]
+      puts [format "eco: clock net %s, %.3f ns of slew at its loads" [$net getName] $worst]
     }
   }
   return $nets
