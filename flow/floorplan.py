@@ -263,18 +263,26 @@ for row in (north, south):
 # SHORT ROWS
 # Taps alternate between neighbouring rows, so a short row segment between halos can be left with one
 # well that no tap reaches within 15 um. Such segments are tapped every 14 um along their own length.
+# The taps are looked up by their row's height: a tap made here lies inside its own segment, and
+# segments at one height don't overlap, so no later segment finds it.
 tap_master = tech.getDB().findMaster(env["TAP_CELL"])
 tap_pitch = dbu(14.0)
 short_row = dbu(200.0)
-taps = [inst for inst in block.getInsts() if inst.getMaster() == tap_master]
+taps = {}
+for inst in block.getInsts():
+    if inst.getMaster() == tap_master:
+        taps.setdefault(inst.getBBox().yMin(), []).append(inst)
 for db_row in block.getRows():
     box = db_row.getBBox()
     if box.xMax() - box.xMin() >= short_row:
         continue
-    for inst in taps:
+    kept = []
+    for inst in taps.get(box.yMin(), []):
         tap = inst.getBBox()
-        if tap.yMin() == box.yMin() and box.xMin() <= tap.xMin() < box.xMax():
+        if box.xMin() <= tap.xMin() < box.xMax():
             odb.dbInst_destroy(inst)
+        else:
+            kept.append(inst)
     site = dbu(site_width)
     x = box.xMin()
     index = 0
@@ -283,9 +291,10 @@ for db_row in block.getRows():
         inst.setOrient(db_row.getOrient())
         inst.setLocation(x, box.yMin())
         inst.setPlacementStatus("FIRM")
+        kept.append(inst)
         index += 1
         x += (tap_pitch // site) * site
-    taps = [inst for inst in block.getInsts() if inst.getMaster() == tap_master]
+    taps[box.yMin()] = kept
 
 design.writeDb(env["OUTPUT"])
 print(f"die {die_width:.2f} x {die_height:.2f} um, core {core_width:.2f} x {core_height:.2f} um")
