@@ -94,7 +94,8 @@ those of the 12 runs at the commit named in the README.
        violations lie there. Run r18 leaves 331 there and about 130 of its
        first route's 215 violations; its repair stage's reroutes end with
        none, and sign-off's routing, lvs and drc checks pass on its final
-       database. The margins still overflow in global routing
+       database, as on run r20's, which repeats it to the route stage.
+       The margins still overflow in global routing
    * - R7
      - high
      - South band in plain R90: TS3 and TS5 put their address corner on the
@@ -118,7 +119,9 @@ those of the 12 runs at the commit named in the README.
        a tie cell beside each shared pin in the repair stage (71 cells for
        8 buffers, set round the macro's corner where the pin faces the core
        edge): the reroute went to no violation, and the antenna repair
-       after it crashed; the edit is off, and the shared ties stand
+       after it crashed; the edit is off, and the shared ties stand. Run
+       r20 (make signoff from a clean checkout) has the same five antenna
+       nets; sign-off's routing, lvs and structure checks pass on it
    * - R8
      - high
      - The rotation of the new observation in one cycle: a complex multiply

@@ -177,3 +177,14 @@ router's report with ``-congestion_report_file``. Run r19 used that change, and 
 antenna repair), while no report under the given name was written. It was deleted and not
 committed. Both ``-end_incremental`` calls (``flow/antenna.tcl``, ``flow/eco.tcl``) now run from
 the stage's reports folder, without the option; no run has used that change yet.
+
+Later finding
+-------------
+
+A probe on r19's and r18's sign-off parasitics (shift mode, ff) traced the hold miss: r18 had a
+hold buffer on the path into ``port1_address[2]``'s scan data pin (+0.264 ns), r19 had none.
+The register's capture clock runs through ``clknet_5_21__leaf_core_clk_root_regs``, the slow
+clock net that r19 touched to route it again. A net whose pins change loses its extracted
+parasitics in the stage's timer, so the hold repair would have seen that register clocked by an
+ideal wire; this is read from how the timer treats such nets and was not traced inside the tool.
+Without that reroute, run r20's hold repair put a buffer on the path again (r20's record).

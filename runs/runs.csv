@@ -17,3 +17,4 @@ r16_west_gap (repair stage),cccfddb (flow 0160ed0 to 5d4fe35),repair stage on th
 r17_frozen_outline,cccfddb (flow 0e87a53 to 6b9b06e),global route (detailed route ended by a machine replacement),-1.461 (global route),-60.6 (global route),0.027 (global route),331,not finished,
 r18_frozen_outline_repeat,cccfddb (flow 0e87a53 to 6b9b06e),repair stage on the routed database (15 and 4 passes of the router) and sign-off by group of the final database,0.083 (sign-off),0.000 (sign-off),0.041 (sign-off),331,0,3424356
 r19_repair_stage_edits,cccfddb (flow 5d79b8c),repair stage on the routed database of r18 (five attempts; the fifth to the final database) and sign-off by group of the final database,0.082 (sign-off),0.000 (sign-off),-0.048 (sign-off),331,0,3424527
+r20_clean_make_signoff,cccfddb (flow 42155c9),make signoff from a clean checkout: flow to GDS and the whole sign-off run (recorded),0.081 (sign-off),0.000 (sign-off),0.042 (sign-off),331,0,3424396
