@@ -801,7 +801,7 @@ that: a core of 3,145.48 x 1,561.28 um in a die of 3,166.08 x 1,583.04 um
 the planned 36,000, so the planned channel of 210 um would have left about
 0.86 mm2, less than the placed cell area.
 
-The RTL is frozen at commit cccfddb, the RTL of runs r14 to r18: none of
+The RTL is frozen at commit cccfddb, the RTL of runs r14 to r20: none of
 their reports, reviews or tests called for a change to it, and what their
 sign-off left open is in the layout. The outline above is frozen with it, and
 scripts/check_floorplan.py fails on any other die or channel. A later RTL

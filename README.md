@@ -28,7 +28,8 @@ flow from synthesis to the final database and its GDS in 2 h 30 min, the hand-of
 test cases, the scan shift, ECO 2 bit and four-state checks, and the whole sign-off run, 3 h 40
 min in all. Its verdict was SIGNOFF FAIL: 25 checks passed; antenna and electrical are open
 (below); slack, clocks and record failed only because their pending rows no longer matched a
-miss (hold and clock slew now pass, and the record was being written), and those rows were
+miss (hold and clock slew now pass, and the record's row named the stale file that this run
+renewed), and those rows were
 removed at `1cad63d`. `runs/signoff.csv` holds r20's figures. The run repeats run r18 to the end
 of the route stage, figure for figure; its repair stage (commit `42155c9`) keeps r19's clock
 buffer beside far register clock pins, no longer reroutes slow clock nets, and repairs hold with
