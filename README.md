@@ -105,6 +105,9 @@ Closed:
   passes, and the kit's DRC deck finds nothing (r20 and r18; r16's router's database had 38
   markers)
 - static IR drop: 0.34% at the workload's 157.4 mW, fed at the top's met5 straps (r20)
+- CI time: 19 min 42 s in a dry run of 09ce48e at 3 threads (23 minutes for c83c2ac beside a
+  12-thread flow run), against an aim of 20; the floorplan stage's short-row taps had taken 8
+  of the earlier 27 to 37 minutes
 - RTL freeze and the outline: frozen, and `scripts/check_floorplan.py` fails on any other die or
   channel
 - scan shift check through every chain, ECO 2 bit check, feed points of the top's straps, and
@@ -150,8 +153,6 @@ Open:
   stamps hash the command lines, and another count rebuilds from placement.
 - The rtl comparison of the 152 interpolation registers listed under `[[retimed]]` rests on 64
   random runs of 20,000 cycles, not on a proof.
-- CI takes about 23 minutes (a dry run of c83c2ac at 3 threads, beside a 12-thread flow run),
-  against an aim of 20; the floorplan stage's short-row taps took 8 of the earlier 27 to 37.
 - Mutants that survived the bench in r14's mutation run (the check passes at its bar): of six,
   only one was a gap in the bench, the continual-pilot list still active after the Doppler trigger
   (che_doppler.sv line 165). The `table` run now ends on a short table whose last entry is
