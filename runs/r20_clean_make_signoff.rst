@@ -223,6 +223,22 @@ stage rebuilt), from 04:15 to 04:25::
 ``runs/signoff.csv`` came out unchanged. A whole run after the removal would end with antenna
 and electrical open and nothing else failing, by these two runs; it has not been run.
 
+A probe: split ties with the antenna repair in a session of its own
+--------------------------------------------------------------------
+
+Run r19's per-pin tie cells ended in a crash of the antenna repair, in the session that had
+deleted the shared tie buffers and their diodes. To see whether that session's deletions were
+the cause, r20's routed database went through the repair stage with ``ECO_SPLIT_TIES = 1``
+(a copy of ``flow/eco.tcl`` that writes the database after its reroute and stops before the
+antenna repair; 12 threads, r20's extracted parasitics, 19 minutes): 8 tie buffers were replaced
+by 71 tie cells, 301 cells were new or resized, 281 nets were rerouted, and the router went from
+4,220 violations to none in 7 passes. check_antennas then found 54 nets (56 pins) over the
+rule. A second session read that database and ran ``flow/antenna.tcl``'s repair as the stages
+do: the router's repair counted 60 antenna violations and crashed 44 s in with signal 11 in
+``RepairAntennas::setDiodeLoc`` (``odb::dbInst::getBBox``), as in r19. The crash therefore does not
+come from deletions in the same session; which net or instance it meets was not traced. The
+split stays off.
+
 What is still open
 ------------------
 
@@ -230,5 +246,5 @@ What is still open
   buffers need room there first (r19); the 3 pins at ff are new against r18 and lie on the
   same net as the worst pin at ss;
 * antenna: the four shared tie nets; a tie cell a pin from the placement stage on has not
-  been run;
+  been run, and the repair stage's split crashes the antenna repair in a fresh session too;
 * the repair stage's antenna line still reports "0 nets rerouted" after 83 diodes.

@@ -139,7 +139,10 @@ Open:
   adds no diode to a net that has one (GRT-0243). In run r19, a tie cell beside each such pin
   (71 of them for 8 shared buffers) routed without trouble, but the antenna repair after the
   reroute then crashed (signal 11 in RepairAntennas::setDiodeLoc) in the session that had
-  deleted the shared buffers and their diodes; the edit is off (`ECO_SPLIT_TIES = 0`). A tie
+  deleted the shared buffers and their diodes; the edit is off (`ECO_SPLIT_TIES = 0`). A probe
+  on r20's routed database crashed the same way with the antenna repair in a session of its own
+  (60 violations counted, signal 11 after 44 s), so the deletions in the session are not the
+  cause. A tie
   cell for each such pin from the placement stage on, on the side of the macro that has rows,
   would leave no shared tie net to repair; it has not been run. The fifth net, `_060851_`, is a
   signal net on met3 at `place32032/A` (ratio 4,587 against 3,745 with its diodes). The repair
