@@ -144,7 +144,8 @@ Open:
   (60 violations counted, signal 11 after 44 s), so the deletions in the session are not the
   cause. A tie
   cell for each such pin from the placement stage on, on the side of the macro that has rows,
-  would leave no shared tie net to repair; it has not been run. The fifth net, `_060851_`, is a
+  would leave no shared tie net to repair; it has not been run, and whether the repair then meets
+  the same crash is not known. The fifth net, `_060851_`, is a
   signal net on met3 at `place32032/A` (ratio 4,587 against 3,745 with its diodes). The repair
   stage's antenna line prints "0 nets rerouted" although it put in 83 diodes and the router ran
   again; the count is wrong.
