@@ -20,8 +20,9 @@ Only the repair stage (``flow/eco.tcl``) and the working folder of its and the r
   ``clknet_5_21__leaf_core_clk_root_regs``, kept its slew (0.858 ns at sign-off against
   r18's 0.859), and touching it cost hold: a net whose pins change loses its extracted
   parasitics in the timer, so the stage's hold repair would see the registers behind it clocked
-  by an ideal wire (read from how the timer treats such nets, not traced inside the tool). A probe on r19's sign-off parasitics (shift mode, ff) showed the missed path: r18
-  had a hold buffer (hold39905, clkdlybuf4s50_1) between ``g_filter[1].g_late[0].rows[188]`` and
+  by an ideal wire (read from how the timer treats such nets, not traced inside the tool). A
+  probe on r19's sign-off parasitics (shift mode, ff) showed the missed path: r18 had a hold
+  buffer (hold39905, clkdlybuf4s50_1) between ``g_filter[1].g_late[0].rows[188]`` and
   the scan data pin of ``u_freq_interp.port1_address[2]`` (+0.264 ns), r19 had none (-0.048 ns);
 * each register clock pin on a clock net that the stage touches gets a hold uncertainty of
   0.15 ns in the stage's session (the SDC's 0.05 and 0.1 for the wire that the timer no longer
