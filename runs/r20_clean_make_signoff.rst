@@ -123,8 +123,8 @@ Sign-off
 --------
 
 ``signoff run signoff/hagen_che.toml --out build/signoff/hagen_che --record``, from 03:05 to
-04:12 (the checks side by side; drc 3,638 s, lvs 1,879 s, rtl 1,498 s, ir 1,156 s). The whole
-make target took 220 minutes (00:26 to 04:12). Verdict::
+04:06 (the checks side by side; drc 3,638 s, lvs 1,879 s, rtl 1,498 s, ir 1,156 s). The whole
+make target took 220 minutes (00:26 to 04:06). Verdict::
 
    SIGNOFF FAIL hagen_che (not signed off): 25 passed; failed: slack, clocks, record;
    open: antenna, electrical; not applicable: frozen, rebuilt, levels, faults
