@@ -46,7 +46,19 @@ scan-shift: $(SCAN_DATABASE)
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 # The whole flow from a clean checkout, the hand-off views, the sign-off command and the project's
 # own checks on the routed design.
+# Base, eco1 and eco2: once the base's final database and views stand, its checks and sign-off run beside
+# the ECO layouts (ECO_THREADS each), and each revision's checks beside the next one's layout.
 signoff: $(FLOW_BUILD)/6_final.gds views cases
+	$(MAKE) -j2 signoff-base signoff-revisions
+
+.PHONY: signoff-base signoff-revisions
+
+signoff-revisions:
+	$(MAKE) eco1-layout
+	$(MAKE) -j2 eco1-checks eco2-layout
+	$(MAKE) eco2-checks
+
+signoff-base: $(FLOW_BUILD)/6_final.gds views cases
 	$(MAKE) scan-shift SCAN_DATABASE=$(FLOW_BUILD)/6_final.odb
 	$(MAKE) eco-bits ECO_DATABASE=$(FLOW_BUILD)/6_final.odb
 	$(MAKE) format-slack FORMAT_DATABASE=$(FLOW_BUILD)/6_final.odb FORMAT_SPEF=$(VIEWS)/$(FLOW_TOP)_ss.spef

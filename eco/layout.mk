@@ -13,7 +13,7 @@ ECO2_REFERENCE = $(ECO1_BUILD)/1_synth.v
 ECO1_CLUSTER = eco1
 ECO2_CLUSTER = eco2
 ECO_PLATFORM = build/hagen_che/platform
-ECO_THREADS = 2
+ECO_THREADS = 4
 
 .PHONY: eco1-synth eco2-synth eco1-layout eco2-layout eco1-checks eco2-checks
 
@@ -67,9 +67,9 @@ $(2)/6_0_patch.tcl: $(6) $(2)/1_synth.v FORCE
 	@grep "^patch:" $(2)/logs/6_0_patch.log | grep -v "^patch: endpoint "
 
 $(2)/6_3_1_route.odb: $(2)/6_0_patch.tcl FORCE
-	@$$(STAMP) $(2)/stamps/route $$@ $(3) $(2)/6_0_patch.tcl eco/eco.tcl eco/size.tcl constraints/func.sdc $$(ECO_PLATFORM)/rc_slow.tcl -- \
+	@$$(STAMP) $(2)/stamps/route $$@ $(3) $(2)/6_0_patch.tcl eco/eco.tcl eco/size.tcl flow/size_drivers.tcl constraints/func.sdc $$(ECO_PLATFORM)/rc_slow.tcl -- \
 	  env INPUT=$(3) OUTPUT=$$@ PATCH=$(2)/6_0_patch.tcl THREADS=$$(ECO_THREADS) \
-	  RC_SLOW=$$(ECO_PLATFORM)/rc_slow.tcl SDC=constraints/func.sdc ECO_SLEW_TARGET=$$(ECO_SLEW_TARGET) \
+	  RC_SLOW=$$(ECO_PLATFORM)/rc_slow.tcl SDC=constraints/func.sdc ECO_SLEW_TARGET=$$(ECO_SLEW_TARGET) DONT_USE_CELLS="$$(DONT_USE_CELLS)" \
 	  LIB_SLOW=$$(LIB_SLOW) MACRO_LIBS="$$(ECO_MACRO_LIBS)" FILL_CELLS="$$(FILL_CELLS)" \
 	  MIN_ROUTING_LAYER=$$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$$(MAX_ROUTING_LAYER) \
 	  ADJUST_MET1=$$(ADJUST_MET1) ADJUST_MET2=$$(ADJUST_MET2) ADJUST_MET3=$$(ADJUST_MET3) ADJUST_MET4=$$(ADJUST_MET4) \
@@ -122,11 +122,26 @@ $(2)/reports/timing_%.txt: $(2)/6_final.odb $(2)/6_final_slow.spef $(2)/6_final_
 	@echo "$$*:" && tail -n 2 $(2)/logs/6_8_timing_$$*.log
 
 # CHECKS
-# signoff empties its output folder, so each revision has its own.
-$(1)-checks: $(2)/6_final.odb $(2)/6_final.gds
+# On the revision's own sources and final database: its bench cases made afresh by its own model, the
+# scan shift, the four-state check on its RTL (scripts/xcheck.sh run inside the patched copy), $(7),
+# and the sign-off command. signoff empties its output folder, so each revision has its own. The
+# floorplan check (scripts/check_floorplan.py) is left out: it traces chains on a placed database
+# and stops at the hold and repair buffers of a routed one (on eco1's final database it failed with
+# every core chain short of its scan_out), and the scan shift check traces the final chains.
+$(1)-checks: $(2)/6_final.odb $(2)/6_final.gds build/$(1)/revision.json
+	rm -rf build/$(1)/src/tests/cases
+	cd build/$(1)/src && $$(PYTHON) model/gen_cases.py
 	$$(PYTHON) scripts/scan_shift.py $(2)/6_final.odb --build $(2)/scan
+	mkdir -p build/$(1)/src/scripts && cp scripts/xcheck.sh build/$(1)/src/scripts/
+	bash build/$(1)/src/scripts/xcheck.sh
+	$(8)
 	signoff run signoff/hagen_che_$(1).toml --out build/signoff/$(1) $$(SIGNOFF_ARGS)
 endef
 
-$(eval $(call ECO_LAYOUT,eco1,$(ECO1_BUILD),$(ECO1_START),$(ECO1_REFERENCE),$(ECO1_CLUSTER),))
-$(eval $(call ECO_LAYOUT,eco2,$(ECO2_BUILD),$(ECO2_START),$(ECO2_REFERENCE),$(ECO2_CLUSTER),$(ECO2_START) $(ECO2_REFERENCE)))
+# ECO 2 rounds the fit's format stage, so eco1's netlist and database must still hold the accumulator
+# bits that it reads.
+ECO1_EXTRA_CHECK = $(PYTHON) scripts/check_eco_bits.py $(ECO1_BUILD)/1_synth.v && \
+  $(OPENROAD_PYTHON) scripts/check_eco_bits.py $(ECO1_BUILD)/6_final.odb
+
+$(eval $(call ECO_LAYOUT,eco1,$(ECO1_BUILD),$(ECO1_START),$(ECO1_REFERENCE),$(ECO1_CLUSTER),,the ECO 2 bit check for eco1,$(ECO1_EXTRA_CHECK)))
+$(eval $(call ECO_LAYOUT,eco2,$(ECO2_BUILD),$(ECO2_START),$(ECO2_REFERENCE),$(ECO2_CLUSTER),$(ECO2_START) $(ECO2_REFERENCE),no further check for eco2,true))

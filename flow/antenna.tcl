@@ -47,9 +47,46 @@ proc repair_antenna_nets {margin first_report drc_report end_iter} {
       lappend diodes_before [$inst getName]
     }
   }
+  # Nets over the rule that already carry a diode get none from the repair (GRT-0243). In run r23
+  # two port-1 tie nets so stayed over the rule: on each, a met3 run of 81 and 87 um along a bank's
+  # edge reached the tie buffer and its diode through via2, yet the checker (the router's own and
+  # sign-off's alike) credited that run with no diffusion (required ratio 400, not the 2,774 that its
+  # diode gives at met1 on the same net), while bank 5's tie, routed along the same edge on met1,
+  # was credited. Such nets are routed again from their pins, so that the router takes a new path.
+  set over_nets {}
+  set file [open $first_report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^Net: (\S+)} $line -> name]} {
+      lappend over_nets $name
+    }
+  }
+  close $file
+  set diode_nets {}
+  foreach name $over_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        lappend diode_nets $net
+        break
+      }
+    }
+  }
   renumber_diodes $block
   remove_fillers
   global_route -start_incremental
+  foreach net $diode_nets {
+    # Touching a pin makes the incremental global router take the net up again.
+    set iterm [lindex [$net getITerms] end]
+    $iterm disconnect
+    $iterm connect $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "antenna repair: [llength $diode_nets] nets over the rule with a diode already, routed again"
   set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__a222oi_1} -left 1 -right 1
   if {[catch {repair_antennas -ratio_margin $margin} message]} {
     puts "antenna repair stopped: $message"

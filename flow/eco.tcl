@@ -133,6 +133,57 @@ proc size_new_buffers {stage} {
   puts "eco: $resized new buffers sized again for their wires after $stage"
 }
 
+# DRIVERS OF CHANGED NETS
+# A net whose pins the repair changed has no extracted parasitics in this session, so the repair
+# sizes its driver for the pin loads alone: in run r23 repair_design put a buf_6 (wire39131) 235 um
+# from the sdfxtp_1 u_traj_fit.multiply_one[53], whose output then gave 0.874 ns of slew at ss at
+# sign-off against the SDC's 0.75 (all 8 pins of the electrical miss). Each such net gets a wire
+# load of 0.35 fF for each um of its half-perimeter, as the new buffers above, and its driver is
+# sized up within its family until its output slew at ss is at most ECO_DRIVER_SLEW ns
+# (flow/size_drivers.tcl). The loads stay set for the rest of the session.
+source [file join [file dirname [info script]] size_drivers.tcl]
+proc size_changed_drivers {stage} {
+  global pins_of
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set name [$net getName]
+    if {[info exists pins_of($name)] && $pins_of($name) eq [net_pins $net]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    set sta_net [get_nets -quiet [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]]
+    if {[llength $sta_net] != 1} {
+      error "eco: no timing net for $name"
+    }
+    # Liberty's capacitance unit is the pF.
+    set_load [expr {0.35e-3 * $span}] $sta_net
+    lappend nets $name
+  }
+  set resized [size_net_drivers $block $nets $::env(ECO_DRIVER_SLEW) $::env(DONT_USE_CELLS)]
+  puts "eco: [llength $nets] nets changed by $stage given wire loads, [llength $resized] of their drivers sized up"
+}
+
 # TIES, FAR CLOCK PINS AND SLOW CLOCK NETS
 # The placement stage gives each tie into a macro a buffer at the centre of its pins. Where that
 # buffer feeds several pins, as the unused port-1 addresses of the SRAMs, its net runs along the
@@ -425,13 +476,26 @@ if {$::env(ECO_SLOW_CLOCKS)} {
 if {$::env(ECO_SLOW_NETS)} {
   split_slow_nets $slow_nets
 }
+# Drivers of the nets over ECO_NET_SLEW on the extracted parasitics are sized up first, scan flops
+# among them: repair_design leaves a flop that dont_use bars (the scan family, put in by scan
+# replacement) at its size, and in run r23 the sdfxtp_1 u_traj_fit.multiply_one[53] kept 0.86 ns of
+# slew at ss on its Q through this stage (0.874 at sign-off, all 8 pins of the electrical miss).
+set slow_net_names {}
+foreach entry $slow_nets {
+  lappend slow_net_names [lindex $entry 0]
+}
+set slow_drivers [size_net_drivers $block $slow_net_names $::env(ECO_DRIVER_SLEW) $::env(DONT_USE_CELLS)]
+puts "eco: [llength $slow_nets] nets over $::env(ECO_NET_SLEW) ns of slew on the extracted parasitics,\
+  [llength $slow_drivers] of their drivers sized up"
 repair_design -slew_margin 10 -cap_margin 10
 size_new_buffers repair_design
+size_changed_drivers repair_design
 # Setup is repaired with 0.08 ns in hand: in run r16 this stage's own timing (the SPEF from before the
 # repair, new nets estimated) read +0.033 ns after a repair to 0.02, and sign-off -0.027.
 set_case_analysis 0 [get_ports {scan_en scan_mode}]
 repair_timing -setup -setup_margin 0.08 -repair_tns 100
 size_new_buffers repair_timing
+size_changed_drivers repair_timing
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_timing -hold -hold_margin 0.04
 
@@ -569,10 +633,27 @@ for {set attempt 1} {1} {incr attempt} {
 
 # ANTENNAS
 # The reroute has its own antennas: run r16's final database had 60 nets over the rule, against 36
-# on the route stage's. They are repaired as in the route stage, with its margin.
+# on the route stage's. They are repaired as in the route stage, with its margin, in up to
+# ECO_ANTENNA_ROUNDS rounds: in run r23 a single round left the scan net net33100 over the rule at
+# sign-off (730 against 400 on met2), since its reroute made antennas of its own. Each round routes
+# again the nets that were over the rule with a diode already (flow/antenna.tcl).
 source [file join [file dirname [info script]] antenna.tcl]
-repair_antenna_nets $::env(ANTENNA_MARGIN) $::env(REPORT_DIR)/eco_antenna_first.txt \
-  $::env(REPORT_DIR)/eco_antenna_drc.rpt $::env(DROUTE_END_ITER)
+for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
+  set over [repair_antenna_nets $::env(ANTENNA_MARGIN) $::env(REPORT_DIR)/eco_antenna_round$round.txt \
+    $::env(REPORT_DIR)/eco_antenna_drc$round.rpt $::env(DROUTE_END_ITER)]
+  puts "eco: antenna round $round, $over nets over the rule before it"
+  if {$over == 0} {
+    break
+  }
+  # A round that starts with as many nets over the rule as the one before it has not helped, and the
+  # next would route the same nets the same way (run r24's first try: the two port-1 tie nets in
+  # rounds 2 and 3).
+  if {$round > 1 && $over == $over_before} {
+    puts "eco: antenna rounds end, no net repaired in round [expr {$round - 1}]"
+    break
+  }
+  set over_before $over
+}
 check_antennas -report_file $::env(REPORT_DIR)/eco_antenna.txt
 
 # REPORT

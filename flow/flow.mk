@@ -170,6 +170,13 @@ ECO_CLOCK_PIN_REACH = 300
 ECO_CLOCK_PIN_BUFFER = sky130_fd_sc_hd__clkbuf_2
 ECO_SLOW_CLOCKS = 0
 ECO_TOUCHED_CLOCK_HOLD = 0.15
+# Output slew at ss up to which the repair stage sizes the drivers of the nets that it changed,
+# with wire loads from their half-perimeter (flow/eco.tcl): 60% of the SDC's 0.75, for the wire's
+# own slew degradation and the diodes of the antenna rounds.
+ECO_DRIVER_SLEW = 0.45
+# Antenna repair rounds of the repair stage, each with its own reroute; a round with no net over
+# the rule ends them.
+ECO_ANTENNA_ROUNDS = 3
 
 # FILL
 FILL_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 \
@@ -299,7 +306,7 @@ $(FLOW_BUILD)/6_2_route.odb: $(FLOW_BUILD)/6_2_1_droute.odb FORCE
 # Repair on the routed database with extracted parasitics, each corner extracted in a session of its
 # own.
 $(FLOW_BUILD)/6_3_eco.odb: $(FLOW_BUILD)/6_2_route.odb FORCE
-	@$(STAMP) $(STAMPS)/eco $@ $< flow/extract.tcl flow/eco.tcl flow/antenna.tcl $(SDC) $(MACRO_LIBS) $(MACRO_LIBS_FAST) $(RC_SLOW) $(RC_FAST) $(RCX_SLOW) $(RCX_FAST) -- \
+	@$(STAMP) $(STAMPS)/eco $@ $< flow/extract.tcl flow/eco.tcl flow/size_drivers.tcl flow/antenna.tcl $(SDC) $(MACRO_LIBS) $(MACRO_LIBS_FAST) $(RC_SLOW) $(RC_FAST) $(RCX_SLOW) $(RCX_FAST) -- \
 	  env LIB_SLOW=$(LIB_SLOW) LIB_FAST=$(LIB_FAST) MACRO_LIBS="$(MACRO_LIBS)" MACRO_LIBS_FAST="$(MACRO_LIBS_FAST)" \
 	  SDC=$(SDC) RC_SLOW=$(RC_SLOW) RC_FAST=$(RC_FAST) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) FILL_CELLS="$(FILL_CELLS)" \
@@ -307,6 +314,7 @@ $(FLOW_BUILD)/6_3_eco.odb: $(FLOW_BUILD)/6_2_route.odb FORCE
 	  ECO_NET_SLEW=$(ECO_NET_SLEW) ECO_NET_BUFFER=$(ECO_NET_BUFFER) ECO_CLOCK_NET_SLEW=$(ECO_CLOCK_NET_SLEW) \
 	  ECO_CLOCK_LAYERS=$(ECO_CLOCK_LAYERS) ECO_CLOCK_PIN_REACH=$(ECO_CLOCK_PIN_REACH) ECO_CLOCK_PIN_BUFFER=$(ECO_CLOCK_PIN_BUFFER) ECO_SPLIT_TIES=$(ECO_SPLIT_TIES) ECO_SLOW_NETS=$(ECO_SLOW_NETS) \
 	  ECO_SLOW_CLOCKS=$(ECO_SLOW_CLOCKS) ECO_TOUCHED_CLOCK_HOLD=$(ECO_TOUCHED_CLOCK_HOLD) \
+	  ECO_DRIVER_SLEW=$(ECO_DRIVER_SLEW) ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
 	  SPEF_SLOW=$(FLOW_BUILD)/6_3_slow.spef SPEF_FAST=$(FLOW_BUILD)/6_3_fast.spef \
 	  sh -c 'INPUT=$< CORNER=slow RCX_RULES=$(RCX_SLOW) SPEF=$(FLOW_BUILD)/6_3_slow.spef $(RUN) $(LOGS)/6_3_extract_slow.log $(OPENROAD) flow/extract.tcl && \
 	    INPUT=$< CORNER=fast RCX_RULES=$(RCX_FAST) SPEF=$(FLOW_BUILD)/6_3_fast.spef $(RUN) $(LOGS)/6_3_extract_fast.log $(OPENROAD) flow/extract.tcl && \
