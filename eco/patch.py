@@ -794,7 +794,12 @@ for key in changed:
 
 # SCAN
 def scan_loads(net, seen=None):
-    """Loads of a net that lead to a scan input or a scan output port."""
+    """Loads of a net that lead to a scan input or a scan output port. A buffer or inverter on the
+    way counts as the load only when everything that it drives is on the scan path; one that also
+    drives logic (a placement buffer shared by a register's Q) is passed through, and the scan
+    inputs behind it are the loads. In the first eco1 layout on run r24's database, the new flops
+    were spliced in at such a buffer, place34976, which also fed the D logic of
+    u_freq_interp.output_settings[13]: signoff's equiv and gatesim failed on it."""
     seen = seen if seen is not None else set()
     found = []
     if net is None or net.getId() in seen:
@@ -811,7 +816,17 @@ def scan_loads(net, seen=None):
             found.append(iterm)
         elif TRANSPARENT.fullmatch(master) or INVERTER.fullmatch(master):
             output = [term for term in iterm.getInst().getITerms() if term.isOutputSignal()][0]
-            if scan_loads(output.getNet(), seen):
+            deeper = scan_loads(output.getNet(), seen)
+            if not deeper:
+                continue
+            scan_ids = {load.getId() for load in deeper if isinstance(load, odb.dbITerm)}
+            shared = any(term.isInputSignal() and term.getId() not in scan_ids
+                         for term in output.getNet().getITerms())
+            shared = shared or any(not bterm.getName().startswith("scan_out")
+                                   for bterm in output.getNet().getBTerms())
+            if shared:
+                found.extend(deeper)
+            else:
                 found.append(iterm)
     return found
 

@@ -21,3 +21,4 @@ r20_clean_make_signoff,cccfddb (flow 42155c9),make signoff from a clean checkout
 r21_global_route_ties,c108847 (working tree before the commit),global route (no detailed route),-0.876 before repair / 0.000 after (global route),,0.100 (global route),0,not routed,
 r22_clean_make_signoff_cut_off,c108847,make signoff from a clean checkout: cut off by a machine shutdown during the sign-off run; no verdict,0.000 (global route after repair),,0.100 (global route),0,none after the repair stage's reroute (log only),
 r23_clean_make_signoff,c108847,make signoff from a clean checkout: flow to GDS and the whole sign-off run (recorded),0.118 (sign-off),0.000 (sign-off),0.054 (sign-off),0,0,3495227
+r24_repair_stage_sizing,60d63a8 (r23's stages repeated to the first detailed route; route and repair stages run again),route and repair stages to GDS; views; project checks; sign-off (recorded),0.119 (sign-off),0.000 (sign-off),0.054 (sign-off),0,0,
