@@ -143,7 +143,12 @@ and moved 47, limit 1: FAIL" and exited 1.
 
 *Third layout* (splice and sizing fixed): the patch spliced the new flops at ``mw_data[21]``'s SCD, the
 shared buffer left in place; sizing took four passes (31, 15, 8 and 1 drivers; 45 in all,
-``ici_order`` to sdfrtp_4); 102 nets were routed again. Its figures: ECO1_THIRD
+``ici_order`` to sdfrtp_4); 102 nets were routed again. Its figures:
+``eco/count.py`` 33 added, 13 removed, 26 resized, 18 moved (51 against 400); the patch's nets over
+the antenna rule once after the detailed route and never after the first round; ``eco/timing.tcl``
+on its own extraction: setup +0.119 ns (func) and +7.023 ns (shift) at ss, hold +0.054 ns. Slew
+was not measured on it (``eco/timing.tcl`` reports slack only), and neither ``make eco1-checks``
+nor the sign-off command has run on it.
 
 ECO 2 was laid out on the first eco1 database (64 changed endpoints matched on 4,096 random
 patterns; 132 new cells, 68 spares, 192 drivers sized, 393 nets routed again) and stopped in its

@@ -22,3 +22,4 @@ r21_global_route_ties,c108847 (working tree before the commit),global route (no 
 r22_clean_make_signoff_cut_off,c108847,make signoff from a clean checkout: cut off by a machine shutdown during the sign-off run; no verdict,0.000 (global route after repair),,0.100 (global route),0,none after the repair stage's reroute (log only),
 r23_clean_make_signoff,c108847,make signoff from a clean checkout: flow to GDS and the whole sign-off run (recorded),0.118 (sign-off),0.000 (sign-off),0.054 (sign-off),0,0,3495227
 r24_repair_stage_sizing,60d63a8 (r23's stages repeated to the first detailed route; route and repair stages run again),route and repair stages to GDS; views; project checks; sign-off (recorded),0.119 (sign-off),0.000 (sign-off),0.054 (sign-off),0,0,
+r24_eco1_layouts,277c704 (third layout; first layout with 60d63a8),ECO 1 on r24's final database: first layout with sign-off (stopped after 28 checks: equiv/rtl/gatesim/electrical failed); third layout to GDS and own timing,0.119 (eco/timing.tcl),,0.054 (eco/timing.tcl),incremental,not run on the third layout,

@@ -39,13 +39,13 @@ base.
 | target | specification | base (r24) | eco1 (third layout on r24's final database) | eco2 |
 | --- | --- | --- | --- | --- |
 | sign-off verdict | SIGNOFF PASS | OPEN: antenna, electrical | not run on this layout; the first layout's run (stopped after 28 checks) failed equiv, rtl and gatesim through a splice fault of the patch, now fixed | not run |
-| setup, extracted, every mode and corner | not negative | +0.119 ns (func, ss) | third layout not finished when this was written (`eco/timing.tcl`, own extraction) | not run |
-| hold | not negative | +0.054 ns | third layout not finished when this was written (same) | not run |
+| setup, extracted, every mode and corner | not negative | +0.119 ns (func, ss) | +0.119 ns func, +7.023 ns shift, at ss (`eco/timing.tcl`, own extraction) | not run |
+| hold | not negative | +0.054 ns | +0.054 ns (same) | not run |
 | slew and capacitance | Liberty's and the SDC's limits | 3 slew pins at ss (worst 0.863 ns against 0.75, an xor2_4 of the fit), none at tt or ff, no capacitance pin | not measured on this layout (first layout: 39 pins at ss and 9 at tt on the patch's net ici_order, worst 1.251 ns; now sized to sdfrtp_4) | not run |
-| antenna | none | 2 port-1 tie nets on met3 | third layout not finished when this was written | not run |
+| antenna | none | 2 port-1 tie nets on met3 | the patch's nets: 1 after its detailed route, none after round 1 (`eco/antenna.tcl`); the base's 2 tie nets not judged on this layout | not run |
 | global route overflow | none | 0 | incremental | incremental |
 | routing, LVS, DRC | clean | pass (DRC 2,859 s) | not run | not run |
-| cells added + moved by the ECO | at most 400 | | third layout not finished when this was written (`eco/count.py`) | not run |
+| cells added + moved by the ECO | at most 400 | | 33 added, 13 removed, 26 resized, 18 moved: 51 (`eco/count.py`) | not run |
 | fit format stage setup at ss, final database | at least 7.5 ns | 8.414 ns (`make format-slack`, views' ss SPEF) | | |
 | symbol clearance, 8K extended PP7 | at most 14,000 cycles | 13,984 | 13,984 (bench on the patched RTL) | 13,984 (bench on the patched RTL) |
 | latency | at most 14 cycles | 14 | 14 | 14 |
