@@ -47,7 +47,8 @@ scan-shift: $(SCAN_DATABASE)
 # The whole flow from a clean checkout, the hand-off views, the sign-off command and the project's
 # own checks on the routed design.
 # Base, eco1 and eco2: once the base's final database and views stand, its checks and sign-off run beside
-# the ECO layouts (ECO_THREADS each), and each revision's checks beside the next one's layout.
+# the ECO layouts (ECO_THREADS each), and each revision's checks and hand-off views beside the next
+# one's layout.
 signoff: $(FLOW_BUILD)/6_final.gds views cases
 	$(MAKE) -j2 signoff-base signoff-revisions
 
@@ -55,8 +56,8 @@ signoff: $(FLOW_BUILD)/6_final.gds views cases
 
 signoff-revisions:
 	$(MAKE) eco1-layout
-	$(MAKE) -j2 eco1-checks eco2-layout
-	$(MAKE) eco2-checks
+	$(MAKE) -j3 eco1-checks eco2-layout eco1-views
+	$(MAKE) -j2 eco2-checks eco2-views
 
 signoff-base: $(FLOW_BUILD)/6_final.gds views cases
 	$(MAKE) scan-shift SCAN_DATABASE=$(FLOW_BUILD)/6_final.odb
@@ -65,3 +66,19 @@ signoff-base: $(FLOW_BUILD)/6_final.gds views cases
 	$(MAKE) check-pins
 	$(MAKE) xcheck
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/hagen_che $(SIGNOFF_ARGS)
+	$(MAKE) antenna-nets ANTENNA_DATABASE=$(FLOW_BUILD)/6_final.odb ANTENNA_REPORT=build/signoff/hagen_che/antenna/antenna.rpt
+
+# ANTENNA NETS
+# Stand-in for the sign-off command's antenna check on the nets that it names (signoff/pending, the
+# 'tool:' rows): their ratios by the technology LEF's rules, on the whole wire that reaches each gate
+# through the layers below (scripts/check_antenna_nets.py). The database is only read, so that make
+# does not rebuild it.
+ANTENNA_DATABASE ?= $(FLOW_BUILD)/6_final.odb
+ANTENNA_REPORT ?= build/signoff/hagen_che/antenna/antenna.rpt
+
+.PHONY: antenna-nets
+
+antenna-nets:
+	@mkdir -p $(dir $(ANTENNA_REPORT))
+	env DATABASE=$(ANTENNA_DATABASE) REPORT=$(ANTENNA_REPORT) TECH_LEF=$(TECH_LEF) \
+	  OUT=$(dir $(ANTENNA_REPORT))antenna_nets.txt $(OPENROAD_PYTHON) scripts/check_antenna_nets.py

@@ -15,7 +15,7 @@ ECO2_CLUSTER = eco2
 ECO_PLATFORM = build/hagen_che/platform
 ECO_THREADS = 4
 
-.PHONY: eco1-synth eco2-synth eco1-layout eco2-layout eco1-checks eco2-checks
+.PHONY: eco1-synth eco2-synth eco1-layout eco2-layout eco1-checks eco2-checks eco1-views eco2-views
 
 define ECO_RULES
 $(1)-synth: $(3)/1_synth.v
@@ -121,13 +121,22 @@ $(2)/reports/timing_%.txt: $(2)/6_final.odb $(2)/6_final_slow.spef $(2)/6_final_
 	  $$(RUN) $(2)/logs/6_8_timing_$$*.log $$(OPENROAD) eco/timing.tcl
 	@echo "$$*:" && tail -n 2 $(2)/logs/6_8_timing_$$*.log
 
+# HAND-OFF VIEWS
+# The base's view rules (flow/views.mk) on the revision's final database and GDS, with stamps and logs
+# in the revision's folder: GDS, abstract, netlists, antenna areas at the pins, SPEF of each corner,
+# Liberty at ss and ff and the SDC of each mode and corner, each corner in a session of its own.
+$(1)-views: $(2)/6_final.odb $(2)/6_final.gds
+	$$(MAKE) views VIEWS=$(2)/views VIEW_DB=$(2)/6_final.odb VIEW_GDS_SOURCE=$(2)/6_final.gds \
+	  VIEW_STAMPS=$(2)/stamps/views VIEW_LOGS=$(2)/logs/6_9_views VIEW_THREADS=$$(ECO_THREADS)
+
 # CHECKS
 # On the revision's own sources and final database: its bench cases made afresh by its own model, the
 # scan shift, the four-state check on its RTL (scripts/xcheck.sh run inside the patched copy), $(7),
-# and the sign-off command. signoff empties its output folder, so each revision has its own. The
-# floorplan check (scripts/check_floorplan.py) is left out: it traces chains on a placed database
-# and stops at the hold and repair buffers of a routed one (on eco1's final database it failed with
-# every core chain short of its scan_out), and the scan shift check traces the final chains.
+# the sign-off command, and the stand-in for its antenna check on the nets that it names. signoff
+# empties its output folder, so each revision has its own. The floorplan check
+# (scripts/check_floorplan.py) is left out: it traces chains on a placed database and stops at the
+# hold and repair buffers of a routed one (on eco1's final database it failed with every core chain
+# short of its scan_out), and the scan shift check traces the final chains.
 $(1)-checks: $(2)/6_final.odb $(2)/6_final.gds build/$(1)/revision.json
 	rm -rf build/$(1)/src/tests/cases
 	cd build/$(1)/src && $$(PYTHON) model/gen_cases.py
@@ -136,6 +145,7 @@ $(1)-checks: $(2)/6_final.odb $(2)/6_final.gds build/$(1)/revision.json
 	bash build/$(1)/src/scripts/xcheck.sh
 	$(8)
 	signoff run signoff/hagen_che_$(1).toml --out build/signoff/$(1) $$(SIGNOFF_ARGS)
+	$$(MAKE) antenna-nets ANTENNA_DATABASE=$(2)/6_final.odb ANTENNA_REPORT=build/signoff/$(1)/antenna/antenna.rpt
 endef
 
 # ECO 2 rounds the fit's format stage, so eco1's netlist and database must still hold the accumulator

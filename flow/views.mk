@@ -20,10 +20,13 @@ VIEW_SDC_shift = constraints/shift.sdc
 VIEW_THREADS ?= $(THREADS)
 
 # Stamps and logs carry the folder's name, so a trial folder (VIEWS=build/views_try) leaves the
-# stamps of the revision's own views alone.
+# stamps of the revision's own views alone. The revisions (eco/layout.mk, eco1-views) give their own
+# database, GDS, stamps and logs.
 VIEW_TAG = $(notdir $(VIEWS))
-VIEW_STAMPS = $(STAMPS)/$(VIEW_TAG)
-VIEW_LOGS = $(LOGS)/6_6_$(VIEW_TAG)
+VIEW_STAMPS ?= $(STAMPS)/$(VIEW_TAG)
+VIEW_LOGS ?= $(LOGS)/6_6_$(VIEW_TAG)
+VIEW_DB ?= $(FLOW_BUILD)/6_final.odb
+VIEW_GDS_SOURCE ?= $(FLOW_BUILD)/6_final.gds
 VIEW = $(VIEWS)/$(FLOW_TOP)
 
 VIEW_FILES = $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW)_power.v $(VIEW)_antenna.csv \
@@ -35,21 +38,21 @@ VIEW_FILES = $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW)_power.v $(VIEW)_antenna.c
 views: $(VIEW_FILES)
 	@ls -l $^
 
-$(VIEW).gds: $(FLOW_BUILD)/6_final.gds FORCE
+$(VIEW).gds: $(VIEW_GDS_SOURCE) FORCE
 	@$(STAMP) $(VIEW_STAMPS)_gds $@ $< -- sh -c 'mkdir -p $(VIEWS) && cp $< $@'
 
-$(VIEW).lef: $(FLOW_BUILD)/6_final.odb FORCE | $(PLATFORM)/rc_max.tcl
+$(VIEW).lef: $(VIEW_DB) FORCE | $(PLATFORM)/rc_max.tcl
 	@$(STAMP) $(VIEW_STAMPS)_lef $@ $< flow/views.tcl $(CELL_LEFS) $(MACRO_LEFS) -- \
 	  env INPUT=$< VIEWS=$(VIEWS) CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MACRO_LEFS)" \
 	  $(RUN) $(VIEW_LOGS).log $(OPENROAD) flow/views.tcl
 
-$(VIEW)_%.spef: $(FLOW_BUILD)/6_final.odb FORCE | $(PLATFORM)/rc_max.tcl
+$(VIEW)_%.spef: $(VIEW_DB) FORCE | $(PLATFORM)/rc_max.tcl
 	@$(STAMP) $(VIEW_STAMPS)_$* $@ $< flow/views.tcl $(VIEW_SDC_func) $(VIEW_LIB_$*) $(MACRO_LIBS) $(VIEW_RCX_$*) -- \
 	  env INPUT=$< VIEWS=$(VIEWS) CORNER=$* MODE=func SDC=$(VIEW_SDC_func) LIBERTY=$(VIEW_LIB_$*) \
 	  MACRO_LIBS="$(MACRO_LIBS)" RCX_RULES=$(VIEW_RCX_$*) MODEL=$(if $(filter $*,$(VIEW_MODEL_CORNERS)),1,0) THREADS=$(VIEW_THREADS) \
 	  $(RUN) $(VIEW_LOGS)_$*.log $(OPENROAD) flow/views.tcl
 
-$(VIEW)_shift_%.sdc: $(FLOW_BUILD)/6_final.odb $(VIEW)_%.spef FORCE
+$(VIEW)_shift_%.sdc: $(VIEW_DB) $(VIEW)_%.spef FORCE
 	@$(STAMP) $(VIEW_STAMPS)_shift_$* $@ $< $(VIEW)_$*.spef flow/views.tcl $(VIEW_SDC_shift) $(VIEW_LIB_$*) $(MACRO_LIBS) -- \
 	  env INPUT=$< VIEWS=$(VIEWS) CORNER=$* MODE=shift SDC=$(VIEW_SDC_shift) LIBERTY=$(VIEW_LIB_$*) \
 	  MACRO_LIBS="$(MACRO_LIBS)" THREADS=$(VIEW_THREADS) \

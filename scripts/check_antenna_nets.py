@@ -1,0 +1,306 @@
+# Process antenna ratios of named nets on a routed database, by the technology LEF's rules, as the
+# stand-in check for the nets on which the sign-off command's antenna check is wrong (signoff/pending,
+# rows whose reason starts with 'tool:'). It is not a general antenna checker: it judges only the nets
+# that the command's antenna report names.
+#
+# For each metal layer L and each gate on the net, the wire of L is taken that reaches the gate
+# through layers up to L (what exists when L is etched); its side area (the merged shapes'
+# perimeter times L's thickness) over the gate area of every gate in that piece is held against L's
+# ANTENNADIFFSIDEAREARATIO, looked up at the diffusion area in the same piece; each cut layer's area
+# against its ANTENNADIFFAREARATIO likewise. Diodes count with their diffusion area only: the kit's
+# LEF also gives sky130_fd_sc_hd__diode_2 a gate area, which would lower every ratio.
+#
+# Run with openroad -python:
+#   DATABASE=final.odb REPORT=antenna.rpt TECH_LEF=...tlef [REMOVE=inst,inst] [OUT=file]
+# REPORT is the sign-off command's antenna report: every net named on a "Net:" line is checked. REMOVE
+# deletes instances before the check, to see it fail on a bad input (a net without its diode and
+# driver). Exit 0 when every piece is within its rule; 1 on a ratio over its rule, a net that is
+# missing or has no wire, or an input that can't be read.
+import os
+import re
+import sys
+
+import odb
+
+
+def fail(message):
+    print(f"antenna nets: {message}: FAIL")
+    sys.exit(1)
+
+
+def pwl_value(pairs, x):
+    """LEF PWL lookup: linear between points, the end segments extended."""
+    if len(pairs) == 1:
+        return pairs[0][1]
+    for (x0, y0), (x1, y1) in zip(pairs, pairs[1:]):
+        if x < x1 or (x1, y1) == pairs[-1]:
+            return y0 + (x - x0) * (y1 - y0) / (x1 - x0)
+    return pairs[-1][1]
+
+
+def read_rules(path):
+    """THICKNESS and ANTENNADIFF(SIDE)AREARATIO PWL of each layer of the technology LEF."""
+    rules = {}
+    layer = None
+    text = open(path).read()
+    for line in text.splitlines():
+        words = line.split()
+        # Layer definitions start in the first column; VIA and VIARULE bodies name layers too.
+        if line.startswith("LAYER ") and ";" not in line:
+            layer = words[1]
+            rules[layer] = {}
+        elif len(words) >= 2 and words[0] == "END" and words[1] == layer:
+            layer = None
+        elif layer and words and words[0] == "THICKNESS":
+            rules[layer]["thickness"] = float(words[1])
+        elif layer and words and words[0] in ("ANTENNADIFFSIDEAREARATIO", "ANTENNADIFFAREARATIO"):
+            if "PWL" not in words:
+                rules[layer][words[0]] = [(0.0, float(words[1]))]
+                continue
+            pairs = re.findall(r"\(\s*([-0-9.eE]+)\s+([-0-9.eE]+)\s*\)", line)
+            if not pairs:
+                fail(f"unparsed rule line in {path}: {line.strip()}")
+            rules[layer][words[0]] = [(float(a), float(b)) for a, b in pairs]
+        elif layer and words and words[0].startswith("ANTENNA") and words[0] not in ("ANTENNAMODEL",):
+            # A rule kind that this check does not apply would be left out silently.
+            fail(f"rule {words[0]} on {layer} is not handled")
+    return rules
+
+
+def union_measure(rects):
+    """Area and perimeter (um2, um) of the union of axis-aligned rectangles in dbu."""
+    xs = sorted({r[0] for r in rects} | {r[2] for r in rects})
+    ys = sorted({r[1] for r in rects} | {r[3] for r in rects})
+    xi = {x: i for i, x in enumerate(xs)}
+    yi = {y: i for i, y in enumerate(ys)}
+    covered = set()
+    for x0, y0, x1, y1 in rects:
+        for i in range(xi[x0], xi[x1]):
+            for j in range(yi[y0], yi[y1]):
+                covered.add((i, j))
+    area = 0
+    perimeter = 0
+    for i, j in covered:
+        w = xs[i + 1] - xs[i]
+        h = ys[j + 1] - ys[j]
+        area += w * h
+        if (i - 1, j) not in covered:
+            perimeter += h
+        if (i + 1, j) not in covered:
+            perimeter += h
+        if (i, j - 1) not in covered:
+            perimeter += w
+        if (i, j + 1) not in covered:
+            perimeter += w
+    return area / 1e6, perimeter / 1e3
+
+
+def touches(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
+
+
+def wire_shapes(net, tech):
+    """(layer, rect, group) for every shape of the net's wire; a via's boxes share one group."""
+    shapes = []
+    wire = net.getWire()
+    if wire is None:
+        return None
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    last = None
+    group = 0
+    while True:
+        op = decoder.next()
+        if op == odb.dbWireDecoder.END_DECODE:
+            break
+        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                  odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer()
+            last = None
+        elif op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            if op == odb.dbWireDecoder.POINT_EXT:
+                x, y, ext = decoder.getPoint_ext()
+            else:
+                x, y = decoder.getPoint()
+                ext = layer.getWidth() // 2
+            if last is not None and (x, y) != (last[0], last[1]):
+                half = layer.getWidth() // 2
+                (x0, y0, e0), (x1, y1, e1) = sorted([last, (x, y, ext)])
+                if y0 == y1:
+                    rect = (x0 - e0, y0 - half, x1 + e1, y1 + half)
+                elif x0 == x1:
+                    rect = (x0 - half, y0 - e0, x1 + half, y1 + e1)
+                else:
+                    fail(f"diagonal segment on {net.getName()}")
+                group += 1
+                shapes.append((layer.getName(), rect, group))
+            last = (x, y, ext)
+        elif op in (odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
+            via = decoder.getTechVia() if op == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
+            group += 1
+            layers = []
+            for box in via.getBoxes():
+                via_layer = box.getTechLayer()
+                layers.append(via_layer)
+                shapes.append((via_layer.getName(), (last[0] + box.xMin(), last[1] + box.yMin(),
+                                                     last[0] + box.xMax(), last[1] + box.yMax()), group))
+            routing = sorted({l.getName(): l for l in layers if l.getType() == "ROUTING"}.values(),
+                             key=lambda l: l.getNumber())
+            layer = routing[1] if layer.getName() == routing[0].getName() else routing[0]
+        elif op == odb.dbWireDecoder.RECT:
+            dx0, dy0, dx1, dy1 = decoder.getRect()
+            group += 1
+            shapes.append((layer.getName(), (last[0] + dx0, last[1] + dy0, last[0] + dx1, last[1] + dy1),
+                           group))
+        elif op in (odb.dbWireDecoder.ITERM, odb.dbWireDecoder.BTERM, odb.dbWireDecoder.RULE):
+            pass
+        else:
+            fail(f"wire opcode {op} on {net.getName()} not handled")
+    return shapes
+
+
+def pin_shapes(net):
+    """(layer, rect, iterm) for every pin shape of the net's instance terminals."""
+    shapes = []
+    for iterm in net.getITerms():
+        for layer, rect in iterm.getGeometries():
+            if layer is None or layer.getType() != "ROUTING":
+                continue
+            shapes.append((layer.getName(), (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()), iterm))
+    return shapes
+
+
+def areas(iterm):
+    mterm = iterm.getMTerm()
+    diffusion = sum(area for area, _ in mterm.getDiffArea())
+    gate = 0.0
+    if mterm.hasDefaultAntennaModel() and mterm.getIoType() == "INPUT":
+        gate = max([area for area, _ in mterm.getDefaultAntennaModel().getGateArea()] or [0.0])
+    if iterm.getInst().getMaster().getType() == "CORE_ANTENNACELL":
+        gate = 0.0
+    return gate, diffusion
+
+
+def check_net(net, tech, rules, order):
+    wires = wire_shapes(net, tech)
+    if not wires:
+        fail(f"net {net.getName()} has no wire")
+    pins = pin_shapes(net)
+    worst = []
+    metals = [l for l in tech.getLayers() if l.getType() == "ROUTING" and l.getName() in rules
+              and "ANTENNADIFFSIDEAREARATIO" in rules[l.getName()]]
+    cuts = [l for l in tech.getLayers() if l.getType() == "CUT" and l.getName() in rules
+            and "ANTENNADIFFAREARATIO" in rules[l.getName()]]
+    for top in sorted(metals + cuts, key=lambda l: l.getNumber()):
+        limit_number = top.getNumber()
+        items = [(name, rect, ("w", group)) for name, rect, group in wires if order[name] <= limit_number]
+        items += [(name, rect, ("p", iterm.getId())) for name, rect, iterm in pins if order[name] <= limit_number]
+        parent = list(range(len(items)))
+
+        def find(i):
+            while parent[i] != i:
+                parent[i] = parent[parent[i]]
+                i = parent[i]
+            return i
+
+        first_of_group = {}
+        for i, (name, rect, key) in enumerate(items):
+            if key[0] == "w":
+                if key in first_of_group:
+                    parent[find(i)] = find(first_of_group[key])
+                else:
+                    first_of_group[key] = i
+        # Shapes of one layer that overlap or abut are one conductor; a via's boxes join its layers.
+        by_layer = {}
+        for i, (name, rect, key) in enumerate(items):
+            by_layer.setdefault(name, []).append(i)
+        for name, members in by_layer.items():
+            for a in range(len(members)):
+                for b in range(a + 1, len(members)):
+                    i, j = members[a], members[b]
+                    if touches(items[i][1], items[j][1]):
+                        parent[find(i)] = find(find(j))
+        pieces = {}
+        for i, (name, rect, key) in enumerate(items):
+            pieces.setdefault(find(i), []).append(i)
+        iterm_of = {iterm.getId(): iterm for iterm in net.getITerms()}
+        for members in pieces.values():
+            top_rects = [items[i][1] for i in members if items[i][0] == top.getName() and items[i][2][0] == "w"]
+            if not top_rects:
+                continue
+            iterm_ids = {items[i][2][1] for i in members if items[i][2][0] == "p"}
+            gate = 0.0
+            diffusion = 0.0
+            for iterm_id in iterm_ids:
+                g, d = areas(iterm_of[iterm_id])
+                gate += g
+                diffusion += d
+            if gate == 0.0:
+                continue
+            area, perimeter = union_measure(top_rects)
+            rule = rules[top.getName()]
+            if top.getType() == "ROUTING":
+                ratio = perimeter * rule["thickness"] / gate
+                limit = pwl_value(rule["ANTENNADIFFSIDEAREARATIO"], diffusion)
+                kind = "side"
+            else:
+                ratio = area / gate
+                limit = pwl_value(rule["ANTENNADIFFAREARATIO"], diffusion)
+                kind = "cut"
+            worst.append((ratio / limit, top.getName(), kind, ratio, limit, gate, diffusion, len(iterm_ids)))
+    return worst
+
+
+def main():
+    for key in ("DATABASE", "REPORT", "TECH_LEF"):
+        if not os.environ.get(key):
+            fail(f"{key} not set")
+    rules = read_rules(os.environ["TECH_LEF"])
+    if not os.path.isfile(os.environ["REPORT"]):
+        fail(f"no report {os.environ['REPORT']}")
+    names = []
+    for line in open(os.environ["REPORT"]):
+        match = re.match(r"^Net: (\S+)", line)
+        if match:
+            names.append(match.group(1))
+    if not names:
+        # The command's antenna check passed: there is nothing for this check to stand in for.
+        print(f"antenna nets: {os.environ['REPORT']} names no net, nothing to stand in for: N/A")
+        sys.exit(0)
+    db = odb.dbDatabase.create()
+    odb.read_db(db, os.environ["DATABASE"])
+    block = db.getChip().getBlock()
+    tech = db.getTech()
+    order = {layer.getName(): layer.getNumber() for layer in tech.getLayers()}
+    for name in filter(None, os.environ.get("REMOVE", "").split(",")):
+        inst = block.findInst(name)
+        if inst is None:
+            fail(f"instance {name} to remove not found")
+        odb.dbInst_destroy(inst)
+        print(f"antenna nets: removed {name}")
+    lines = []
+    over = 0
+    for name in names:
+        net = block.findNet(name)
+        if net is None:
+            fail(f"net {name} not found")
+        results = check_net(net, tech, rules, order)
+        if not results:
+            fail(f"net {name}: no piece with a gate")
+        for excess, layer, kind, ratio, limit, gate, diffusion, pins in sorted(results, reverse=True)[:3]:
+            state = "over" if excess > 1.0 else "within"
+            lines.append(f"{name} {layer} {kind} ratio {ratio:.1f} limit {limit:.1f} gate {gate:.4f} um2 "
+                         f"diffusion {diffusion:.4f} um2 pins {pins}: {state}")
+        over += sum(1 for result in results if result[0] > 1.0)
+    text = "\n".join(lines)
+    print(text)
+    if os.environ.get("OUT"):
+        with open(os.environ["OUT"], "w") as out:
+            out.write(text + "\n")
+    if over:
+        fail(f"{over} pieces over their rule on {len(names)} nets")
+    print(f"antenna nets: {len(names)} nets, every piece within its rule: PASS")
+
+
+main()
