@@ -34,11 +34,13 @@ proc renumber_diodes {block} {
 # LEF copies, so that nets into the macros are repaired too. Diodes go in on the detailed wires, with fill taken out so that they can be
 # legalised; diodes beside pins on a core edge have no row within the repair's own reach, so they
 # are then legalised with a wider one. Each net that gained a diode loses its wires and is routed
-# again from new guides. Returns the number of nets over the rule before the repair.
-proc repair_antenna_nets {margin first_report drc_report end_iter} {
+# again from new guides. Returns the number of nets over the rule before the repair. With stop_at,
+# a round that finds exactly that many nets over the rule (as many as the round before it, which
+# therefore repaired none) returns without repairing.
+proc repair_antenna_nets {margin first_report drc_report end_iter {stop_at -1}} {
   set violations [check_antennas -report_file $first_report]
-  if {$violations == 0} {
-    return 0
+  if {$violations == 0 || $violations == $stop_at} {
+    return $violations
   }
   set block [ord::get_db_block]
   set diodes_before {}

@@ -456,6 +456,58 @@ proc split_slow_nets {nets} {
   puts "eco: [llength $nets] slow signal nets, $count buffers"
 }
 
+# A driver that sizing leaves over the target has no larger size in its family. In run r24 the fit's
+# xor2_4 _134288_, the largest xor2 of the kit, drove 78 fF at ss (a two-load net of about 100 um
+# half-perimeter routed about five times as long in the multiplier square) with 0.862 ns of slew,
+# and repair_design, which reads the nets it judges on placement estimates, left it. Such a driver
+# gets an ECO_NET_BUFFER beside it that takes all its loads, so that it drives only the stub to the
+# buffer. The slew is read on the extracted parasitics, which resizing keeps. Logic cells and flops
+# only: in a trial on r24's databases, six of the nine drivers over the target were buf_12 or
+# clkbuf_16 cells with one to twelve loads, whose nets stayed within the limit at sign-off.
+proc buffer_slow_drivers {block nets target buffer_cell} {
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+      continue
+    }
+    # A buffer or inverter at its largest size drives a long wire whose own resistance sets the
+    # slew, and one more beside it adds nothing; such nets are left to repair_design.
+    set master [[$driver getInst] getMaster]
+    if {[$master getType] ne "CORE" ||
+        [regexp {^sky130_fd_sc_hd__(conb|buf|clkbuf|inv|clkinv)_} [$master getName]]} {
+      continue
+    }
+    set pin [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    set slew [get_property $pin slew_max]
+    if {$slew <= $target} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x y
+    insert_buffer -buffer_cell $buffer_cell -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name slow_driver_buffer_$count -net_name slow_driver_net_$count
+    puts [format "eco: net %s, %s (%s) at %.3f ns of slew after sizing, %d loads behind a buffer" \
+      $name [[$driver getInst] getName] [$master getName] $slew [llength $loads]]
+    incr count
+  }
+  puts "eco: $count drivers over $target ns after sizing buffered"
+  return $count
+}
+
 # REPAIR
 set slow_clocks [slow_clock_nets $::env(ECO_CLOCK_NET_SLEW)]
 set slow_nets [slow_signal_nets $::env(ECO_NET_SLEW)]
@@ -487,6 +539,7 @@ foreach entry $slow_nets {
 set slow_drivers [size_net_drivers $block $slow_net_names $::env(ECO_DRIVER_SLEW) $::env(DONT_USE_CELLS)]
 puts "eco: [llength $slow_nets] nets over $::env(ECO_NET_SLEW) ns of slew on the extracted parasitics,\
   [llength $slow_drivers] of their drivers sized up"
+buffer_slow_drivers $block $slow_net_names $::env(ECO_DRIVER_SLEW) $::env(ECO_NET_BUFFER)
 repair_design -slew_margin 10 -cap_margin 10
 size_new_buffers repair_design
 size_changed_drivers repair_design
@@ -638,18 +691,19 @@ for {set attempt 1} {1} {incr attempt} {
 # sign-off (730 against 400 on met2), since its reroute made antennas of its own. Each round routes
 # again the nets that were over the rule with a diode already (flow/antenna.tcl).
 source [file join [file dirname [info script]] antenna.tcl]
+# A round that starts with as many nets over the rule as the one before it shows that the one before
+# repaired none, and it would route the same nets the same way again (run r24: the two port-1 tie
+# nets in rounds 2 and 3, round 3 a full reroute for nothing), so it stops before its repair.
+set over_before -1
 for {set round 1} {$round <= $::env(ECO_ANTENNA_ROUNDS)} {incr round} {
   set over [repair_antenna_nets $::env(ANTENNA_MARGIN) $::env(REPORT_DIR)/eco_antenna_round$round.txt \
-    $::env(REPORT_DIR)/eco_antenna_drc$round.rpt $::env(DROUTE_END_ITER)]
+    $::env(REPORT_DIR)/eco_antenna_drc$round.rpt $::env(DROUTE_END_ITER) $over_before]
   puts "eco: antenna round $round, $over nets over the rule before it"
   if {$over == 0} {
     break
   }
-  # A round that starts with as many nets over the rule as the one before it has not helped, and the
-  # next would route the same nets the same way (run r24's first try: the two port-1 tie nets in
-  # rounds 2 and 3).
-  if {$round > 1 && $over == $over_before} {
-    puts "eco: antenna rounds end, no net repaired in round [expr {$round - 1}]"
+  if {$over == $over_before} {
+    puts "eco: antenna rounds end, round [expr {$round - 1}] repaired no net; round $round not repaired"
     break
   }
   set over_before $over

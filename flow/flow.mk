@@ -170,9 +170,10 @@ ECO_CLOCK_PIN_REACH = 300
 ECO_CLOCK_PIN_BUFFER = sky130_fd_sc_hd__clkbuf_2
 ECO_SLOW_CLOCKS = 0
 ECO_TOUCHED_CLOCK_HOLD = 0.15
-# Output slew at ss up to which the repair stage sizes the drivers of the nets that it changed,
-# with wire loads from their half-perimeter (flow/eco.tcl): 60% of the SDC's 0.75, for the wire's
-# own slew degradation and the diodes of the antenna rounds.
+# Output slew at ss up to which the repair stage sizes the drivers of slow nets and of the nets that
+# it changed, with wire loads from their half-perimeter (flow/eco.tcl): 60% of the SDC's 0.75, for
+# the wire's own slew degradation and the diodes of the antenna rounds. A logic cell or flop still
+# above it at its largest size gets an ECO_NET_BUFFER beside it that takes its loads.
 ECO_DRIVER_SLEW = 0.45
 # Antenna repair rounds of the repair stage, each with its own reroute; a round with no net over
 # the rule ends them.
