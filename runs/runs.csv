@@ -23,3 +23,7 @@ r22_clean_make_signoff_cut_off,c108847,make signoff from a clean checkout: cut o
 r23_clean_make_signoff,c108847,make signoff from a clean checkout: flow to GDS and the whole sign-off run (recorded),0.118 (sign-off),0.000 (sign-off),0.054 (sign-off),0,0,3495227
 r24_repair_stage_sizing,60d63a8 (r23's stages repeated to the first detailed route; route and repair stages run again),route and repair stages to GDS; views; project checks; sign-off (recorded),0.119 (sign-off),0.000 (sign-off),0.054 (sign-off),0,0,
 r24_eco1_layouts,277c704 (third layout; first layout with 60d63a8),ECO 1 on r24's final database: first layout with sign-off (stopped after 28 checks: equiv/rtl/gatesim/electrical failed); third layout to GDS and own timing,0.119 (eco/timing.tcl),,0.054 (eco/timing.tcl),incremental,not run on the third layout,
+r25_clean_make_signoff_stopped,487e94d,make signoff from a clean checkout; stopped in the first detailed route after 30 minutes for the changes of 9f95926; no figure,,,,,,
+r26_clean_make_signoff,9f95926,make signoff from a clean checkout: flow to GDS; views; project checks; sign-off (recorded; the base's sign-off run again by hand after a stale pending row failed it),0.119 (sign-off),0.000 (sign-off),0.054 (sign-off),0,0,
+r26_eco1,9f95926,ECO 1 on r26's final database inside make signoff: layout; views; checks; sign-off (recorded),0.119 (sign-off),,0.054 (sign-off),incremental,0,
+r26_eco2,9f95926 (checks and views by hand at b301be8 after make stopped on the cell count),ECO 2 on r26 eco1's final database: layout to GDS; cell count 482 against 400; views; checks; sign-off (recorded),-7.600 (sign-off),-118.3 (sign-off),0.054 (sign-off),incremental,0,

@@ -19,12 +19,22 @@ interface, both in `doc/`.
 
 Every figure below comes from run r26 (`runs/r26_clean_make_signoff.rst`): `make THREADS=12
 signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 9f95926, from an empty build folder, which
-built and signed off base, eco1 and eco2 in @TIME@. The commits after 9f95926 change only
-records, documents, `signoff/pending` and the README. `runs/signoff.csv` is recorded from r26's
-base sign-off @RECORD@.
+built base, eco1 and eco2 in 190 minutes and then stopped on two failures: the base's sign-off
+failed on a pending row that its own fix had made stale, and ECO 2's layout broke the project's
+limit of 400 cells. The base's sign-off, eco2's checks, sign-off and views then ran by hand on the
+same build folder from a clone of a later commit, with no stage built again (the record says how).
+The commits after 9f95926 change only records, documents, `signoff/pending` and the README.
+`runs/signoff.csv` holds the base's and eco1's figures from r26's sign-off runs and eco2's from
+the one by hand.
 
-**No revision is signed off.** Verdicts: base @BASE_VERDICT@; eco1 @ECO1_VERDICT@; eco2
-@ECO2_VERDICT@. Release 1.0 @RELEASE@.
+**No revision is signed off.**
+
+- base: SIGNOFF OPEN, 28 checks passed; antenna open, a fault of the command (`tool:` row).
+- eco1: SIGNOFF OPEN, 28 passed; antenna (the same) and electrical open.
+- eco2: SIGNOFF FAIL, 25 passed; rtl and slack failed, and goals failed only on a pending row for
+  the cell count that sign-off's own count (248, without diodes) does not need; the row now stands
+  under the project's own count. Antenna and electrical open.
+- Release 1.0: @RELEASE@
 
 The RTL is frozen at `cccfddb`, with the outline (die 3,166.08 x 1,583.04 um). ECO 1 and ECO 2 are
 specified in the plan and the interface (Late changes) and applied to copies under `build/` by
@@ -32,25 +42,25 @@ specified in the plan and the interface (Late changes) and applied to copies und
 
 | target | specification | base | eco1 (ECO 1 on the base's final database) | eco2 (ECO 2 on eco1's) |
 | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | @BASE_VERDICT@ | @ECO1_VERDICT@ | @ECO2_VERDICT@ |
-| setup, extracted, every mode and corner | not negative | +0.119 ns | @ECO1_SETUP@ | @ECO2_SETUP@ |
-| hold | not negative | +0.054 ns | @ECO1_HOLD@ | @ECO2_HOLD@ |
-| slew and capacitance | Liberty's and the SDC's limits | pass | 12 pins at ss, 9 at tt, on two nets the patch loads (worst 1.189 ns) | @ECO2_ELEC@ |
-| antenna, sign-off command | none | 2 port-1 tie nets, a fault of the command (`tool:` row) | the same 2 nets | @ECO2_ANT@ |
-| antenna, stand-in on those nets (`make antenna-nets`) | within the LEF's rules | pass (met3 586 and 581 against 3,130 and 3,834) | @ECO1_ANTNETS@ | @ECO2_ANTNETS@ |
-| routing, LVS, DRC, IR drop | clean, at most 3% | pass | @ECO1_LAYOUT@ | @ECO2_LAYOUT@ |
-| equivalence with the revision's RTL (equiv, rtl, gatesim) | equal | pass | @ECO1_EQUIV@ | @ECO2_EQUIV@ |
-| frozen ports, pins, pin order, outline, clock tree | kept | | pass | @ECO2_FROZEN@ |
-| cells added + moved by the ECO (`eco/count.py`) | at most 400 | | 51 (33 added, 18 moved; 13 removed, 27 resized) | @ECO2_CELLS@ |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, antenna open (a fault of the command) | SIGNOFF OPEN, 28 passed, antenna and electrical open | SIGNOFF FAIL: rtl, slack, goals (a stale row) failed; antenna, electrical open |
+| setup, extracted, every mode and corner | not negative | +0.119 ns | +0.119 ns | -7.600 ns (func, ss; 32 endpoints), a miss |
+| hold | not negative | +0.054 ns | +0.054 ns | +0.054 ns |
+| slew and capacitance | Liberty's and the SDC's limits | pass | 12 pins at ss, 9 at tt, on two nets the patch loads (worst 1.189 ns) | 587 slew pins at ss (worst 4.188 ns), 36 capacitance pins (worst 292.5 fF) |
+| antenna, sign-off command | none | 2 port-1 tie nets, a fault of the command (`tool:` row) | the same 2 nets | the same 2 nets |
+| antenna, stand-in on those nets (`make antenna-nets`) | within the LEF's rules | pass (met3 586 and 581 against 3,130 and 3,834) | pass (586 and 603) | pass (586 and 603) |
+| routing, LVS, DRC, IR drop | clean, at most 3% | pass | pass | pass (DRC 2,573 s) |
+| equivalence with the revision's RTL (equiv, rtl, gatesim) | equal | pass | pass | equiv and gatesim pass; rtl fails (214 registers) |
+| frozen ports, pins, pin order, outline, clock tree | kept | | pass | pass |
+| cells added + moved by the ECO (`eco/count.py`, diodes included; sign-off's count without them) | at most 400 | | 51 (33 added, 18 moved; 13 removed, 27 resized); sign-off 45 | 482 (366 added, 116 moved; 234 of the added are antenna diodes), a miss; sign-off 248 |
 | fit format stage setup at ss, final database | at least 7.5 ns | 8.414 ns | | |
-| bench, coverage, mutants on the revision's RTL | pass, 90%, 26 of 30 | pass | pass | @ECO2_FUNC@ |
+| bench, coverage, mutants on the revision's RTL | pass, 90%, 26 of 30 | pass | pass | pass |
 | symbol clearance, 8K extended PP7 | at most 14,000 cycles | 13,984 | 13,984 | 13,984 |
 | latency | at most 14 cycles | 14 | 14 | 14 |
-| scan shift, four-state check | pass | 9 of 9 chains, pass | 9 of 9 chains (the 6 new flops on chain 5), pass | @ECO2_SCAN@ |
+| scan shift, four-state check | pass | 9 of 9 chains, pass | 9 of 9 chains (the 6 new flops on chain 5), pass | 9 of 9 chains, pass |
 | ECO 2 bits on the database | 28 of 28 | 28 | 28 | |
-| utilization, final database (`scripts/check_floorplan.py`) | 44% | 46.8%, a miss | 46.8%, a miss | @ECO2_UTIL@ |
-| power on the workload | | 158.7 mW | @ECO1_POWER@ | @ECO2_POWER@ |
-| hand-off views (`make views`, `make eco1-views`, `make eco2-views`) | all | built | built | @ECO2_VIEWS@ |
+| utilization, final database (`scripts/check_floorplan.py`) | 44% | 46.8%, a miss | 46.8%, a miss | 46.9%, a miss |
+| power on the workload | | 158.7 mW | 158.7 mW | 158.8 mW |
+| hand-off views (`make views`, `make eco1-views`, `make eco2-views`) | all | built | built | built |
 
 Closed:
 
@@ -61,7 +71,9 @@ Closed:
   stage on the routed database (r26: 4 cells added, 45 resized, 31 moved, 74 nets rerouted)
 - the base's setup, hold, recovery, removal, slew, capacitance, clock slew, routing, LVS, DRC and
   IR drop at sign-off; the slew miss of r24 (an xor2_4 of the fit) closed by a buffer beside it
-- both ECOs as scripts on the routed database, within 400 cells, equivalent to their RTL
+- ECO 1 as a script on the base's routed database: 51 cells added and moved, equal to its RTL by
+  equiv, rtl and gatesim, ports, pins, pin order, outline and clock tree kept
+- hand-off views of all three revisions (`make views`, `eco1-views`, `eco2-views`)
 - WRITE_PENDING and OVERRUN are provoked by the bench (`coef_load` runs)
 - `eco/count.py` and `scripts/check_antenna_nets.py` were each seen to fail on a bad input
 
@@ -74,7 +86,13 @@ Open:
 - ECO 1's electrical miss: the patch loads the base's mux2i_4 `_081189_` (the largest mux2i) with
   two size-4 cells and gives 1.189 ns at ss; its a41oi_4 `eco1_0` gives 0.784 ns. `eco/size.tcl`
   judges on placement estimates and adds no buffer where a driver has no larger size. Not fixed
-  this session; eco2 inherits it. @ECO2_OPEN@
+  this session; eco2 inherits it.
+- ECO 2's layout is not usable: setup -7.600 ns at ss, 587 slew and 36 capacitance pins, and 482
+  cells added and moved against 400. `eco/patch.py` places each new gate at the centre of what it
+  connects to, and chained gates of the rounding logic ended up to 530 um apart, routed about three
+  times that; `eco/size.tcl` had no larger size and adds no buffer. Its first antenna round put 234
+  diodes on 50 of the patch's nets. Sign-off's rtl check also fails on eco2 (214 registers, cause
+  not looked for). None of these is fixed; `runs/r26_clean_make_signoff.rst` gives the figures.
 - Utilization of the final database is 46.8% against the plan's 44% (taps, repair and diodes on
   the frozen outline).
 - The floorplan check is a placement check and is not run on the routed revisions; their chains
