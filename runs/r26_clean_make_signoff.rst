@@ -28,7 +28,9 @@ again: the base's sign-off (``signoff run signoff/hagen_che.toml --out
 build/signoff/hagen_che_rerun --record``, after ``make cases``), ``make antenna-nets`` on the base,
 and ``make eco2-checks SIGNOFF_ARGS=--record`` and ``make eco2-views``. ``runs/signoff.csv`` holds
 the base's figures from that sign-off, eco1's from r26's own and eco2's from the one by hand.
-Release 1.0 was not run: every revision has open items, and the release bars allow none.
+``signoff run signoff/hagen_che.toml --release --out build/signoff/hagen_che_release`` on the
+base's database gave SIGNOFF FAIL, 29 passed, failed only antenna: the release bars allow no open
+item. It was not run on eco1 and eco2, which have more, so release 1.0 has not been made.
 
 Results
 -------
@@ -208,7 +210,7 @@ no committed file.
 Not run or not checked
 ----------------------
 
-* Release 1.0 (``signoff run --release``) on any revision: items are open on all three.
+* Release 1.0: ``--release`` on the base failed on the antenna row alone; not run on eco1 and eco2.
 * The clock report (``scripts/clock_report.tcl``) on eco1 and eco2.
 * The floorplan check on the routed revisions (a placement check; the scan shift check traces
   their chains).

@@ -34,7 +34,9 @@ the one by hand.
 - eco2: SIGNOFF FAIL, 25 passed; rtl and slack failed, and goals failed only on a pending row for
   the cell count that sign-off's own count (248, without diodes) does not need; the row now stands
   under the project's own count. Antenna and electrical open.
-- Release 1.0: @RELEASE@
+- Release 1.0: not made. `signoff run signoff/hagen_che.toml --release` on the base (r26's
+  database, by hand) gave SIGNOFF FAIL, 29 passed, failed only antenna, since the release bars
+  allow no open item; it was not run on eco1 and eco2, which have more.
 
 The RTL is frozen at `cccfddb`, with the outline (die 3,166.08 x 1,583.04 um). ECO 1 and ECO 2 are
 specified in the plan and the interface (Late changes) and applied to copies under `build/` by
