@@ -88,7 +88,7 @@ Open:
 - ECO 1's electrical miss: the patch loads the base's mux2i_4 `_081189_` (the largest mux2i) with
   two size-4 cells and gives 1.189 ns at ss; its a41oi_4 `eco1_0` gives 0.784 ns. `eco/size.tcl`
   judges on placement estimates and adds no buffer where a driver has no larger size. Not fixed
-  this session; eco2 inherits it.
+  yet; eco2 inherits it.
 - ECO 2's layout is not usable: setup -7.600 ns at ss, 587 slew and 36 capacitance pins, and 482
   cells added and moved against 400. `eco/patch.py` places each new gate at the centre of what it
   connects to, and chained gates of the rounding logic ended up to 530 um apart, routed about three
