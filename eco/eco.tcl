@@ -56,8 +56,53 @@ foreach net [$block getNets] {
     }
   }
 }
+set sorted_changed [lsort $changed]
 set resized [eco_size_drivers $block $changed $::env(ECO_SLEW_TARGET)]
 puts "eco: [llength $changed] nets changed by the patch, [llength $resized] of their drivers sized up"
+
+# BUFFERING AND SETUP
+# Sizing leaves a driver that has no larger size as it is: in run r26, the base's mux2i_4 _081189_
+# drove eco1's two new size-4 loads at 1.189 ns, and ECO 2's xnor2_4 eco2_60 drove 1,505 um of wire
+# at 292.5 fF. repair_design, and then repair_timing with ECO_SETUP_MARGIN set, may buffer or size
+# only the patch: every signal net that the patch did not change, and every cell that is neither new
+# nor on a changed net, is held (dont_touch) while they run, and each takes its own flag back
+# afterwards. A held load of a changed net stops the buffering (RSZ-3006 in the first trial), so the
+# loads stay free; repair_design sizes only the drivers of the nets it repairs.
+set held {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [lsearch -sorted -exact $sorted_changed [$net getName]] < 0 && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+set free {}
+foreach name $changed {
+  set net [$block findNet $name]
+  foreach iterm [$net getITerms] {
+    dict set free [[$iterm getInst] getName] 1
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![$inst isDoNotTouch] && [info exists place_of($name)] && ![dict exists $free $name]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+set before_buffering [llength [$block getInsts]]
+estimate_parasitics -placement
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) \
+  -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
+puts "eco: repair_design on the patch, [expr {[llength [$block getInsts]] - $before_buffering}] cells added"
+if {$::env(ECO_SETUP_MARGIN) ne ""} {
+  set before_timing [llength [$block getInsts]]
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_passes $::env(ECO_SETUP_PASSES)
+  puts "eco: repair_timing on the patch, [expr {[llength [$block getInsts]] - $before_timing}] cells added"
+}
+foreach object $held {
+  $object setDoNotTouch 0
+}
 
 # LEGALISATION
 # Only the new and resized cells may move: every other cell is locked for the legaliser and takes

@@ -47,6 +47,18 @@ ECO_ANTENNA_ROUNDS = 3
 # Output slew at ss, on placement estimates, up to which the patch's drivers are sized (eco/size.tcl):
 # about half the 0.75 ns limit, for the routing detours and diodes that come after.
 ECO_SLEW_TARGET = 0.4
+# repair_design on the patch's nets alone (eco/eco.tcl), after the sizing: the placement stage's
+# margins, and a wire limit of 400 um, so that a new gate's net is buffered before the router's
+# detours (about three times the estimate on ECO 2's long nets in run r26) and its diodes.
+ECO_SLEW_MARGIN = 40
+ECO_CAP_MARGIN = 40
+ECO_MAX_WIRE_LENGTH = 400
+# repair_timing on the patch alone after that, to this setup margin (ns) on placement estimates, in
+# at most ECO_SETUP_PASSES passes; empty leaves it out. In the ECO 2 trials on run r26's eco1
+# database, the patch's paths came out at +0.051 ns without it (extracted, ss) and at +0.346 ns
+# with it, for one buffer and one pin swap.
+ECO_SETUP_MARGIN = 0.3
+ECO_SETUP_PASSES = 20
 ECO_MACRO_LIBS = $(SRAMS:%=$(ECO_PLATFORM)/%.lib)
 ECO_MACRO_LIBS_FAST = $(SRAMS:%=$(ECO_PLATFORM)/%_fast.lib)
 ECO_MACRO_LEFS = $(SRAMS:%=$(ECO_PLATFORM)/%.lef)
@@ -69,7 +81,7 @@ $(2)/6_0_patch.tcl: $(6) $(2)/1_synth.v FORCE
 $(2)/6_3_1_route.odb: $(2)/6_0_patch.tcl FORCE
 	@$$(STAMP) $(2)/stamps/route $$@ $(3) $(2)/6_0_patch.tcl eco/eco.tcl eco/size.tcl flow/size_drivers.tcl constraints/func.sdc $$(ECO_PLATFORM)/rc_slow.tcl -- \
 	  env INPUT=$(3) OUTPUT=$$@ PATCH=$(2)/6_0_patch.tcl THREADS=$$(ECO_THREADS) \
-	  RC_SLOW=$$(ECO_PLATFORM)/rc_slow.tcl SDC=constraints/func.sdc ECO_SLEW_TARGET=$$(ECO_SLEW_TARGET) DONT_USE_CELLS="$$(DONT_USE_CELLS)" \
+	  RC_SLOW=$$(ECO_PLATFORM)/rc_slow.tcl SDC=constraints/func.sdc ECO_SLEW_TARGET=$$(ECO_SLEW_TARGET) ECO_SLEW_MARGIN=$$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$$(ECO_CAP_MARGIN) ECO_MAX_WIRE_LENGTH=$$(ECO_MAX_WIRE_LENGTH) ECO_SETUP_MARGIN="$$(ECO_SETUP_MARGIN)" ECO_SETUP_PASSES=$$(ECO_SETUP_PASSES) DONT_USE_CELLS="$$(DONT_USE_CELLS)" \
 	  LIB_SLOW=$$(LIB_SLOW) MACRO_LIBS="$$(ECO_MACRO_LIBS)" FILL_CELLS="$$(FILL_CELLS)" \
 	  MIN_ROUTING_LAYER=$$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$$(MAX_ROUTING_LAYER) \
 	  ADJUST_MET1=$$(ADJUST_MET1) ADJUST_MET2=$$(ADJUST_MET2) ADJUST_MET3=$$(ADJUST_MET3) ADJUST_MET4=$$(ADJUST_MET4) \
@@ -119,7 +131,7 @@ $(2)/reports/timing_%.txt: $(2)/6_final.odb $(2)/6_final_slow.spef $(2)/6_final_
 	  SPEF_SLOW=$(2)/6_final_slow.spef SPEF_FAST=$(2)/6_final_fast.spef REPORT=$$@ \
 	  PATCH_NETS=$(2)/reports/eco_nets.txt \
 	  $$(RUN) $(2)/logs/6_8_timing_$$*.log $$(OPENROAD) eco/timing.tcl
-	@echo "$$*:" && tail -n 2 $(2)/logs/6_8_timing_$$*.log
+	@echo "$$*:" && tail -n 4 $(2)/logs/6_8_timing_$$*.log
 
 # HAND-OFF VIEWS
 # The base's view rules (flow/views.mk) on the revision's final database and GDS, with stamps and logs

@@ -663,6 +663,32 @@ def driver_place(net):
     return (0, 0)
 
 
+# A copy of a signal behind a delay cell (the hold repair's clkdlybuf4s50 and its kin) serves a
+# hold path: in the first ECO 2 trial on run r26's databases, the rounding gates took
+# accumulator_value_i[15] from behind hold41991, the patch's sizing then made it a buf_4, and the scan
+# path into fetched[44] lost its hold margin (-0.035 ns at ff). Such copies come last.
+DELAY = re.compile(r"sky130_fd_sc_hd__(dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+")
+
+
+def delayed(net):
+    """Whether a delay cell lies between the net and the register, port or gate behind its buffers."""
+    for _ in range(64):
+        drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        if len(drivers) != 1:
+            return False
+        cell = drivers[0].getInst().getMaster().getName()
+        if DELAY.fullmatch(cell):
+            return True
+        if not TRANSPARENT.fullmatch(cell):
+            return False
+        inputs = [iterm.getNet() for iterm in drivers[0].getInst().getITerms()
+                  if iterm.isInputSignal() and iterm.getNet() is not None]
+        if len(inputs) != 1:
+            return False
+        net = inputs[0]
+    return False
+
+
 # NET MAPPING
 # A net of the new netlist is taken from the database where a net of the same structure exists, or
 # else one of the same simulated value that is neither almost always 0 nor almost always 1 (the copy
@@ -686,8 +712,8 @@ def resolve(net):
         candidates = []
     if candidates:
         centre = cluster_centre or (0, 0)
-        result = min(candidates, key=lambda candidate: abs(driver_place(candidate)[0] - centre[0]) +
-                     abs(driver_place(candidate)[1] - centre[1]))
+        result = min(candidates, key=lambda candidate: (delayed(candidate),
+                     abs(driver_place(candidate)[0] - centre[0]) + abs(driver_place(candidate)[1] - centre[1])))
     leaf = target.leaf(net)
     if result is None and leaf is not None:
         kind = leaf[0]
@@ -948,27 +974,72 @@ for name in created_cells:
 
 # PLACEMENT
 # New cells start at the centre of the cells that they connect to, found in a few rounds so that
-# cells fed only by other new cells follow them; the layout stage legalises them.
-fresh = [block.findInst(name) for name in created_cells if block.findInst(name) is not None]
-fresh_ids = {inst.getId() for inst in fresh}
-spot = {inst.getId(): cluster_centre or location(inst) for inst in fresh}
-for _ in range(6):
-    for inst in fresh:
-        xs = []
-        ys = []
-        for iterm in inst.getITerms():
-            net = iterm.getNet()
-            if net is None or net.getSigType() != "SIGNAL" or len(net.getITerms()) > 24:
-                continue
-            for other in net.getITerms():
-                peer = other.getInst()
-                if peer.getId() == inst.getId() or peer.getMaster().getType() == "CORE_ANTENNACELL":
+# cells fed only by other new cells follow them; the layout stage legalises them. A spare gate stays
+# in use only while the centre of what it connects to lies within SPARE_REACH um of it: in run r26,
+# ECO 2's rounding gates sat on spares of the cluster beside the fit, up to 500 um from the
+# accumulator and format registers that they join, and the new gates chained between them gave
+# setup -7.600 ns and 587 slew pins. Such a spare is given back (its inputs tied low again, held) and
+# a new cell of the same kind takes its place.
+SPARE_REACH = float(env.get("SPARE_REACH", "100"))
+released = []
+
+
+def centre_rounds(movable, spot):
+    ids = {inst.getId() for inst in movable}
+    for _ in range(6):
+        for inst in movable:
+            xs = []
+            ys = []
+            for iterm in inst.getITerms():
+                net = iterm.getNet()
+                if net is None or net.getSigType() != "SIGNAL" or len(net.getITerms()) > 24:
                     continue
-                x, y = spot[peer.getId()] if peer.getId() in fresh_ids else location(peer)
-                xs.append(x)
-                ys.append(y)
-        if xs:
-            spot[inst.getId()] = (sum(xs) // len(xs), sum(ys) // len(ys))
+                for other in net.getITerms():
+                    peer = other.getInst()
+                    if peer.getId() == inst.getId() or peer.getMaster().getType() == "CORE_ANTENNACELL":
+                        continue
+                    x, y = spot[peer.getId()] if peer.getId() in ids else location(peer)
+                    xs.append(x)
+                    ys.append(y)
+            if xs:
+                spot[inst.getId()] = (sum(xs) // len(xs), sum(ys) // len(ys))
+
+
+def release_spare(spare):
+    twin = new_inst(spare.getMaster().getName(), f"{revision}_{len(created_cells)}")
+    for iterm in spare.getITerms():
+        net = iterm.getNet()
+        if net is None or net.getSigType() != "SIGNAL":
+            continue
+        pin = iterm.getMTerm().getName()
+        iterm.disconnect()
+        emit(f"[{inst_ref(spare)} findITerm {pin}] disconnect")
+        connect(twin.findITerm(pin), net)
+        if iterm.isInputSignal():
+            connect(iterm, tie_nets["LO"])
+    spare.setDoNotTouch(True)
+    emit(f"{inst_ref(spare)} setDoNotTouch 1")
+    used_spares.remove(spare.getName())
+    released.append(spare.getName())
+    return twin
+
+
+fresh = [block.findInst(name) for name in created_cells if block.findInst(name) is not None]
+spare_gates = [inst for inst in (block.findInst(name) for name in used_spares)
+               if inst is not None and not FLOP.fullmatch(inst.getMaster().getName())]
+spot = {inst.getId(): cluster_centre or location(inst) for inst in fresh + spare_gates}
+centre_rounds(fresh + spare_gates, spot)
+reach = SPARE_REACH * block.getDbUnitsPerMicron()
+for spare in spare_gates:
+    x, y = location(spare)
+    want = spot[spare.getId()]
+    if abs(want[0] - x) + abs(want[1] - y) > reach:
+        twin = release_spare(spare)
+        spot[twin.getId()] = want
+        fresh.append(twin)
+if released:
+    print(f"patch: {len(released)} spares given back, farther than {SPARE_REACH:g} um from their connections")
+centre_rounds(fresh, spot)
 core = block.getCoreArea()
 for inst in fresh:
     x, y = spot[inst.getId()]
@@ -1016,6 +1087,7 @@ summary = {
     "resized": resized,
     "removed_cells": removed_cells,
     "removed_diodes": removed_diodes,
+    "released_spares": released,
     "created_nets": created_nets,
     "removed_nets": removed_nets,
 }

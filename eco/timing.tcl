@@ -44,5 +44,12 @@ if {[llength $nets]} {
   report_checks -path_delay max -corner slow -through $nets -digits 3 >> $report
   report_checks -path_delay min -corner fast -through $nets -digits 3 >> $report
 }
+# Slew and capacitance of the whole database at both corners, and their counts.
+set file [open $report a]
+puts $file "\nslew and capacitance over the limits"
+close $file
+report_check_types -max_slew -max_capacitance -violators -digits 3 >> $report
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+puts "slew pins over [sta::max_slew_violation_count]"
+puts "capacitance pins over [sta::max_capacitance_violation_count]"
