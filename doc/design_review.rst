@@ -141,8 +141,10 @@ those of the 12 runs at the commit named in the README.
        7.5 ns of setup slack at ss. The order selector sits on an ungated
        leaf with ECO 1's spare flops on it.
      - format stage slack by scripts/format_slack.tcl: 7.82 ns at placement
-       in run r07 and 8.643 ns in the CI dry run of commit 6b9b06e, against
-       7.5 ns. ECO runs and their sign-off: open
+       in run r07, 8.643 ns in the CI dry run of commit 6b9b06e and 8.414 ns
+       on the final database of run r26, against 7.5 ns. ECO 2's layout in
+       run r27: the patch's paths at +0.311 ns (eco/timing.tcl, extracted,
+       ss), setup +0.119 ns at sign-off
    * - R10
      - medium
      - Both ECO scripts apply to the base and share one spare cluster, so
@@ -150,8 +152,13 @@ those of the 12 runs at the commit named in the README.
        its spares used.
      - Revision eco1 is the base with ECO 1, revision eco2 is eco1 with
        ECO 2, with separate spare clusters beside the order selector and the
-       format registers.
-     - sign-off of hagen_che_eco1 and hagen_che_eco2: open
+       format registers. The eco2 cluster stands at the centre of the four
+       accumulators, about 500 um from both strips of format registers, so
+       the ECO script gives back a spare that lies over 100 um from what it
+       joins and places a new cell there (run r27: all 68 of ECO 2's).
+     - sign-off in run r27: hagen_che_eco1 SIGNOFF OPEN with only the
+       antenna check's fault on the base's two tie nets (29 passed);
+       hagen_che_eco2 SIGNOFF OPEN with the same fault alone (29 passed)
    * - R11
      - medium
      - 8K PP7 with in_valid low between the two branch samples of the
@@ -294,14 +301,19 @@ was rerun for these findings before their fixes.
        Floorplan).
      - global route of run r21 (no overflow on any layer; on r20's
        placement the extension alone took 331 gcells to none); antenna
-       check of the final database of the next full run: open
+       check of the final database of runs r26 and r27: two port 1 tie nets
+       (banks 6 and 1) over the rule by the sign-off command, whose check
+       credits their met3 with no diffusion; the project's stand-in passes
+       them (open, a fault of the command)
    * - L2
      - medium
      - The eight spare flops of ECO 1 are on no scan chain, while the
        requirements want new flops on existing chains.
      - The ECO script stitches every flop that it uses into the chain of
        its neighbours.
-     - scan shift check of the eco1 and eco2 final databases: open
+     - scan shift check of the eco1 and eco2 final databases in run r27:
+       9 of 9 chains pass on each, with ECO 1's six new flops on chain 5
+       (1,262 flops) and two spare flops on no chain
    * - L3
      - medium
      - The quadratic fit takes the three newest observations, not a

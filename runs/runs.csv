@@ -27,3 +27,8 @@ r25_clean_make_signoff_stopped,487e94d,make signoff from a clean checkout; stopp
 r26_clean_make_signoff,9f95926,make signoff from a clean checkout: flow to GDS; views; project checks; sign-off (recorded; the base's sign-off run again by hand after a stale pending row failed it),0.119 (sign-off),0.000 (sign-off),0.054 (sign-off),0,0,
 r26_eco1,9f95926,ECO 1 on r26's final database inside make signoff: layout; views; checks; sign-off (recorded),0.119 (sign-off),,0.054 (sign-off),incremental,0,
 r26_eco2,9f95926 (checks and views by hand at b301be8 after make stopped on the cell count),ECO 2 on r26 eco1's final database: layout to GDS; cell count 482 against 400; views; checks; sign-off (recorded),-7.600 (sign-off),-118.3 (sign-off),0.054 (sign-off),incremental,0,
+r27_trial_eco1,working tree before 8298394,ECO 1 on r26's base database with the new ECO scripts: layout to timing (eco/timing.tcl),0.119 (extracted),,0.054 (extracted),incremental,,
+r27_trial_eco2,working tree before 8298394,ECO 2 on r26's eco1 database: three trials (nets-only repair; no delay-cell taps with cells held; with repair_timing); the last to timing,0.119 (extracted),,0.054 (extracted),incremental,,
+r27_make_signoff,fcc378f,make signoff in a fresh clone with r26's base folder copied (every base stage up to date): base checks and sign-off (recorded),0.119 (sign-off),0.000 (sign-off),0.054 (sign-off),0,0,
+r27_eco1,fcc378f,ECO 1 on the base's final database inside make signoff: layout; views; checks; sign-off (recorded),0.119 (sign-off),0.000 (sign-off),0.054 (sign-off),incremental,0,
+r27_eco2,fcc378f (sign-off run again by hand after the out-of-memory kill),ECO 2 on r27 eco1's final database inside make signoff: layout; views; checks; sign-off (recorded),0.119 (sign-off),0.000 (sign-off),0.054 (sign-off),incremental,0,

@@ -13,30 +13,30 @@ The block is one flat sky130hd partition, `hagen_che`, clocked at 91.43 MHz (10.
 coefficient memory. The specification is the Hagen-CHE plan and specification and the Hagen-CHE
 interface, both in `doc/`.
 
-![Routed design of run r26 (the base's final database), met1 to met4 from the GDS](doc/layout.png)
+![Routed design of run r26 (the base's final database, also that of run r27), met1 to met4 from the GDS](doc/layout.png)
 
 ## Status
 
-Every figure below comes from run r26 (`runs/r26_clean_make_signoff.rst`): `make THREADS=12
-signoff SIGNOFF_ARGS=--record` in a fresh clone of commit 9f95926, from an empty build folder, which
-built base, eco1 and eco2 in 190 minutes and then stopped on two failures: the base's sign-off
-failed on a pending row that its own fix had made stale, and ECO 2's layout broke the project's
-limit of 400 cells. The base's sign-off, eco2's checks, sign-off and views then ran by hand on the
-same build folder from a clone of a later commit, with no stage built again (the record says how).
-The commits after 9f95926 change only records, documents, `signoff/pending` and the README.
-`runs/signoff.csv` holds the base's and eco1's figures from r26's sign-off runs and eco2's from
-the one by hand.
+Every figure below comes from run r27 (`runs/r27_eco_scripts.rst`): `make THREADS=12 signoff
+SIGNOFF_ARGS=--record` in a fresh clone of commit fcc378f, which ran for 120 minutes and stopped when the kernel's
+out-of-memory killer ended eco2's sign-off (two release runs had been started beside it by hand);
+eco2's sign-off and antenna stand-in then ran again by hand in the same clone. Its build
+folder held a copy of run r26's base folder: no file of the flow, constraints, RTL or scripts
+changed between r26's commit 9f95926 and fcc378f, so every base stage was up to date by its stamps
+and the base's layout and views are r26's (`runs/r26_clean_make_signoff.rst`: that make signoff
+built them from an empty folder). The base's checks and sign-off, and everything of eco1 and eco2
+(patched sources, synthesis, ECO layouts, views, checks, sign-off), ran in r27. The commits after
+fcc378f change only records, documents and the README. `runs/signoff.csv` holds r27's sign-off
+figures of all three.
 
 **No revision is signed off.**
 
-- base: SIGNOFF OPEN, 28 checks passed; antenna open, a fault of the command (`tool:` row).
-- eco1: SIGNOFF OPEN, 28 passed; antenna (the same) and electrical open.
-- eco2: SIGNOFF FAIL, 25 passed; rtl and slack failed, and goals failed only on a pending row for
-  the cell count that sign-off's own count (248, without diodes) does not need; the row now stands
-  under the project's own count. Antenna and electrical open.
-- Release 1.0: not made. `signoff run signoff/hagen_che.toml --release` on the base (r26's
-  database, by hand) gave SIGNOFF FAIL, 29 passed, failed only antenna, since the release bars
-  allow no open item; it was not run on eco1 and eco2, which have more.
+- base: SIGNOFF OPEN, 28 checks passed; only antenna open, a fault of the command (`tool:` row).
+- eco1: SIGNOFF OPEN, 29 passed; only antenna open (the same two nets).
+- eco2: SIGNOFF OPEN, 29 passed; only antenna open (the same two nets). r26's setup miss of 7.6 ns, 587 slew pins, rtl failure and 482 cells are gone.
+- Release 1.0: not made. The release bars allow no open item, and each revision has the antenna
+  row open; `signoff run --release` gave SIGNOFF FAIL with only antenna failed on the base (29
+  passed) and on eco1 (30 passed), by hand on r27's databases; it was not run on eco2.
 
 The RTL is frozen at `cccfddb`, with the outline (die 3,166.08 x 1,583.04 um). ECO 1 and ECO 2 are
 specified in the plan and the interface (Late changes) and applied to copies under `build/` by
@@ -44,25 +44,25 @@ specified in the plan and the interface (Late changes) and applied to copies und
 
 | target | specification | base | eco1 (ECO 1 on the base's final database) | eco2 (ECO 2 on eco1's) |
 | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, antenna open (a fault of the command) | SIGNOFF OPEN, 28 passed, antenna and electrical open | SIGNOFF FAIL: rtl, slack, goals (a stale row) failed; antenna, electrical open |
-| setup, extracted, every mode and corner | not negative | +0.119 ns | +0.119 ns | -7.600 ns (func, ss; 32 endpoints), a miss |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, antenna open (a fault of the command) | SIGNOFF OPEN, 29 passed, antenna open (the same) | SIGNOFF OPEN, 29 passed, antenna open (the same) |
+| setup, extracted, every mode and corner | not negative | +0.119 ns | +0.119 ns | +0.119 ns (r26: -7.600) |
 | hold | not negative | +0.054 ns | +0.054 ns | +0.054 ns |
-| slew and capacitance | Liberty's and the SDC's limits | pass | 12 pins at ss, 9 at tt, on two nets the patch loads (worst 1.189 ns) | 587 slew pins at ss (worst 4.188 ns), 36 capacitance pins (worst 292.5 fF) |
+| slew and capacitance | Liberty's and the SDC's limits | pass | pass | pass (r26: 587 slew, 36 capacitance pins) |
 | antenna, sign-off command | none | 2 port-1 tie nets, a fault of the command (`tool:` row) | the same 2 nets | the same 2 nets |
-| antenna, stand-in on those nets (`make antenna-nets`) | within the LEF's rules | pass (met3 586 and 581 against 3,130 and 3,834) | pass (586 and 603) | pass (586 and 603) |
-| routing, LVS, DRC, IR drop | clean, at most 3% | pass | pass | pass (DRC 2,573 s) |
-| equivalence with the revision's RTL (equiv, rtl, gatesim) | equal | pass | pass | equiv and gatesim pass; rtl fails (214 registers) |
+| antenna, stand-in on those nets (`make antenna-nets`) | within the LEF's rules | pass (met3 586 and 581 against 3,130 and 3,834) | pass | pass (586 and 603) |
+| routing, LVS, DRC, IR drop | clean, at most 3% | pass (IR 0.32%) | pass (IR 0.32%) | pass (IR 0.32%) |
+| equivalence with the revision's RTL (equiv, rtl, gatesim) | equal | pass | pass | pass (rtl with the fit's carry-save rows under [[retimed]]) |
 | frozen ports, pins, pin order, outline, clock tree | kept | | pass | pass |
-| cells added + moved by the ECO (`eco/count.py`, diodes included; sign-off's count without them) | at most 400 | | 51 (33 added, 18 moved; 13 removed, 27 resized); sign-off 45 | 482 (366 added, 116 moved; 234 of the added are antenna diodes), a miss; sign-off 248 |
-| fit format stage setup at ss, final database | at least 7.5 ns | 8.414 ns | | |
+| cells added + moved by the ECO (`eco/count.py`, diodes included; sign-off's count without them) | at most 400 | | 53 (42 added, 11 moved; 13 removed, 17 resized); sign-off 48 | 338 (297 added, 41 moved; 2 removed, 65 resized; 7 antenna diodes); sign-off 331 |
+| fit format stage setup at ss, final database | at least 7.5 ns | 8.414 ns (r26) | | the patch's paths +0.311 ns (`eco/timing.tcl`) |
 | bench, coverage, mutants on the revision's RTL | pass, 90%, 26 of 30 | pass | pass | pass |
 | symbol clearance, 8K extended PP7 | at most 14,000 cycles | 13,984 | 13,984 | 13,984 |
 | latency | at most 14 cycles | 14 | 14 | 14 |
 | scan shift, four-state check | pass | 9 of 9 chains, pass | 9 of 9 chains (the 6 new flops on chain 5), pass | 9 of 9 chains, pass |
 | ECO 2 bits on the database | 28 of 28 | 28 | 28 | |
-| utilization, final database (`scripts/check_floorplan.py`) | 44% | 46.8%, a miss | 46.8%, a miss | 46.9%, a miss |
-| power on the workload | | 158.7 mW | 158.7 mW | 158.8 mW |
-| hand-off views (`make views`, `make eco1-views`, `make eco2-views`) | all | built | built | built |
+| utilization, final database (`scripts/check_floorplan.py`) | 44% | 46.8%, a miss (r26) | 46.8%, a miss | 46.9%, a miss |
+| power on the workload | | 158.7 mW | 158.7 mW | 158.7 mW |
+| hand-off views (`make views`, `make eco1-views`, `make eco2-views`) | all | built (r26) | built | built |
 
 Closed:
 
@@ -72,9 +72,15 @@ Closed:
 - the flow from synthesis to GDS and views: no global-route overflow, a small scripted repair
   stage on the routed database (r26: 4 cells added, 45 resized, 31 moved, 74 nets rerouted)
 - the base's setup, hold, recovery, removal, slew, capacitance, clock slew, routing, LVS, DRC and
-  IR drop at sign-off; the slew miss of r24 (an xor2_4 of the fit) closed by a buffer beside it
-- ECO 1 as a script on the base's routed database: 51 cells added and moved, equal to its RTL by
-  equiv, rtl and gatesim, ports, pins, pin order, outline and clock tree kept
+  IR drop at sign-off
+- ECO 1 as a script on the base's routed database: 53 cells added and moved, equal to its RTL by
+  equiv, rtl and gatesim, ports, pins, pin order, outline and clock tree kept, slew and
+  capacitance within their limits (r26's 12 slew pins gone: the patch's nets are repaired with
+  everything else held)
+- ECO 2 as a script on eco1's routed database: 338 cells added and moved, equal to its RTL by
+  equiv, rtl and gatesim, frozen items kept, setup +0.119 ns with the patch's own paths at +0.311 ns
+  (`eco/timing.tcl`), slew and capacitance within their limits: its new cells sit beside the
+  accumulator and format registers, and only the patch is buffered and sized
 - hand-off views of all three revisions (`make views`, `eco1-views`, `eco2-views`)
 - WRITE_PENDING and OVERRUN are provoked by the bench (`coef_load` runs)
 - `eco/count.py` and `scripts/check_antenna_nets.py` were each seen to fail on a bad input
@@ -84,24 +90,22 @@ Open:
 - Antenna, every revision: the sign-off command's antenna check is wrong on the port-1 tie nets of
   banks 6 and 1 (a `tool:` row in `signoff/pending`): it splits one met3 conductor among the SRAM
   pins and credits the pin nearest its via with no diffusion; the same wire with that via 0.68 um
-  lower passes. `make antenna-nets` stands in for those two nets (pass).
-- ECO 1's electrical miss: the patch loads the base's mux2i_4 `_081189_` (the largest mux2i) with
-  two size-4 cells and gives 1.189 ns at ss; its a41oi_4 `eco1_0` gives 0.784 ns. `eco/size.tcl`
-  judges on placement estimates and adds no buffer where a driver has no larger size. Not fixed
-  yet; eco2 inherits it.
-- ECO 2's layout is not usable: setup -7.600 ns at ss, 587 slew and 36 capacitance pins, and 482
-  cells added and moved against 400. `eco/patch.py` places each new gate at the centre of what it
-  connects to, and chained gates of the rounding logic ended up to 530 um apart, routed about three
-  times that; `eco/size.tcl` had no larger size and adds no buffer. Its first antenna round put 234
-  diodes on 50 of the patch's nets. Sign-off's rtl check also fails on eco2 (214 registers, cause
-  not looked for). None of these is fixed; `runs/r26_clean_make_signoff.rst` gives the figures.
+  lower passes. `make antenna-nets` stands in for those two nets (pass on all three revisions).
+  Tried again in r27 with the same command (signoff 1.6d): the same two nets.
+- Release runs: `--release` gave SIGNOFF FAIL on the base (29 passed, failed only antenna);
+  on eco1 (r27's database, by hand) SIGNOFF FAIL, 30 passed, failed only antenna; on eco2 it was not run in this session.
+- ECO 2's spare cluster stands at the centre of the four accumulators, about 500 um from both
+  strips of format registers, so ECO 2 uses none of its spares and places 200 new cells; moving
+  the cluster would change the base's layout.
+- The ECO antenna rounds route the base's two tie nets again each round, since the router's check
+  finds them over the rule (the same fault).
 - Utilization of the final database is 46.8% against the plan's 44% (taps, repair and diodes on
-  the frozen outline).
+  the frozen outline); 46.8% on eco1 and 46.9% on eco2 (r27's databases, by hand).
 - The floorplan check is a placement check and is not run on the routed revisions; their chains
   are traced and flushed by the scan shift check.
 - The quadratic fit takes the three newest observations, not a least-squares fit over the stored
   observations and the new one (a known difference from the requirements).
-- The rtl comparison of 377 interpolation points rests on random runs, not a proof.
+- The rtl comparison of about 380 interpolation points rests on random runs, not a proof.
 - Five mutants survive the bench (the check passes at its bar); by the reading below none can
   change an output, and their equivalence proofs time out on the full design:
 
@@ -113,8 +117,8 @@ Open:
   | weight engine record 1's restart value 3 for 2 | while the count is 0, 3 acts like 2 for every reader |
   | che_doppler.sv line 216, first_read stuck at 1 | the extra reads return the word already held |
 - SRAM views are typical only, so SRAM timing and power are estimates.
-- CI: a dry run of `.ci/run` on a fresh clone of 9f95926 with an empty HOME passed in 862 s at 3
-  threads, beside run r26.
+- CI: a dry run of `.ci/run` on a fresh clone of fcc378f with an empty HOME passed in 1,170 s at 3
+  threads, beside run r27.
 
 ## Tools
 
