@@ -4,7 +4,8 @@ module che_reset_sync (
   input  logic rst_n_in,     // asynchronous, active low
   input  logic scan_mode,
   output logic rst_n_out,
-  output logic rst_n_edge    // asserted at the first clk edge after rst_n_in falls, released a cycle after rst_n_out
+  output logic rst_n_edge,   // asserted at the first clk edge after rst_n_in falls, released a cycle after rst_n_out
+  output logic rst_n_entry   // asserted at the first clk edge after rst_n_in falls, released with rst_n_out
 );
 
   logic first_stage;
@@ -27,8 +28,11 @@ module che_reset_sync (
     edge_stage <= second_stage;
   end
 
-  // Scan controls every reset from the port, so the synchronizer is bypassed in test mode.
-  assign rst_n_out  = scan_mode ? rst_n_in : second_stage;
-  assign rst_n_edge = scan_mode ? rst_n_in : edge_stage;
+  // The entry copy stays high while the second stage falls between edges and goes low with the edge stage. A
+  // new assertion within a cycle of a release can pass through at once, but then no register has left its
+  // reset value yet. Scan controls every reset from the port, so the synchronizer is bypassed in test mode.
+  assign rst_n_out   = scan_mode ? rst_n_in : second_stage;
+  assign rst_n_edge  = scan_mode ? rst_n_in : edge_stage;
+  assign rst_n_entry = scan_mode ? rst_n_in : second_stage | edge_stage;
 
 endmodule

@@ -4,9 +4,11 @@ module che_ring_node #(
 ) (
   input  logic        ring_clk,
   input  logic        core_clk,
-  input  logic        ring_rst_n_ring,
+  input  logic        ring_rst_n_ring,    // both ring_rst_n_ring and core_rst_n_ring enter at a ring_clk edge
+  input  logic        ring_rst_n_output,  // asynchronous entry, for the ring output registers
   input  logic        core_rst_n_ring,
   input  logic        core_rst_n_core,
+  input  logic        core_rst_n_link,    // both core_rst_n_link and ring_rst_n_core enter at a core_clk edge
   input  logic        ring_rst_n_core,
   input  logic        test_enable,
 
@@ -54,13 +56,14 @@ module che_ring_node #(
   logic [6:0] snapshot_data;        // {ici, fit, class, mode_err, stream_err}
 
   // LINK RESETS
-  // Both ends of each transfer and its held data clear on either reset, so that
-  // the toggles of the two ends always restart equal.
+  // Both ends of each transfer clear on either reset, so that the toggles of the two ends always restart
+  // equal. Each end enters reset at an edge of its own clock, and the held data have no reset, so that a
+  // reset never changes what the other domain is sampling.
   logic ring_link_rst_n;
   logic core_link_rst_n;
 
   assign ring_link_rst_n = ring_rst_n_ring & core_rst_n_ring;
-  assign core_link_rst_n = core_rst_n_core & ring_rst_n_core;
+  assign core_link_rst_n = core_rst_n_link & ring_rst_n_core;
 
   // ==========================================================================
   // RING DOMAIN
@@ -206,8 +209,8 @@ module che_ring_node #(
     end
   end
 
-  always_ff @(posedge ring_clk or negedge ring_rst_n_ring) begin
-    if (!ring_rst_n_ring) begin
+  always_ff @(posedge ring_clk or negedge ring_rst_n_output) begin
+    if (!ring_rst_n_output) begin
       ring_out_valid <= 1'b0;
       ring_out_data  <= 8'd0;
     end else begin
@@ -244,14 +247,35 @@ module che_ring_node #(
   // MAP REGISTERS
   // The boundary registers stay on the free ring clock, because a register
   // with a reset value behind a clock gate gets no edge while in reset.
-  always_ff @(posedge ring_clk or negedge ring_rst_n_ring) begin
-    if (!ring_rst_n_ring) begin
-      map_bound0 <= BOUND0_RESET;
-      map_bound1 <= BOUND1_RESET;
-    end else if (accept && is_register && frame_address[3:0] == 4'h3) begin
-      map_bound0 <= frame_data;
-    end else if (accept && is_register && frame_address[3:0] == 4'h4) begin
-      map_bound1 <= frame_data[23:0];
+  logic [9:0]  next_centring;
+  logic [1:0]  next_coef_class;
+  logic [2:0]  next_fit_threshold;
+  logic [2:0]  next_ici_threshold;
+  logic [31:0] next_bound0;
+  logic [23:0] next_bound1;
+  logic        next_cp_valid;
+
+  always_comb begin
+    next_centring      = map_centring;
+    next_coef_class    = map_coef_class;
+    next_fit_threshold = map_fit_threshold;
+    next_ici_threshold = map_ici_threshold;
+    next_bound0        = map_bound0;
+    next_bound1        = map_bound1;
+    next_cp_valid      = map_cp_valid;
+    if (accept && is_register) begin
+      case (frame_address[3:0])
+        4'h0: next_centring = frame_data[9:0];
+        4'h1: next_coef_class = frame_data[1:0];
+        4'h2: begin
+          next_fit_threshold = frame_data[2:0];
+          next_ici_threshold = frame_data[6:4];
+        end
+        4'h3: next_bound0 = frame_data;
+        4'h4: next_bound1 = frame_data[23:0];
+        4'h5: next_cp_valid = frame_data[0];
+        default: ;
+      endcase
     end
   end
 
@@ -261,18 +285,17 @@ module che_ring_node #(
       map_coef_class    <= COEF_RESET;
       map_fit_threshold <= FIT_RESET;
       map_ici_threshold <= ICI_RESET;
+      map_bound0        <= BOUND0_RESET;
+      map_bound1        <= BOUND1_RESET;
       map_cp_valid      <= 1'b0;
-    end else if (accept && is_register) begin
-      case (frame_address[3:0])
-        4'h0: map_centring <= frame_data[9:0];
-        4'h1: map_coef_class <= frame_data[1:0];
-        4'h2: begin
-          map_fit_threshold <= frame_data[2:0];
-          map_ici_threshold <= frame_data[6:4];
-        end
-        4'h5: map_cp_valid <= frame_data[0];
-        default: ;
-      endcase
+    end else begin
+      map_centring      <= next_centring;
+      map_coef_class    <= next_coef_class;
+      map_fit_threshold <= next_fit_threshold;
+      map_ici_threshold <= next_ici_threshold;
+      map_bound0        <= next_bound0;
+      map_bound1        <= next_bound1;
+      map_cp_valid      <= next_cp_valid;
     end
   end
 
@@ -373,27 +396,34 @@ module che_ring_node #(
     end
   end
 
+  // The held write and image have no reset. They load only when a transfer starts, which needs both ends
+  // out of reset, and the core reads them only for a toggle it has seen.
+  logic [9:0]  image_centring;
+  logic [1:0]  image_coef_class;
+  logic [2:0]  image_fit_threshold;
+  logic [2:0]  image_ici_threshold;
+  logic [55:0] image_bounds;
+  logic        image_cp_valid;
+
   che_clock_gate u_held_gate (
     .clk         (ring_clk),
-    .enable      (start_transfer | ~ring_link_rst_n),
+    .enable      (start_transfer),
     .test_enable (test_enable),
     .gated_clk   (held_clk)
   );
 
-  always_ff @(posedge held_clk or negedge ring_link_rst_n) begin
-    if (!ring_link_rst_n) begin
-      held_memory <= 1'b0;
-      held_target <= 1'b0;
-      held_addr   <= 8'd0;
-      held_data   <= 32'd0;
-      held_clear  <= 2'b00;
-    end else begin
-      held_memory <= accept & (is_coef_memory | is_cp_memory);
-      held_target <= is_cp_memory;
-      held_addr   <= is_cp_memory ? {2'b00, frame_address[5:0]} : frame_address[7:0];
-      held_data   <= frame_data;
-      held_clear  <= (accept & is_status_clear) ? frame_data[5:4] : 2'b00;
-    end
+  always_ff @(posedge held_clk) begin
+    held_memory         <= accept & (is_coef_memory | is_cp_memory);
+    held_target         <= is_cp_memory;
+    held_addr           <= is_cp_memory ? {2'b00, frame_address[5:0]} : frame_address[7:0];
+    held_data           <= frame_data;
+    held_clear          <= (accept & is_status_clear) ? frame_data[5:4] : 2'b00;
+    image_centring      <= next_centring;
+    image_coef_class    <= next_coef_class;
+    image_fit_threshold <= next_fit_threshold;
+    image_ici_threshold <= next_ici_threshold;
+    image_bounds        <= {next_bound1, next_bound0};
+    image_cp_valid      <= next_cp_valid;
   end
 
   che_sync u_acknowledge_sync (
@@ -498,12 +528,12 @@ module che_ring_node #(
       set_bounds        <= {BOUND1_RESET, BOUND0_RESET};
       set_cp_valid      <= 1'b0;
     end else begin
-      set_centring      <= map_centring;
-      set_coef_class    <= map_coef_class;
-      set_fit_threshold <= map_fit_threshold;
-      set_ici_threshold <= map_ici_threshold;
-      set_bounds        <= {map_bound1, map_bound0};
-      set_cp_valid      <= map_cp_valid;
+      set_centring      <= image_centring;
+      set_coef_class    <= image_coef_class;
+      set_fit_threshold <= image_fit_threshold;
+      set_ici_threshold <= image_ici_threshold;
+      set_bounds        <= image_bounds;
+      set_cp_valid      <= image_cp_valid;
     end
   end
 
@@ -539,7 +569,11 @@ module che_ring_node #(
   end
 
   // STATUS TRANSFER, CORE END
-  logic       snapshot_acknowledge;
+  // The snapshot has no reset and loads only with a toggle of a running link, so that a reset never changes
+  // a snapshot that the ring is about to take.
+  logic snapshot_acknowledge;
+  logic link_running;
+  logic snapshot_flip;
 
   che_sync u_snapshot_acknowledge_sync (
     .clk   (core_clk),
@@ -548,13 +582,23 @@ module che_ring_node #(
     .q     (snapshot_acknowledge)
   );
 
+  assign snapshot_flip = link_running & (snapshot_acknowledge == snapshot_toggle);
+
   always_ff @(posedge core_clk or negedge core_link_rst_n) begin
     if (!core_link_rst_n) begin
+      link_running    <= 1'b0;
       snapshot_toggle <= 1'b0;
-      snapshot_data   <= 7'd0;
-    end else if (snapshot_acknowledge == snapshot_toggle) begin
-      snapshot_toggle <= ~snapshot_toggle;
-      snapshot_data   <= {symbol_ici_order, symbol_fit_order, symbol_class, mode_err, stream_err};
+    end else begin
+      link_running <= 1'b1;
+      if (snapshot_flip) begin
+        snapshot_toggle <= ~snapshot_toggle;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (snapshot_flip) begin
+      snapshot_data <= {symbol_ici_order, symbol_fit_order, symbol_class, mode_err, stream_err};
     end
   end
 

@@ -39,44 +39,52 @@ module hagen_che #(
 
   // RESETS
   // core_rst_n_sram is the core reset registered at a core_clk edge. It holds the SRAM selects off and
-  // resets the flops that drive SRAM pins, so that no SRAM pin changes between clock edges.
+  // resets the flops that drive SRAM pins, so that no SRAM pin changes between clock edges. The ring node
+  // takes every reset that reaches a transfer at an edge of its own clock (the entry copies), so that a
+  // reset of one domain never clears a register between the edges of the domain that reads it.
   logic core_rst_n_core;
   logic core_rst_n_sram;
+  logic core_rst_n_link;
   logic ring_rst_n_ring;
+  logic ring_rst_n_output;
   logic core_rst_n_ring;
   logic ring_rst_n_core;
 
   /* verilator lint_off PINCONNECTEMPTY */
   che_reset_sync u_core_reset (
-    .clk        (core_clk),
-    .rst_n_in   (core_rst_n),
-    .scan_mode  (scan_mode),
-    .rst_n_out  (core_rst_n_core),
-    .rst_n_edge (core_rst_n_sram)
+    .clk         (core_clk),
+    .rst_n_in    (core_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n_out   (core_rst_n_core),
+    .rst_n_edge  (core_rst_n_sram),
+    .rst_n_entry (core_rst_n_link)
   );
 
   che_reset_sync u_ring_reset (
-    .clk        (ring_clk),
-    .rst_n_in   (ring_rst_n),
-    .scan_mode  (scan_mode),
-    .rst_n_out  (ring_rst_n_ring),
-    .rst_n_edge ()
+    .clk         (ring_clk),
+    .rst_n_in    (ring_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n_out   (ring_rst_n_output),
+    .rst_n_edge  (),
+    .rst_n_entry (ring_rst_n_ring)
   );
 
   che_reset_sync u_core_reset_in_ring (
-    .clk        (ring_clk),
-    .rst_n_in   (core_rst_n),
-    .scan_mode  (scan_mode),
-    .rst_n_out  (core_rst_n_ring),
-    .rst_n_edge ()
+    .clk         (ring_clk),
+    .rst_n_in    (core_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n_out   (),
+    .rst_n_edge  (),
+    .rst_n_entry (core_rst_n_ring)
   );
 
   che_reset_sync u_ring_reset_in_core (
-    .clk        (core_clk),
-    .rst_n_in   (ring_rst_n),
-    .scan_mode  (scan_mode),
-    .rst_n_out  (ring_rst_n_core),
-    .rst_n_edge ()
+    .clk         (core_clk),
+    .rst_n_in    (ring_rst_n),
+    .scan_mode   (scan_mode),
+    .rst_n_out   (),
+    .rst_n_edge  (),
+    .rst_n_entry (ring_rst_n_core)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -396,8 +404,10 @@ module hagen_che #(
     .ring_clk          (ring_clk),
     .core_clk          (core_clk),
     .ring_rst_n_ring   (ring_rst_n_ring),
+    .ring_rst_n_output (ring_rst_n_output),
     .core_rst_n_ring   (core_rst_n_ring),
     .core_rst_n_core   (core_rst_n_core),
+    .core_rst_n_link   (core_rst_n_link),
     .ring_rst_n_core   (ring_rst_n_core),
     .test_enable       (scan_en),
     .ring_in_valid     (ring_in_valid),

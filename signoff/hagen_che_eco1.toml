@@ -49,13 +49,13 @@ reason = "the symbol index is used modulo 16, which serves every Dy; its two upp
 scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
-reason = "the core reset asserts asynchronously and is released through two-flop synchronizers in both domains"
+reason = "the core reset asserts asynchronously and is released through two-flop synchronizers in both domains; the ring node takes it at an edge of each clock"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 modes = ["func"]
-reason = "the ring reset asserts asynchronously and is released through two-flop synchronizers in both domains"
+reason = "the ring reset asserts asynchronously and is released through two-flop synchronizers in both domains; the ring node takes it at an edge of each clock"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -64,18 +64,18 @@ reason = "toggles and levels of the qualified transfers between the ring and the
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.map_centring", "u_ring_node.map_coef_class", "u_ring_node.map_fit_threshold", "u_ring_node.map_ici_threshold", "u_ring_node.map_bound0", "u_ring_node.map_bound1", "u_ring_node.map_cp_valid"]
-reason = "register image held in the ring domain while the request toggle crosses; the core takes it when the synchronized toggle changes"
+from = ["u_ring_node.image_centring", "u_ring_node.image_coef_class", "u_ring_node.image_fit_threshold", "u_ring_node.image_ici_threshold", "u_ring_node.image_bounds", "u_ring_node.image_cp_valid"]
+reason = "register image held in the ring domain while the request toggle crosses; the core takes it when the synchronized toggle changes, and no reset clears it"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.held_target", "u_ring_node.held_data", "u_ring_node.held_addr", "u_ring_node.held_clear", "u_ring_node.held_memory"]
-reason = "memory write and status clear held in the ring domain while the request toggle crosses"
+reason = "memory write and status clear held in the ring domain while the request toggle crosses, with no reset"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_node.snapshot_data"]
-reason = "status snapshot held in the core domain while the snapshot toggle crosses to the ring"
+reason = "status snapshot held in the core domain while the snapshot toggle crosses to the ring, with no reset"
 
 # RESHAPED REGISTERS
 # The interpolation datapath is the base's, so its registers are reshaped by synthesis as in the base

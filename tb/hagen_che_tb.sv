@@ -513,7 +513,7 @@ module hagen_che_tb;
       end
     end else begin
       // Every read must come back done and without error. A core-bound write sent while core_rst_n is low must be
-      // rejected, since the ring node sees that reset asynchronously.
+      // rejected, since the ring node sees that reset at the next ring_clk edge, before byte 1.
       case (host_frame.kind)
         FRAME_CONFIG: begin
           if (error || !done) begin
@@ -893,9 +893,10 @@ module hagen_che_tb;
   endtask
 
   // RESET DRILLS
-  // The core reset falls once between the first two bytes of a write, which must then be refused, and is then
-  // released at several ring phases against a stream of probe writes. A refused write must leave the register
-  // map unchanged even when the core became ready before the frame ended.
+  // The core reset falls once while byte 0 of a write is on the ring, so that the ring node sees it at the edge
+  // that takes byte 0 and refuses the write, and is then released at several ring phases against a stream of
+  // probe writes. A refused write must leave the register map unchanged even when the core became ready before
+  // the frame ended.
   localparam int        DRILLS             = 10;
   localparam int        RING_RELEASE_DELAY = 300;   // ring cycles from core release to ring release at power-up
   localparam bit [31:0] BOUND0_RESET       = 32'hc0e0_f0fa;
@@ -936,7 +937,6 @@ module hagen_che_tb;
       if (drill == 0) begin
         ring_queue.push_back(make_frame(FRAME_REFUSED, 0, 16'h0013, 32'h5a5a_0000, 0, -1));
         wait (host_busy);
-        @(posedge ring_clk);
         #(ring_period_ns / 4.0);
         core_rst_n = 1'b0;
         wait_ring();
