@@ -201,7 +201,8 @@ its hop count decreased by one. In a taken frame the node sets the taken bit,
 and it sets the error bit for a write when CORE_RESET or WRITE_PENDING is set
 as byte 1 passes, because byte 1 leaves before the address is known. Such a
 write is rejected or dropped. A frame of more or fewer than 8 bytes is
-forwarded with bytes 0 and 1 already marked, and is not executed. A frame
+forwarded with bytes 0 and 1 already marked, and is not executed. Bytes 4 to
+7 of such a read carry read data, as far as the frame has them. A frame
 executes in the idle cycle after its byte 7.
 
 Register map
@@ -274,8 +275,8 @@ read 0.
      -
      - continual-pilot table word at address[5:0]
 
-Reads of the memory windows and of unknown addresses return 0. Writes to
-unknown or read-only addresses are ignored.
+Reads of STATUS_CLEAR, the memory windows and unknown addresses return 0.
+Writes to unknown or read-only addresses are ignored.
 
 .. list-table:: STATUS bits
    :header-rows: 1
@@ -303,17 +304,26 @@ unknown or read-only addresses are ignored.
      - sticky, a symbol had an unsupported mode
    * - [10:8]
      - CLASS
-     - Doppler class of the current symbol
+     - Doppler class of the supported symbol that started last (0 after a
+       core reset until one starts)
    * - 12
      - FIT_ORDER
-     - fit order of the current symbol
+     - fit order of the supported symbol that started last (0 after a core
+       reset until one starts)
    * - 13
      - ICI_ORDER
-     - ICI order of the current symbol
+     - ICI order of the supported symbol that started last (0 after a core
+       reset until one starts)
 
-Bits 4, 5 and 8 to 13 come from the core by a snapshot that is renewed
-continuously, about every 10 ring cycles, so they can lag the core by that
-much.
+Bits 4, 5 and 8 to 13 come from the core by a snapshot that is renewed at
+least every 5 ring_clk cycles (four core_clk cycles through the acknowledge
+synchronizer and three ring_clk cycles through the snapshot synchronizer), so
+they lag the core by at most 10 ring_clk cycles.
+
+CORE_RESET clears at most 13 ring_clk cycles after the later of the two reset
+releases (three cycles of release synchronizer, two of settling, one to send
+the map, two while the core takes it, three through the acknowledge
+synchronizer and one of margin at each crossing).
 
 Writes to the core
 ------------------
@@ -328,6 +338,12 @@ value, and the new value is used from the symbol after it. A later write
 waits the same way, and a symbol that restarts uses the new value at once. A memory write is applied by the core on port 0 in a cycle
 that the stream does not use. WRITE_PENDING is set from byte 7 of the frame
 until the core has applied the write.
+
+A register or STATUS_CLEAR write is applied, and WRITE_PENDING clears, at
+most 5 ring_clk cycles after the idle cycle that ends the frame. A memory
+write takes at most 9 at TAPS 6 and 32 at TAPS 8, because it also waits for a
+free port 0 cycle: up to 13 core_clk cycles at TAPS 6 and 92 at TAPS 8 when
+the load of phases 0 and 1 at a symbol start takes the free cycles.
 
 A STATUS_CLEAR write clears OVERRUN and RESET_ERR at once, and STREAM_ERR and
 MODE_ERR when it reaches the core.
@@ -348,6 +364,8 @@ Resets
 
 core_rst_n and ring_rst_n are asynchronous, active low, and each is released
 through a two-flop synchronizer in its own domain and in the other domain.
+The ring node and both ends of its transfers see either reset at the first
+edge of their own clock after it asserts.
 
 While core_rst_n is active or its release is being synchronized, in_ samples
 are ignored and est_valid is low. The core's settings return to their reset
@@ -367,12 +385,14 @@ reset is released in the ring domain and no core-bound transfer is running.
 This includes the time just after its own reset. After a reset of either
 side it first waits two ring_clk cycles, so that the level has settled. It
 never sends the map while the level is clear. CORE_RESET reads 1 from the
-core reset until the node has seen the map taken. Core-bound writes are
+first ring_clk edge after core_rst_n asserts until the node has seen the map
+taken. Core-bound writes are
 refused while it is set.
 
 While ring_rst_n is active, and for two ring_clk cycles after its release,
-ring bytes are neither taken nor forwarded. The register map returns to its
-reset values. A core that holds its map runs on with the settings it holds,
+ring bytes are neither taken nor forwarded, nor is the rest of a frame that
+runs into those cycles, up to the next cycle with ring_in_valid low. The
+register map returns to its reset values. A core that holds its map runs on with the settings it holds,
 and the next register write sends the whole image, so the host must rewrite
 every register after a ring reset. A core-bound write in flight when the
 ring reset asserts has either been applied by the core already or is
@@ -400,8 +420,9 @@ The two resets may be released in either order:
      - nothing is sent, and the core keeps its settings
 
 Both transfers (settings and memory writes to the core, status to the ring)
-have both ends and their held data cleared by either reset. A reset of
-either side alone therefore never applies a transfer twice, applies a stale
+have both ends cleared by either reset, each end at an edge of its own clock,
+and their held data are never cleared. A reset of either side alone
+therefore never applies a transfer twice, applies a stale or partly written
 one, or applies a write of zeros.
 
 Outcomes where requests meet
@@ -415,11 +436,13 @@ Outcomes where requests meet
    * - core-bound write while one is pending
      - dropped, OVERRUN set, error in the response
    * - core-bound write while CORE_RESET
-     - rejected, RESET_ERR set, error in the response
+     - rejected, RESET_ERR set, error in the response when CORE_RESET was
+       set as byte 1 passed
    * - ring write to the coefficient memory against interpolator reads
      - the write waits for a free port 0 cycle. Writing a word of the class
-       in use gives estimates with old or new coefficients, and the order is
-       free
+       in use gives estimates with old or new coefficients in every symbol
+       that has started when the write is applied, and every symbol that
+       starts after it uses the new word
    * - ring write to the continual-pilot table against the Doppler reads
      - the write waits for a free port 0 cycle. Changing the table while
        CP_VALID is 1 gives an undefined class in 0 to 7, and nothing else
@@ -442,9 +465,12 @@ Outcomes where requests meet
        the symbol, its samples are ignored, and the next supported symbol
        starts with a restart
    * - Dx shrinks at a symbol start with fewer idle cycles than Carrier
-       input asks, and a span of the new symbol falls due while the
-       previous tail is leaving
-     - the rest of the tail is dropped and STREAM_ERR is set
+       input asks, or a symbol starts early, and span 0 of the new symbol
+       falls due while estimates of the previous symbol are leaving (its
+       tail, or a span completed before the early start)
+     - the rest of them is dropped and STREAM_ERR is set. The cut is no
+       stream error of the new symbol, so the symbol after it does not
+       restart because of it
    * - in_ samples before the first symbol start after a reset
      - ignored, no error
 

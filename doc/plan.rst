@@ -413,8 +413,9 @@ The estimate therefore has the scale of the input samples. Each estimate
 also carries est_carrier = k, est_branch = b and the symbol's fit order, ICI
 order and Doppler class.
 
-TAPS is 6. It may be 4, 6 or 8 and must be even, so that the window is
-centred on the span and the phases mirror about Dx/2.
+TAPS is 6. It may be 6 or 8 and must be even, so that the window is
+centred on the span and the phases mirror about Dx/2. TAPS 4 leaves only two
+columns before column TAPS/2, too few for the fit to catch up at Dx = 6.
 
 Output order and timing
 -----------------------
@@ -565,9 +566,10 @@ of the new symbol, and the fit catches up before column TAPS/2.
 
 Throughput is one sample per cycle in and one estimate per cycle out. An 8K
 extended symbol with Dx = 24 has 6913 carriers, 13,826 samples in and
-13,826 estimates out, so it clears in 13,826 + 14 + 2*(3*24 + 1) - 1 - 1 =
-13,984 cycles from its first sample to its last estimate when symbols follow
-back to back. The limit is 14,000.
+13,826 estimates out, so it clears in 13,826 + 14 + 2*(TAPS/2*24 + 1) - 2
+cycles from its first sample to its last estimate when symbols follow back to
+back. That is 13,984 cycles at TAPS 6 and 14,032 at TAPS 8. The limit of
+14,000 applies to TAPS 6.
 
 Unit interfaces
 ---------------
@@ -664,9 +666,26 @@ Clocks, resets and modes
 ``core_clk`` clocks the datapath and the SRAMs. ``ring_clk`` clocks the ring
 node only and is asynchronous to ``core_clk``. Every crossing is a qualified
 transfer: held data with a toggle through a two-flop synchronizer (che_sync),
-acknowledged back. Each reset is released in its own domain by che_reset_sync
-and also synchronized into the other domain, so that both ends of every
-transfer and its held data are cleared together.
+acknowledged back. Each reset asserts asynchronously, is released in its own
+domain by che_reset_sync and is also synchronized into the other domain, so
+that both ends of every transfer are cleared together.
+
+Both resets follow one rule. A register that takes data or an enable, through
+logic, from a register that a reset clears must see that reset enter at an
+edge of its own clock, or must not depend on it. Otherwise the reset reaches
+its flops through logic of unequal depth between two edges, and one edge takes
+part of the old and part of the new value. che_reset_sync therefore also gives
+an entry copy, asserted at the first clock edge after the reset falls and
+released with the synchronizer. The ring node takes only entry copies, for
+both ends of each transfer, the register map and every other ring register.
+Only the ring output registers keep the asynchronous entry, since nothing in
+the block reads them. The held memory write, the held register image and the
+status snapshot have no reset. They load only when a transfer starts on a link
+whose ends are both out of reset, and the other domain reads them only for a
+toggle that it has seen. A transfer in flight when either reset asserts is
+therefore applied whole or dropped. The core takes its settings from the held
+image and never from the map registers, which the ring reset clears while the
+core may be sampling.
 
 The core keeps a map-needed level. A core reset sets it, and only the
 arrival of the whole register map clears it. The level reaches the ring
