@@ -31,8 +31,10 @@ set_macro_extension $::env(MACRO_EXTENSION)
 # GLOBAL ROUTE
 # Overflow left after the iterations is reported and the stage goes on, so that the congestion map
 # can be read. Detailed routing is started only from a stage without overflow.
+# The report's path is absolute, since the incremental routes below run from the reports folder and
+# write their markers to it too (run r28 stopped on ODB-0269 with a relative path).
 global_route -congestion_iterations $::env(CONGESTION_ITERATIONS) -allow_congestion -verbose \
-  -congestion_report_file $::env(REPORT_DIR)/congestion.rpt
+  -congestion_report_file [file normalize $::env(REPORT_DIR)]/congestion.rpt
 
 # TIMING ON GLOBAL ROUTES
 estimate_parasitics -global_routing
