@@ -19,7 +19,7 @@ xcheck:
 	bash scripts/xcheck.sh
 
 # CONTINUOUS INTEGRATION
-test: model-test function xcheck ci-flow eco-bits format-slack
+test: model-test function xcheck ci-flow eco-bits format-slack reset-race
 
 # FIT FORMAT STAGE
 # The later rounding change needs at least 7.5 ns of setup slack on the fit's format stage, and the
@@ -41,6 +41,13 @@ SCAN_DATABASE ?= $(FLOW_BUILD)/4_place.odb
 
 scan-shift: $(SCAN_DATABASE)
 	$(PYTHON) scripts/scan_shift.py $<
+
+# RESET RACE
+# Each reset swept across the edges of the other clock, in a timed simulation of the synthesized netlist.
+.PHONY: reset-race
+
+reset-race: $(FLOW_BUILD)/1_synth.v
+	env PLATFORM=$(PLATFORM) bash scripts/reset_race.sh $(FLOW_BUILD)/1_synth.v
 
 # SIGN-OFF
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.

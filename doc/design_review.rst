@@ -276,7 +276,8 @@ Later findings
 --------------
 
 The first full pass's runs were read against the plan once more. Nothing
-was rerun for these findings before their fixes.
+was rerun for L1 to L3 before their fixes. L4 came from a reading of the
+reset paths, and its test ran on the RTL before and after the fix.
 
 .. list-table::
    :header-rows: 1
@@ -321,3 +322,25 @@ was rerun for these findings before their fixes.
      - None in release 1.0. It is listed as a known difference from the
        requirements, for a later revision with its own review.
      - README and plan list it
+   * - L4
+     - high
+     - The ring reset asserts about 0.2 ns before the core_clk edge at which
+       a ring write to the continual-pilot table is loaded into the Doppler
+       memory's port registers. Its core copy clears the link's core end at
+       once, and the fall of the write select reaches the 43 port flops
+       through logic of unequal depth, so the memory writes a mixed word,
+       possibly at a mixed address. The same race gives the coefficient
+       memory an unplanned read, tears a settings capture, and, with the
+       core reset against a ring register write, a map register.
+     - Every register fed by a register that a reset clears sees that reset
+       enter at an edge of its own clock, or does not depend on it. The ring
+       node takes entry copies of both resets in both domains, and the held
+       write, the held register image and the status snapshot have no reset
+       (plan, Clocks, resets and modes).
+     - ``make reset-race`` (``scripts/reset_race.sh``: the synthesized
+       netlist with slow-corner cell delays in Icarus, each reset swept in
+       0.05 ns steps across the edges of the other clock, 876 steps for each
+       memory and 492 for DOPPLER_BOUND0): passes. The RTL before the fix
+       (commit 9d94911) gave 20 torn Doppler memory steps, 3 unplanned
+       coefficient reads, one torn DOPPLER_BOUND0 read-back and 18 SRAM
+       accesses with unknown pins
