@@ -832,9 +832,10 @@ that: a core of 3,145.48 x 1,561.28 um in a die of 3,166.08 x 1,583.04 um
 the planned 36,000, so the planned channel of 210 um would have left about
 0.86 mm2, less than the placed cell area.
 
-The RTL is frozen at commit cccfddb, the RTL of runs r14 to r20: none of
-their reports, reviews or tests called for a change to it, and what their
-sign-off left open is in the layout. The outline above is frozen with it, and
+The RTL is frozen at commit b0dd866. That is cccfddb, the RTL of runs r14
+to r27, with the reset entry of Clocks, resets and modes, for which a
+failing test called (make reset-race, design review L4). Run r28 takes it
+through the flow. The outline above is frozen with it, and
 scripts/check_floorplan.py fails on any other die or channel. A later RTL
 change needs a reason from a report, a review or a failing test; ECO 1 and
 ECO 2 are such changes and come as scripts on the routed database.

@@ -32,3 +32,6 @@ r27_trial_eco2,working tree before 8298394,ECO 2 on r26's eco1 database: three t
 r27_make_signoff,fcc378f,make signoff in a fresh clone with r26's base folder copied (every base stage up to date): base checks and sign-off (recorded),0.119 (sign-off),0.000 (sign-off),0.054 (sign-off),0,0,
 r27_eco1,fcc378f,ECO 1 on the base's final database inside make signoff: layout; views; checks; sign-off (recorded),0.119 (sign-off),0.000 (sign-off),0.054 (sign-off),incremental,0,
 r27_eco2,fcc378f (sign-off run again by hand after the out-of-memory kill),ECO 2 on r27 eco1's final database inside make signoff: layout; views; checks; sign-off (recorded),0.119 (sign-off),0.000 (sign-off),0.054 (sign-off),incremental,0,
+r28_groute_stop,b0dd866,make signoff from a clean checkout of the reset entry RTL: synthesis to the tree; global route stopped on ODB-0269 (relative congestion report path),0.000 (tree),,0.097 (tree),0,,
+r28_clean_make_signoff,2f1dfee (stages up to the tree from b0dd866; same RTL),make signoff continued in the same clone: global route to GDS; views; base checks and sign-off (recorded); antenna stand-in did not run (OpenROAD Python binding),0.213 (sign-off),0.000 (sign-off),0.059 (sign-off),0,0,
+r28_eco1,2f1dfee,ECO 1 on r28's final database inside make signoff: layout to GDS (67 cells added and moved); views; own timing; sign-off still running when the session's work landed,0.211 (eco/timing.tcl),,0.062 (eco/timing.tcl),incremental,,

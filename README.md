@@ -13,99 +13,118 @@ The block is one flat sky130hd partition, `hagen_che`, clocked at 91.43 MHz (10.
 coefficient memory. The specification is the Hagen-CHE plan and specification and the Hagen-CHE
 interface, both in `doc/`.
 
-![Routed design of run r26 (the base's final database, also that of run r27), met1 to met4 from the GDS](doc/layout.png)
+![Routed design of run r28 (the base's final database), met1 to met4 from the GDS](doc/layout.png)
 
 ## Status
 
-Every figure below comes from run r27 (`runs/r27_eco_scripts.rst`): `make THREADS=12 signoff
-SIGNOFF_ARGS=--record` in a fresh clone of commit fcc378f, which ran for 120 minutes and stopped when the kernel's
-out-of-memory killer ended eco2's sign-off (two release runs had been started beside it by hand);
-eco2's sign-off and antenna stand-in then ran again by hand in the same clone. Its build
-folder held a copy of run r26's base folder: no file of the flow, constraints, RTL or scripts
-changed between r26's commit 9f95926 and fcc378f, so every base stage was up to date by its stamps
-and the base's layout and views are r26's (`runs/r26_clean_make_signoff.rst`: that make signoff
-built them from an empty folder). The base's checks and sign-off, and everything of eco1 and eco2
-(patched sources, synthesis, ECO layouts, views, checks, sign-off), ran in r27. The commits after
-fcc378f change only records, documents and the README. `runs/signoff.csv` holds r27's sign-off
-figures of all three.
+The RTL changed at commit b0dd866: every reset that reaches a transfer now enters the ring node at
+an edge of its own clock, and the held write, the held register image and the status snapshot have
+no reset (plan, Clocks, resets and modes; design review L4). `make reset-race` fails on the RTL
+before it and passes on it. The plan and the interface also give the throughput with TAPS, the
+bounds on WRITE_PENDING, CORE_RESET and the snapshot in ring_clk cycles, and eight points that
+were open.
+
+The base's figures below come from run r28 (`runs/r28_reset_entry.rst`): `make THREADS=12 signoff
+SIGNOFF_ARGS=--record` in a fresh clone of b0dd866, which stopped in global route on a relative
+report path and ran on in the same clone from commit 2f1dfee (that fix only), from an empty
+build folder to GDS, views, the base's checks and sign-off. Its ECO 1 layout reached GDS and its
+own timing; eco1's sign-off and ECO 2's layout were still running when this work was landed, so
+the eco1 and eco2 columns hold run r27's figures, which are of the RTL before b0dd866 and are
+superseded. `runs/signoff.csv` holds r28's base figures and r27's of eco1 and eco2. The commits
+after 2f1dfee change only the reset check's wiring into `make test`, records, documents and the
+README.
 
 **No revision is signed off.**
 
-- base: SIGNOFF OPEN, 28 checks passed; only antenna open, a fault of the command (`tool:` row).
-- eco1: SIGNOFF OPEN, 29 passed; only antenna open (the same two nets).
-- eco2: SIGNOFF OPEN, 29 passed; only antenna open (the same two nets). r26's setup miss of 7.6 ns, 587 slew pins, rtl failure and 482 cells are gone.
-- Release 1.0: not made. The release bars allow no open item, and each revision has the antenna
-  row open; `signoff run --release` gave SIGNOFF FAIL with only antenna failed on the base (29
-  passed) and on eco1 (30 passed), by hand on r27's databases; it was not run on eco2.
+- base (r28): SIGNOFF OPEN, 28 checks passed; only antenna open, and not only the command's fault:
+  besides the two port-1 tie nets that the command judges wrongly, two signal nets (net27101 and
+  net40016) are over the met2 side-area rule (475 and 506 against 400). The antenna stand-in
+  (`make antenna-nets`) did not run: this machine's OpenROAD Python binding of
+  `dbWireDecoder.getRect()` takes no call that returns the rectangle.
+- eco1 on r28's base: layout to GDS, 67 cells added and moved, own timing +0.211 ns setup and
+  +0.062 ns hold, the same four antenna nets; its sign-off had failed grid (2,000 tap pins
+  reported cut off from VDD and VSS; r27's eco1 passed it) when this work was landed, with the rest
+  still running. The cause of the grid failure was not found.
+- eco2 on r28: not laid out to the end. r27's eco1 and eco2 (RTL cccfddb) stood at SIGNOFF OPEN
+  with only the tie nets' antenna fault.
+- Release 1.0: not made. The release bars allow no open item; no `--release` run was made in r28.
 
-The RTL is frozen at `cccfddb`, with the outline (die 3,166.08 x 1,583.04 um). ECO 1 and ECO 2 are
+The RTL is frozen at `b0dd866`, with the outline (die 3,166.08 x 1,583.04 um). ECO 1 and ECO 2 are
 specified in the plan and the interface (Late changes) and applied to copies under `build/` by
 `eco/eco1.patch` and `eco/eco2.patch`; the checked-in sources stay the base.
 
-| target | specification | base | eco1 (ECO 1 on the base's final database) | eco2 (ECO 2 on eco1's) |
+| target | specification | base, r28 | eco1, r27 (RTL cccfddb) | eco2, r27 (RTL cccfddb) |
 | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, antenna open (a fault of the command) | SIGNOFF OPEN, 29 passed, antenna open (the same) | SIGNOFF OPEN, 29 passed, antenna open (the same) |
-| setup, extracted, every mode and corner | not negative | +0.119 ns | +0.119 ns | +0.119 ns (r26: -7.600) |
-| hold | not negative | +0.054 ns | +0.054 ns | +0.054 ns |
-| slew and capacitance | Liberty's and the SDC's limits | pass | pass | pass (r26: 587 slew, 36 capacitance pins) |
-| antenna, sign-off command | none | 2 port-1 tie nets, a fault of the command (`tool:` row) | the same 2 nets | the same 2 nets |
-| antenna, stand-in on those nets (`make antenna-nets`) | within the LEF's rules | pass (met3 586 and 581 against 3,130 and 3,834) | pass | pass (586 and 603) |
-| routing, LVS, DRC, IR drop | clean, at most 3% | pass (IR 0.32%) | pass (IR 0.32%) | pass (IR 0.32%) |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, antenna open (two real nets, two of the command's fault) | SIGNOFF OPEN, 29 passed, antenna open (the command's fault) | SIGNOFF OPEN, 29 passed, antenna open (the same) |
+| setup, extracted, every mode and corner | not negative | +0.213 ns | +0.119 ns | +0.119 ns |
+| hold | not negative | +0.059 ns | +0.054 ns | +0.054 ns |
+| slew and capacitance | Liberty's and the SDC's limits | pass | pass | pass |
+| antenna, sign-off command | none | 4 nets: 2 port-1 tie nets (the command's fault, 1,162 and 1,212) and net27101, net40016 (met2, 475 and 506 against 400) | the 2 tie nets | the 2 tie nets |
+| antenna, stand-in on the tie nets (`make antenna-nets`) | within the LEF's rules | did not run (Python binding) | pass | pass (586 and 603) |
+| routing, LVS, DRC, IR drop | clean, at most 3% | pass (IR 0.317%) | pass (IR 0.32%) | pass (IR 0.32%) |
 | equivalence with the revision's RTL (equiv, rtl, gatesim) | equal | pass | pass | pass (rtl with the fit's carry-save rows under [[retimed]]) |
 | frozen ports, pins, pin order, outline, clock tree | kept | | pass | pass |
-| cells added + moved by the ECO (`eco/count.py`, diodes included; sign-off's count without them) | at most 400 | | 53 (42 added, 11 moved; 13 removed, 17 resized); sign-off 48 | 338 (297 added, 41 moved; 2 removed, 65 resized; 7 antenna diodes); sign-off 331 |
-| fit format stage setup at ss, final database | at least 7.5 ns | 8.414 ns (r26) | | the patch's paths +0.311 ns (`eco/timing.tcl`) |
+| cells added + moved by the ECO (`eco/count.py`, diodes included) | at most 400 | | 53 (r28: 67) | 338 |
+| fit format stage setup at ss, final database | at least 7.5 ns | 8.575 ns | | the patch's paths +0.311 ns (`eco/timing.tcl`) |
 | bench, coverage, mutants on the revision's RTL | pass, 90%, 26 of 30 | pass | pass | pass |
+| reset race (`make reset-race`) | no torn transfer | pass | not run | not run |
 | symbol clearance, 8K extended PP7 | at most 14,000 cycles | 13,984 | 13,984 | 13,984 |
 | latency | at most 14 cycles | 14 | 14 | 14 |
-| scan shift, four-state check | pass | 9 of 9 chains, pass | 9 of 9 chains (the 6 new flops on chain 5), pass | 9 of 9 chains, pass |
+| scan shift, four-state check | pass | 9 of 9 chains, pass | 9 of 9 chains, pass | 9 of 9 chains, pass |
 | ECO 2 bits on the database | 28 of 28 | 28 | 28 | |
-| utilization, final database (`scripts/check_floorplan.py`) | 44% | 46.8%, a miss (r26) | 46.8%, a miss | 46.9%, a miss |
-| power on the workload | | 158.7 mW | 158.7 mW | 158.7 mW |
-| hand-off views (`make views`, `make eco1-views`, `make eco2-views`) | all | built (r26) | built | built |
+| utilization, final database (`scripts/check_floorplan.py`) | 44% | 46.7%, a miss | 46.8%, a miss | 46.9%, a miss |
+| power on the workload | | 158.3 mW | 158.7 mW | 158.7 mW |
+| hand-off views (`make views`, `make eco1-views`, `make eco2-views`) | all | built | built in r27 and r28 | built in r27 |
 
 Closed:
 
 - specification, interface, reference model, generated cases, RTL, bench, coverage and mutants, on
   the base and on both revisions' patched RTL
+- the reset entry: no reset tears a transfer of the other clock domain (`make reset-race`, a timed
+  simulation of the synthesized netlist; on the RTL before b0dd866 it found 20 torn Doppler memory
+  writes, 3 unplanned coefficient reads and a torn DOPPLER_BOUND0)
 - constraints of the modes func and shift, every exception with its reason
 - the flow from synthesis to GDS and views: no global-route overflow, a small scripted repair
-  stage on the routed database (r26: 4 cells added, 45 resized, 31 moved, 74 nets rerouted)
+  stage on the routed database (r28: 39 drivers sized, 32 cells moved, 1 net rerouted)
 - the base's setup, hold, recovery, removal, slew, capacitance, clock slew, routing, LVS, DRC and
-  IR drop at sign-off
-- ECO 1 as a script on the base's routed database: 53 cells added and moved, equal to its RTL by
-  equiv, rtl and gatesim, ports, pins, pin order, outline and clock tree kept, slew and
-  capacitance within their limits (r26's 12 slew pins gone: the patch's nets are repaired with
-  everything else held)
-- ECO 2 as a script on eco1's routed database: 338 cells added and moved, equal to its RTL by
-  equiv, rtl and gatesim, frozen items kept, setup +0.119 ns with the patch's own paths at +0.311 ns
-  (`eco/timing.tcl`), slew and capacitance within their limits: its new cells sit beside the
-  accumulator and format registers, and only the patch is buffered and sized
-- hand-off views of all three revisions (`make views`, `eco1-views`, `eco2-views`)
+  IR drop at sign-off (r28)
+- ECO 1 and ECO 2 as scripts on the routed database of the revision before (r27, RTL cccfddb:
+  53 and 338 cells added and moved, equal to their RTL, frozen items kept, slew and capacitance
+  within their limits, setup +0.119 ns); on r28's base ECO 1 reached GDS with 67 cells
 - WRITE_PENDING and OVERRUN are provoked by the bench (`coef_load` runs)
-- `eco/count.py` and `scripts/check_antenna_nets.py` were each seen to fail on a bad input
+- `eco/count.py`, `scripts/check_antenna_nets.py` and `make reset-race` were each seen to fail on a
+  bad input
 
 Open:
 
-- Antenna, every revision: the sign-off command's antenna check is wrong on the port-1 tie nets of
-  banks 6 and 1 (a `tool:` row in `signoff/pending`): it splits one met3 conductor among the SRAM
+- Antenna, base (r28): two signal nets, net27101 at `_072304_/A` and net40016 at a clock gate's
+  scan enable, are over the met2 side-area rule (475 and 506 against 400). Each carries a diode
+  of the route stage that the check does not credit to the pin's conductor, and the repair
+  stage's antenna rounds give no second diode to a net that has one. A diode beside the pin, as a
+  scripted step on the routed database, has not been tried. The pending row names them as open.
+- Antenna, every revision: the sign-off command's antenna check is also wrong on the port-1 tie
+  nets of banks 6 and 1 (`tool:` in the same row): it splits one met3 conductor among the SRAM
   pins and credits the pin nearest its via with no diffusion; the same wire with that via 0.68 um
-  lower passes. `make antenna-nets` stands in for those two nets (pass on all three revisions).
-  Tried again in r27 with the same command (signoff 1.6d): the same two nets.
-- Release runs: `--release` gave SIGNOFF FAIL on the base (29 passed, failed only antenna);
-  on eco1 (r27's database, by hand) SIGNOFF FAIL, 30 passed, failed only antenna; on eco2 it was not run in this session.
+  lower passes. Tried again in r28: the same two nets (1,162 and 1,212).
+- The antenna stand-in (`make antenna-nets`) cannot run on this machine's OpenROAD: its Python
+  binding of `dbWireDecoder.getRect()` wants four reference arguments that Python cannot pass. It
+  passed the tie nets in r27.
+- eco1 on r28: grid failed at sign-off (2,000 tap pins reported cut off from VDD and VSS; the
+  special wires of eco1's database number the same as the base's); the rest of that sign-off and
+  all of eco2 on r28 were still running when this work was landed.
+- Release 1.0: not made, and no `--release` run in r28.
 - ECO 2's spare cluster stands at the centre of the four accumulators, about 500 um from both
-  strips of format registers, so ECO 2 uses none of its spares and places 200 new cells; moving
-  the cluster would change the base's layout.
-- The ECO antenna rounds route the base's two tie nets again each round, since the router's check
-  finds them over the rule (the same fault).
-- Utilization of the final database is 46.8% against the plan's 44% (taps, repair and diodes on
-  the frozen outline); 46.8% on eco1 and 46.9% on eco2 (r27's databases, by hand).
+  strips of format registers, so ECO 2 uses almost none of its spares.
+- Utilization of the final database is 46.7% against the plan's 44% (taps, repair and diodes on
+  the frozen outline).
 - The floorplan check is a placement check and is not run on the routed revisions; their chains
   are traced and flushed by the scan shift check.
 - The quadratic fit takes the three newest observations, not a least-squares fit over the stored
   observations and the new one (a known difference from the requirements).
 - The rtl comparison of about 380 interpolation points rests on random runs, not a proof.
+- The reset race check has ideal clocks, no metastability, one phase between the clocks and an
+  idle stream; it does not sweep a core reset during a memory write, a ring reset during a map
+  transfer or reset release, and it checks neither the core's settings capture nor the snapshot.
 - Five mutants survive the bench (the check passes at its bar); by the reading below none can
   change an output, and their equivalence proofs time out on the full design:
 
@@ -117,8 +136,8 @@ Open:
   | weight engine record 1's restart value 3 for 2 | while the count is 0, 3 acts like 2 for every reader |
   | che_doppler.sv line 216, first_read stuck at 1 | the extra reads return the word already held |
 - SRAM views are typical only, so SRAM timing and power are estimates.
-- CI: a dry run of `.ci/run` on a fresh clone of fcc378f with an empty HOME passed in 1,170 s at 3
-  threads, beside run r27.
+- CI: a dry run of `.ci/run` on a fresh clone of 7464188 (reset race check in `make test`) with an
+  empty HOME passed in 1,710 s at 3 threads, beside run r28.
 
 ## Tools
 
@@ -131,7 +150,7 @@ kit with `sky130_fd_sc_hd` and `sky130_sram_macros` under `$PDK_ROOT`.
 
 | command | what it does |
 | --- | --- |
-| `make test` | what CI runs: model tests, test cases, signoff lock, design, bench, mutants and coverage, the four-state check, the flow through global placement with its floorplan checks and the early sign-off, the ECO 2 bit check and the format-stage slack |
+| `make test` | what CI runs: model tests, test cases, signoff lock, design, bench, mutants and coverage, the four-state check, the flow through global placement with its floorplan checks and the early sign-off, the ECO 2 bit check and the format-stage slack and the reset race check |
 | `make cases` | regenerates the bench's test cases from the reference model |
 | `make function` | signoff's lock, design, bench, mutants and coverage checks |
 | `make place` | synthesis, floorplan, power grid and global placement in `build/hagen_che` |
@@ -143,6 +162,7 @@ kit with `sky130_fd_sc_hd` and `sky130_sram_macros` under `$PDK_ROOT`.
 | `make antenna-nets` | the stand-in for the sign-off command's antenna check on the nets its report names (`ANTENNA_DATABASE`, `ANTENNA_REPORT`) |
 | `make eco1-function`, `make eco2-function` | signoff's lock, design, bench, coverage and mutants on a revision's patched RTL |
 | `make scan-shift SCAN_DATABASE=...` | traces and flushes every scan chain of a database |
+| `make reset-race` | the timed reset race simulation of the synthesized netlist (`scripts/reset_race.sh`) |
 | `make check-floorplan` | holds the placed design and the flow settings to the floorplan and scan targets |
 
 Later targets need the thread count of the run that built the databases (`make THREADS=12
