@@ -31,8 +31,8 @@ build folder to GDS, views, the base's checks and sign-off. Its ECO 1 layout rea
 own timing; eco1's sign-off and ECO 2's layout were still running when this work was landed, so
 the eco1 and eco2 columns hold run r27's figures, which are of the RTL before b0dd866 and are
 superseded. `runs/signoff.csv` holds r28's base figures and r27's of eco1 and eco2. The commits
-after 2f1dfee change only the reset check's wiring into `make test`, records, documents and the
-README.
+after 2f1dfee change only the reset check and its wiring into `make test`, the pending rows, records,
+documents and the README.
 
 **No revision is signed off.**
 
