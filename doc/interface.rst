@@ -372,9 +372,9 @@ are ignored and est_valid is low. The core's settings return to their reset
 values and its error flags clear. The core then needs the whole register map
 again and accepts no in_symbol_start until it has received it. The first
 symbol after that starts with a restart, so stored observations are kept
-but not used. A core-bound write held when the core reset asserts is dropped, or
-applied already when it is a memory write that has reached its SRAM port,
-and RESET_ERR is set. SRAM contents survive a core reset, so the
+but not used. A core-bound write that the ring node still holds at the first
+ring_clk edge after core_rst_n asserts is dropped, or applied already when it
+is a memory write that has reached its SRAM port, and RESET_ERR is set. SRAM contents survive a core reset, so the
 coefficients and the continual-pilot table need not be loaded again, except
 a word whose write was reported lost.
 
