@@ -44,6 +44,11 @@ for {set round 1} {$round <= $::env(ANTENNA_ROUNDS)} {incr round} {
     error "antenna repair, round $round: $message"
   }
 }
-check_antennas -report_file $::env(REPORT_DIR)/eco_antenna.txt
+# A patch net that the rounds leave over the rule gets a diode beside each violating pin, as in the
+# base's pin diode stage (flow/pin_diodes.tcl).
+source flow/pin_diodes.tcl
+set over [add_pin_diodes $::env(REPORT_DIR)/eco_diodes_before.txt $::env(REPORT_DIR)/eco_antenna.txt \
+  $::env(REPORT_DIR)/eco_diodes_drc.rpt $::env(DROUTE_END_ITER) $touched]
+puts "eco: pin diodes, $over nets of the whole design over the rule before them"
 
 write_db $::env(OUTPUT)

@@ -6,6 +6,10 @@ read_liberty -corner slow $::env(LIB_SLOW)
 foreach lib $::env(MACRO_LIBS) {
   read_liberty -corner slow $lib
 }
+# The base flow's list of barred cells holds here too. Without it, repair_design buffered an ECO 1
+# net with probec_p_8 (run r28), whose supply pins lie on met3 to met5 and reach no rail: the cell
+# was unpowered, and the grid check reported every rail of the block cut off.
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(RC_SLOW)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

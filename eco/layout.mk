@@ -91,7 +91,7 @@ $(2)/6_3_1_route.odb: $(2)/6_0_patch.tcl FORCE
 
 # The antenna repair runs in a session of its own, as in the route stage.
 $(2)/6_3_eco.odb: $(2)/6_3_1_route.odb FORCE
-	@$$(STAMP) $(2)/stamps/eco $$@ $(2)/6_3_1_route.odb $(2)/reports/eco_nets.txt eco/antenna.tcl flow/antenna.tcl -- \
+	@$$(STAMP) $(2)/stamps/eco $$@ $(2)/6_3_1_route.odb $(2)/reports/eco_nets.txt eco/antenna.tcl flow/antenna.tcl flow/pin_diodes.tcl -- \
 	  env INPUT=$(2)/6_3_1_route.odb OUTPUT=$$@ THREADS=$$(ECO_THREADS) \
 	  LIB_SLOW=$$(LIB_SLOW) MACRO_LIBS="$$(ECO_MACRO_LIBS)" FILL_CELLS="$$(FILL_CELLS)" \
 	  MIN_ROUTING_LAYER=$$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$$(MAX_ROUTING_LAYER) \

@@ -207,7 +207,7 @@ FENCE_MOUTH = 78
 CORE_CHAINS = 8
 SCAN_BAND = 20
 
-.PHONY: platform synth floorplan pdn place cts groute route eco final gds views check-floorplan test-floorplan early ci-flow FORCE
+.PHONY: platform synth floorplan pdn place cts groute route eco diodes final gds views check-floorplan test-floorplan early ci-flow FORCE
 
 platform: $(PLATFORM)/rc_max.tcl
 synth: $(FLOW_BUILD)/1_synth.v
@@ -218,6 +218,7 @@ cts: $(FLOW_BUILD)/5_cts.odb
 groute: $(FLOW_BUILD)/6_1_groute.odb
 route: $(FLOW_BUILD)/6_2_route.odb
 eco: $(FLOW_BUILD)/6_3_eco.odb
+diodes: $(FLOW_BUILD)/6_3_diodes.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
@@ -321,9 +322,19 @@ $(FLOW_BUILD)/6_3_eco.odb: $(FLOW_BUILD)/6_2_route.odb FORCE
 	    INPUT=$< CORNER=fast RCX_RULES=$(RCX_FAST) SPEF=$(FLOW_BUILD)/6_3_fast.spef $(RUN) $(LOGS)/6_3_extract_fast.log $(OPENROAD) flow/extract.tcl && \
 	    INPUT=$< OUTPUT=$@ $(RUN) $(LOGS)/6_3_eco.log $(OPENROAD) flow/eco.tcl'
 
+# A diode beside each pin that the repair stage's antenna rounds leave over the rule (flow/diodes.tcl).
+PIN_DIODE_ROUNDS = 3
+$(FLOW_BUILD)/6_3_diodes.odb: $(FLOW_BUILD)/6_3_eco.odb FORCE
+	@$(STAMP) $(STAMPS)/diodes $@ $< flow/diodes.tcl flow/pin_diodes.tcl $(MACRO_LIBS) -- \
+	  env LIB_SLOW=$(LIB_SLOW) MACRO_LIBS="$(MACRO_LIBS)" FILL_CELLS="$(FILL_CELLS)" DROUTE_END_ITER=$(ECO_DROUTE_END_ITER) PIN_DIODE_ROUNDS=$(PIN_DIODE_ROUNDS) \
+	  MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	  ADJUST_MET1=$(ADJUST_MET1) ADJUST_MET2=$(ADJUST_MET2) ADJUST_MET3=$(ADJUST_MET3) ADJUST_MET4=$(ADJUST_MET4) \
+	  THREADS=$(THREADS) REPORT_DIR=$(REPORTS) INPUT=$< OUTPUT=$@ \
+	  $(RUN) $(LOGS)/6_3_3_diodes.log $(OPENROAD) flow/diodes.tcl
+
 # ECO_REPAIR = 0 takes the routed database to the final stage as it stands.
 ECO_REPAIR ?= 1
-ROUTED = $(if $(filter 1,$(ECO_REPAIR)),$(FLOW_BUILD)/6_3_eco.odb,$(FLOW_BUILD)/6_2_route.odb)
+ROUTED = $(if $(filter 1,$(ECO_REPAIR)),$(FLOW_BUILD)/6_3_diodes.odb,$(FLOW_BUILD)/6_2_route.odb)
 
 $(FLOW_BUILD)/6_final.odb: $(ROUTED) FORCE
 	@$(STAMP) $(STAMPS)/final $@ $< flow/final.tcl -- \

@@ -1,0 +1,155 @@
+# DIODES BESIDE VIOLATING PINS
+# Shared by the pin diode stage (flow/diodes.tcl) and the ECO layouts' antenna step (eco/antenna.tcl).
+#
+# repair_antennas gives no diode to a net that carries one already (GRT-0243), and where it adds one
+# it puts it beside the pin that the global route judged, not the one that the detailed wires break.
+# In run r28, net27101 had four diodes beside three loads 290 um from _072304_/A, and net40016 one
+# beside a clock gate 58 um from u_traj_fit.u_accumulate_gate.u_gate_clone18/SCE; at each of those
+# two pins a met2 run reached the gate through met1 while every diode joined the net through met3,
+# so the check credited no diffusion to the met2 conductor (475 and 506 against 400). Here every pin
+# that the check still reports gets a diode of its own on the nearest free site, and its net is
+# routed again: between two pins a few um apart the router stays on li1 and met1, so the diode
+# joins the pin's conductor from its lowest layer up.
+
+# Net name -> list of its pins that break a rule, read from a check_antennas report.
+proc violating_pins {report} {
+  set result {}
+  set file [open $report]
+  set net ""
+  set pin ""
+  foreach line [split [read $file] \n] {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      set pin ""
+    } elseif {[regexp {^\s+Pin:\s+(\S+)} $line -> pin]} {
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$net eq "" || $pin eq ""} {
+        close $file
+        error "$report: a violation outside a net's pin: $line"
+      }
+      if {![dict exists $result $net] || $pin ni [dict get $result $net]} {
+        dict lappend result $net $pin
+      }
+    }
+  }
+  close $file
+  return $result
+}
+
+# The report escapes brackets in names; the database may keep them either way.
+proc find_pin_iterm {block pin} {
+  foreach form [list $pin [string map {\\ {}} $pin]] {
+    set slash [string last / $form]
+    if {$slash < 0} {
+      continue
+    }
+    set inst [$block findInst [string range $form 0 [expr {$slash - 1}]]]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $form [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL"} {
+        return $iterm
+      }
+    }
+  }
+  error "antenna report names pin $pin, which the database does not hold"
+}
+
+# Checks the antennas into $report and, when nets break the rule (of $only_nets, when given), puts a
+# diode beside each violating pin, legalises the new diodes alone, routes their nets again and
+# checks once more into $after_report. Returns the number of nets over the rule before the step.
+proc add_pin_diodes {report after_report drc_report end_iter {only_nets {}}} {
+  set block [ord::get_db_block]
+  set violations [check_antennas -report_file $report]
+  set pins_of [violating_pins $report]
+  if {[dict size $pins_of] != $violations} {
+    error "$report: $violations nets over the rule, [dict size $pins_of] read with a violating pin"
+  }
+  if {[llength $only_nets] > 0} {
+    dict for {net pins} $pins_of {
+      if {$net ni $only_nets} {
+        dict unset pins_of $net
+      }
+    }
+  }
+  if {[dict size $pins_of] == 0} {
+    check_antennas -report_file $after_report
+    return $violations
+  }
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set vdd [$block findNet VDD]
+  set vss [$block findNet VSS]
+  set index 0
+  while {[$block findInst PIN_DIODE_$index] ne "NULL"} {
+    incr index
+  }
+  remove_fillers
+  global_route -start_incremental
+  set diodes {}
+  set nets {}
+  dict for {name pins} $pins_of {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "antenna report names net $name, which the database does not hold"
+    }
+    foreach pin $pins {
+      set iterm [find_pin_iterm $block $pin]
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set diode [odb::dbInst_create $block $master PIN_DIODE_$index]
+      incr index
+      $diode setOrient R0
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      foreach diode_iterm [$diode getITerms] {
+        switch [[$diode_iterm getMTerm] getSigType] {
+          POWER { $diode_iterm connect $vdd }
+          GROUND { $diode_iterm connect $vss }
+          default { $diode_iterm connect $net }
+        }
+      }
+      lappend diodes [list $diode $pin $x $y]
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend nets $net
+  }
+  # Only the new diodes move: every other cell is locked for the legaliser and takes its own status
+  # back afterwards.
+  set held {}
+  set new_names [lmap entry $diodes { [lindex $entry 0] getName }]
+  foreach inst [$block getInsts] {
+    if {[$inst getName] ni $new_names && [$inst getPlacementStatus] in {PLACED LOCKED}} {
+      lappend held [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set failed [catch {detailed_placement} message]
+  foreach entry $held {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+  if {$failed} {
+    error "legalisation of the pin diodes failed: $message"
+  }
+  foreach entry $diodes {
+    lassign $entry diode pin x y
+    set box [$diode getBBox]
+    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y))
+      / double([$block getDbUnitsPerMicron])}]
+    puts [format "pin diode: %s beside %s, %.2f um from the pin's centre (x plus y)" [$diode getName] $pin $distance]
+  }
+  puts "pin diodes: $violations nets over the rule, [llength $diodes] diodes on [llength $nets] nets"
+  # The call writes a congestion report into the working folder (flow/antenna.tcl), so it runs from
+  # the folder of the stage's reports.
+  set here [pwd]
+  cd [file dirname $drc_report]
+  global_route -end_incremental
+  cd $here
+  filler_placement $::env(FILL_CELLS)
+  check_placement -verbose
+  detailed_route -output_drc $drc_report -droute_end_iter $end_iter -verbose 1
+  set after [check_antennas -report_file $after_report]
+  puts "pin diodes: $after nets over the rule after the step"
+  return $violations
+}
