@@ -100,63 +100,43 @@ def touches(a, b):
 
 
 def wire_shapes(net, tech):
-    """(layer, rect, group) for every shape of the net's wire; a via's boxes share one group."""
+    """(layer, rect, group) for every shape of the net's wire; a via's boxes share one group.
+
+    The shapes come from dbWirePathItr: this OpenROAD's Python binding of dbWireDecoder.getRect and
+    of dbShape.getViaBoxes takes C++ reference arguments that Python can't pass."""
     shapes = []
     wire = net.getWire()
     if wire is None:
         return None
-    decoder = odb.dbWireDecoder()
-    decoder.begin(wire)
-    layer = None
-    last = None
+    paths = odb.dbWirePathItr()
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    paths.begin(wire)
     group = 0
-    while True:
-        op = decoder.next()
-        if op == odb.dbWireDecoder.END_DECODE:
-            break
-        if op in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
-                  odb.dbWireDecoder.VWIRE):
-            layer = decoder.getLayer()
-            last = None
-        elif op in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
-            if op == odb.dbWireDecoder.POINT_EXT:
-                x, y, ext = decoder.getPoint_ext()
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            shape = path_shape.shape
+            group += 1
+            if shape.isVia():
+                via = shape.getTechVia() or shape.getVia()
+                if via is None:
+                    fail(f"via without a definition on {net.getName()}")
+                x, y = path_shape.point.x(), path_shape.point.y()
+                boxes = [(box.getTechLayer().getName(), (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
+                         for box in via.getBoxes()]
+                # The via's boxes, placed at the path point, must cover exactly the shape's extent.
+                extent = (min(r[0] for _, r in boxes), min(r[1] for _, r in boxes),
+                          max(r[2] for _, r in boxes), max(r[3] for _, r in boxes))
+                if extent != (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()):
+                    fail(f"via {via.getName()} on {net.getName()}: boxes at {extent}, shape at "
+                         f"{(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())}")
+                for name, rect in boxes:
+                    shapes.append((name, rect, group))
             else:
-                x, y = decoder.getPoint()
-                ext = layer.getWidth() // 2
-            if last is not None and (x, y) != (last[0], last[1]):
-                half = layer.getWidth() // 2
-                (x0, y0, e0), (x1, y1, e1) = sorted([last, (x, y, ext)])
-                if y0 == y1:
-                    rect = (x0 - e0, y0 - half, x1 + e1, y1 + half)
-                elif x0 == x1:
-                    rect = (x0 - half, y0 - e0, x1 + half, y1 + e1)
-                else:
-                    fail(f"diagonal segment on {net.getName()}")
-                group += 1
-                shapes.append((layer.getName(), rect, group))
-            last = (x, y, ext)
-        elif op in (odb.dbWireDecoder.TECH_VIA, odb.dbWireDecoder.VIA):
-            via = decoder.getTechVia() if op == odb.dbWireDecoder.TECH_VIA else decoder.getVia()
-            group += 1
-            layers = []
-            for box in via.getBoxes():
-                via_layer = box.getTechLayer()
-                layers.append(via_layer)
-                shapes.append((via_layer.getName(), (last[0] + box.xMin(), last[1] + box.yMin(),
-                                                     last[0] + box.xMax(), last[1] + box.yMax()), group))
-            routing = sorted({l.getName(): l for l in layers if l.getType() == "ROUTING"}.values(),
-                             key=lambda l: l.getNumber())
-            layer = routing[1] if layer.getName() == routing[0].getName() else routing[0]
-        elif op == odb.dbWireDecoder.RECT:
-            dx0, dy0, dx1, dy1 = decoder.getRect()
-            group += 1
-            shapes.append((layer.getName(), (last[0] + dx0, last[1] + dy0, last[0] + dx1, last[1] + dy1),
-                           group))
-        elif op in (odb.dbWireDecoder.ITERM, odb.dbWireDecoder.BTERM, odb.dbWireDecoder.RULE):
-            pass
-        else:
-            fail(f"wire opcode {op} on {net.getName()} not handled")
+                layer = shape.getTechLayer()
+                if layer is None:
+                    fail(f"shape without a layer on {net.getName()}")
+                shapes.append((layer.getName(), (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()), group))
     return shapes
 
 
