@@ -127,6 +127,49 @@ foreach entry $held {
 if {$legalised != 0} {
   error "legalisation of the new cells failed: $message"
 }
+
+# SIZING ON THE LEGAL PLACEMENT
+# Sizing and legalisation also change nets that the patch did not: a resized load adds to its
+# input net's load, and a moved cell lengthens its nets, while repair_design held those nets. In
+# run r29's eco1 the legaliser moved the upsized o22ai_4 _133886_ 28 um, and the buf_1 driving its
+# input net26863 gave 0.947 ns of slew at ss at sign-off (limit 0.75). So the drivers of every
+# net on a resized or moved cell, and of the changed nets, are sized again on the legal placement,
+# and the cells that this resizes are legalised once more, with every other cell locked.
+set affected {}
+foreach name $changed {
+  dict set affected $name 1
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists place_of($name)] && ($place_of($name) ne [$inst getLocation]
+      || $master_of($name) ne [[$inst getMaster] getName])} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set affected [$net getName] 1
+      }
+    }
+  }
+}
+set late [eco_size_drivers $block [dict keys $affected] $::env(ECO_SLEW_TARGET)]
+puts "eco: [dict size $affected] nets on resized or moved cells or changed, [llength $late] drivers sized up on the legal placement"
+if {[llength $late] > 0} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {$inst ni $late && [$inst getPlacementStatus] in {PLACED LOCKED}} {
+      lappend held [list $inst [$inst getPlacementStatus]]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set legalised [catch {detailed_placement} message]
+  foreach entry $held {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+  if {$legalised != 0} {
+    error "legalisation of the cells sized on the legal placement failed: $message"
+  }
+}
 set_placement_padding -global -left 0 -right 0
 set_placement_padding -masters {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__a222oi_1} -left 0 -right 0
 check_placement -verbose
