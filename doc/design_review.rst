@@ -141,10 +141,10 @@ those of the 12 runs at the commit named in the README.
        7.5 ns of setup slack at ss. The order selector sits on an ungated
        leaf with ECO 1's spare flops on it.
      - format stage slack by scripts/format_slack.tcl: 7.82 ns at placement
-       in run r07, 8.643 ns in the CI dry run of commit 6b9b06e and 8.414 ns
-       on the final database of run r26, against 7.5 ns. ECO 2's layout in
-       run r27: the patch's paths at +0.311 ns (eco/timing.tcl, extracted,
-       ss), setup +0.119 ns at sign-off
+       in run r07, 8.643 ns in the CI dry run of commit 6b9b06e and 8.577 ns
+       on the final database of run r29, against 7.5 ns. ECO 2's layout in
+       run r29: the patch's paths at +0.255 ns (eco/timing.tcl,
+       extracted, ss), setup +0.214 ns at sign-off
    * - R10
      - medium
      - Both ECO scripts apply to the base and share one spare cluster, so
@@ -156,9 +156,9 @@ those of the 12 runs at the commit named in the README.
        accumulators, about 500 um from both strips of format registers, so
        the ECO script gives back a spare that lies over 100 um from what it
        joins and places a new cell there (run r27: all 68 of ECO 2's).
-     - sign-off in run r27: hagen_che_eco1 SIGNOFF OPEN with only the
-       antenna check's fault on the base's two tie nets (29 passed);
-       hagen_che_eco2 SIGNOFF OPEN with the same fault alone (29 passed)
+     - sign-off in run r29, on the reset entry RTL: hagen_che_eco1 and hagen_che_eco2
+       SIGNOFF OPEN, 29 passed each, with only the antenna check's fault on
+       the base's two tie nets; ECO 2 used 1 spare and gave back 67
    * - R11
      - medium
      - 8K PP7 with in_valid low between the two branch samples of the
@@ -302,10 +302,11 @@ reset paths, and its test ran on the RTL before and after the fix.
        Floorplan).
      - global route of run r21 (no overflow on any layer; on r20's
        placement the extension alone took 331 gcells to none); antenna
-       check of the final database of runs r26 and r27: two port 1 tie nets
+       check of the final database of runs r26 to r29: two port 1 tie nets
        (banks 6 and 1) over the rule by the sign-off command, whose check
-       credits their met3 with no diffusion; the project's stand-in passes
-       them (open, a fault of the command)
+       credits their met3 with no diffusion, also with two more diodes on
+       each in r29; the project's stand-in passes them (open, a fault of the
+       command)
    * - L2
      - medium
      - The eight spare flops of ECO 1 are on no scan chain, while the

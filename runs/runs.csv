@@ -35,3 +35,8 @@ r27_eco2,fcc378f (sign-off run again by hand after the out-of-memory kill),ECO 2
 r28_groute_stop,b0dd866,make signoff from a clean checkout of the reset entry RTL: synthesis to the tree; global route stopped on ODB-0269 (relative congestion report path),0.000 (tree),,0.097 (tree),0,,
 r28_clean_make_signoff,2f1dfee (stages up to the tree from b0dd866; same RTL),make signoff continued in the same clone: global route to GDS; views; base checks and sign-off (recorded); antenna stand-in did not run (OpenROAD Python binding),0.213 (sign-off),0.000 (sign-off),0.059 (sign-off),0,0,
 r28_eco1,2f1dfee,ECO 1 on r28's final database inside make signoff: layout to GDS (67 cells added and moved); views; own timing; sign-off still running when the session's work landed,0.211 (eco/timing.tcl),,0.062 (eco/timing.tcl),incremental,,
+r29_pin_diodes,9168122 (stages up to the repair stage from r28's folder; 84de0ef from 04:08),make signoff on a copy of r28's build folder: pin diode stage (4 to 2 antenna nets); final; GDS; views; base checks; sign-off stopped in mutants on Text file busy (SIGNOFF FAIL),0.213 (sign-off),0.000 (sign-off),0.060 (sign-off),0,0,
+r29_base_signoff,84de0ef,make signoff-base again in the same clone: base checks; sign-off (recorded) SIGNOFF OPEN on the two tie nets; antenna stand-in pass,0.213 (sign-off),0.000 (sign-off),0.060 (sign-off),0,0,
+r29_eco1_first,84de0ef,ECO 1 inside make signoff: layout (70 cells); sign-off failed electrical (5 slew pins at ss; 0.947 ns on net26863); stopped at 06:08,0.213 (eco/timing.tcl),,0.062 (eco/timing.tcl),incremental,,
+r29_eco1,c64e4c9,ECO 1 again with sizing on the legal placement (ECO_THREADS=8): layout (69 cells); views; checks; sign-off (recorded) SIGNOFF OPEN on the tie nets,0.213 (sign-off),0.000 (sign-off),0.063 (sign-off),incremental,0,
+r29_eco2,c64e4c9,ECO 2 on r29's eco1 (ECO_THREADS=8): layout (358 cells); views; checks; sign-off (recorded) SIGNOFF OPEN on the tie nets,0.214 (sign-off),0.000 (sign-off),0.066 (sign-off),incremental,0,
