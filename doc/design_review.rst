@@ -361,7 +361,7 @@ not make, and their checks ran on the layout before and after the fix.
        KLayout deck runs on each final GDS (``make layout-checks``).
      - ``scripts/drc_kit.py`` (the kit's ``sky130A_mr.drc``, back-end rules,
        pin and fill shapes as metal): 249 via3 markers on r29's final GDS
-       (rebuilt from its commit), none on r31's base
+       (rebuilt from its commit), none on r31's base, eco1 or eco2
    * - L6
      - high
      - The sign-off command's antenna check (``check_antennas``) counts the
@@ -380,5 +380,5 @@ not make, and their checks ran on the layout before and after the fix.
        commit): 26 nets over the rule, r29's eight among them with the
        limits that the GDS gave (``place35679/A`` 3,860 against 2,774,
        ``multiply_one[15]`` D 4,222 against 3,130 on met4); the GDS check
-       found the same 26. r31's base, after the rounds (230 diodes): both
-       checks pass every net
+       found the same 26. r31's base, after the rounds (230 diodes), and
+       r31's eco1 and eco2: both checks pass every net

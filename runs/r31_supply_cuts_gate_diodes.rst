@@ -109,13 +109,36 @@ limit 400), the patch's paths +0.207 ns and hold +0.062 ns on its own extraction
 slew or capacitance limit. Its antenna rounds found 8 patch nets over the rule and then none, and
 the gate diode round's check passed every net. The check of every net passes on its database.
 
+eco2's checks, views and sign-off ran after the rest of r31, in a fresh clone of commit 2d86a99
+(the same flow and check scripts as 4040526 and d3af885; only records and documents changed) on
+r31's build folder: ``make THREADS=12 ECO_THREADS=8 -j2 eco2-checks eco2-views
+SIGNOFF_ARGS=--record``. Every stage of eco2's layout was up to date by its stamps, so nothing
+was laid out again. Cases from eco2's own model, scan shift 9 of 9 chains (10,369 flops on
+chains, 2 spares on none), four-state check pass, views built. Sign-off: SIGNOFF OPEN, 29 passed,
+only antenna open on the same two tie nets (1,162 and 1,212), setup +0.207 ns, hold +0.062 ns,
+slew and capacitance pass, IR 0.317%, power 158.29 mW, Magic DRC (3 of 3), LVS (11 of 11) and
+routing pass, rtl, equiv, gatesim and frozen pass; the sign-off command counts 288 cells added and
+52 moved (340; 353 by ``eco/count.py``, diodes included). The stand-in passes the tie nets (586 and
+603). ``make layout-checks LAYOUT_NAME=eco2`` ran to its end inside make, as the target of
+``eco2-checks``: the kit deck finds no marker (28 min at 8 threads), every net is within the rule on
+the database (108,243 nets) and on the GDS (no net over the rule, 14 min at 8 threads); make
+exited 0.
+
+The sign-off command's antenna check alone (``signoff run signoff/hagen_che.toml --only antenna``)
+was run again on r31's base with the command as now installed (1.6d): the same two tie nets,
+1,162 and 1,160.
+
+Utilization by ``scripts/check_floorplan.py`` on the three final databases (run by hand; the rest
+of that placement check fails on routed databases, as the floorplan check's note in
+``eco/layout.mk`` says): base 46.7%, eco1 46.7%, eco2 46.9% of 2.382 mm2, against 44%.
+
 Not run or not finished
 -----------------------
 
 - Not one uninterrupted ``make signoff`` from an empty folder: r31 took the rebuilt r29 folder up to
   the repair stage.
-- eco2's checks, views, sign-off, kit deck and GDS antenna check were not run: the run was
-  stopped after eco2's layout, so eco2 has no r31 sign-off.
+- eco2's checks, views and sign-off ran in a later make in a fresh clone (above), not in the same
+  make as the rest.
 - make layout-checks of the base ran by hand beside the run (34 min for the kit deck at 6
   threads); the target's own run after the base's sign-off was stopped unfinished.
 - The GDS antenna check takes the gate and diffusion of each conductor from the drawn layers; fill

@@ -44,4 +44,4 @@ r30_supply_pins,aee2d31 to 278288e,make signoff with the cut fix and new supply 
 r31_r29_rebuilt,15d7854,make gds at r29's commit to measure its layout: kit deck 249 via3 markers; 26 nets over the antenna rule at real gates,0.213 (r29 sign-off),0.000 (r29 sign-off),0.060 (r29 sign-off),0,0,
 r31_base,4040526 (d3af885 from 16:10),make signoff from the pin diode stage on the rebuilt r29 folder: gate diodes (230); supply cuts (128); GDS; views; layout checks pass; sign-off (recorded) SIGNOFF OPEN on the tie nets,0.236 (sign-off),0.000 (sign-off),0.059 (sign-off),0,0,
 r31_eco1,4040526 (d3af885 from 16:10),ECO 1 on r31's base (ECO_THREADS=8): layout (67 cells; no gate diode needed); views; checks; sign-off (recorded) SIGNOFF OPEN on the tie nets; layout checks by hand pass,0.238 (sign-off),0.000 (sign-off),0.061 (sign-off),incremental,0,
-r31_eco2,4040526 (d3af885 from 16:10),ECO 2 on r31's eco1 (ECO_THREADS=8): layout (353 cells); check of every net pass; checks; views and sign-off not run,0.207 (eco/timing.tcl; patch paths),,0.062 (eco/timing.tcl),incremental,,
+r31_eco2,4040526 (d3af885 from 16:10; checks from 2d86a99),ECO 2 on r31's eco1 (ECO_THREADS=8): layout (353 cells); then make eco2-checks eco2-views in a fresh clone of 2d86a99: views; checks; sign-off (recorded) SIGNOFF OPEN on the tie nets; layout checks pass,0.207 (sign-off),0.000 (sign-off),0.062 (sign-off),incremental,0,

@@ -35,20 +35,20 @@ hagen_che_eco1,timed_endpoints,47949
 hagen_che_eco1,wire_length_um,4.48089e+06
 hagen_che_eco2,bench_latency_cycles,14
 hagen_che_eco2,bench_symbol_cycles,13984
-hagen_che_eco2,cell_area_um2,1.08133e+06
+hagen_che_eco2,cell_area_um2,1.0819e+06
 hagen_che_eco2,core_area_um2,4.91098e+06
 hagen_che_eco2,die_area_um2,5.01203e+06
-hagen_che_eco2,eco_cells_added_and_moved,341
+hagen_che_eco2,eco_cells_added_and_moved,340
 hagen_che_eco2,eco_cells_removed,1
-hagen_che_eco2,eco_cells_resized,91
-hagen_che_eco2,eco_nets_rerouted,731
-hagen_che_eco2,excepted_endpoints,2062
+hagen_che_eco2,eco_cells_resized,90
+hagen_che_eco2,eco_nets_rerouted,745
+hagen_che_eco2,excepted_endpoints,2106
 hagen_che_eco2,exceptions,24
-hagen_che_eco2,hold_slack_ns,0.066003
+hagen_che_eco2,hold_slack_ns,0.061817
 hagen_che_eco2,max_delays_ns,71.937
 hagen_che_eco2,period_ns,10.937
-hagen_che_eco2,power_mw,158.286
-hagen_che_eco2,setup_slack_ns,0.214345
+hagen_che_eco2,power_mw,158.293
+hagen_che_eco2,setup_slack_ns,0.207431
 hagen_che_eco2,synth_cells,80919
-hagen_che_eco2,timed_endpoints,47927
-hagen_che_eco2,wire_length_um,4.50659e+06
+hagen_che_eco2,timed_endpoints,47949
+hagen_che_eco2,wire_length_um,4.50864e+06

@@ -23,23 +23,26 @@ names r29 (`runs/r29_pin_diodes.rst`). r31 took a build folder of r29's layout, 
 and ran `make THREADS=12 ECO_THREADS=8 signoff SIGNOFF_ARGS=--record` in a fresh clone of commit
 4040526 (d3af885 from 16:10, which adds only the GDS antenna check) from the pin diode stage on:
 diodes at real gates, the supply cuts taken out at the final stage, GDS, views, the base's checks
-and sign-off, and the ECO layouts. The run was stopped after eco2's layout, so r31 has figures for what is
-named below only. `runs/signoff.csv` holds r31's figures of the base and eco1 and r29's of eco2.
+and sign-off, and the ECO layouts. That run was stopped after eco2's layout; eco2's checks, views and sign-off
+then ran in a fresh clone of commit 2d86a99 (the same flow and check scripts, records only changed)
+on r31's build folder: `make THREADS=12 ECO_THREADS=8 -j2 eco2-checks eco2-views
+SIGNOFF_ARGS=--record`, with nothing laid out again. `runs/signoff.csv` holds r31's figures of all
+three revisions.
 
-**No revision is signed off.** The base and eco1 of r31 stand at SIGNOFF OPEN with only the sign-off command's antenna fault on two tie nets open. eco2 was laid out again in r31, but its checks and sign-off were not run.
+**No revision is signed off.** The base, eco1 and eco2 of r31 stand at SIGNOFF OPEN with only the sign-off command's antenna fault on two tie nets open.
 
 - base (r31): SIGNOFF OPEN, 28 checks passed, only antenna open on the two port-1 tie nets that the command judges wrongly (1,162 and 1,250 against 400; `tool:` in `signoff/pending`); setup +0.236 ns, hold +0.059 ns. Our layout checks pass: the kit's KLayout deck finds no marker, and every net is within the antenna rule on the database and on the GDS.
 - eco1 (r31): SIGNOFF OPEN, 29 checks passed, only antenna open on the same two tie nets; setup +0.238 ns, hold +0.061 ns; 37 cells added and 30 moved (67, limit 400). Our layout checks pass: the kit's KLayout deck finds no marker, and every net is within the antenna rule on the database and on the GDS.
-- eco2 (r31): laid out again on r31's eco1 (301 cells added and 52 moved, 353 against 400; the patch's paths +0.207 ns and hold +0.062 ns by `eco/timing.tcl`), and every net is within the antenna rule on its database. Its checks, views and sign-off were not run, so the current eco2 has no sign-off; r29's eco2 (SIGNOFF OPEN) holds r29's via3 and antenna faults.
+- eco2 (r31): SIGNOFF OPEN, 29 checks passed, only antenna open on the same two tie nets (1,162 and 1,212); setup +0.207 ns, hold +0.062 ns; 301 cells added and 52 moved (353 by `eco/count.py`, limit 400). Our layout checks pass (`make layout-checks`, run inside `make eco2-checks`): the kit's KLayout deck finds no marker, and every net is within the antenna rule on the database and on the GDS.
 - Release 1.0: not made. The release bars allow no open item, and no `--release` run was made.
 
-Two faults of r29's GDS that sign-off did not show are mended in the base and eco1 of r31:
+Two faults of r29's GDS that sign-off did not show are mended in all three revisions of r31:
 
 - The supply joins' via3 cuts overlapped or stood within 0.2 um of the SRAMs' own via3 cuts at
   the ring corners (via3.1, via3.2). The final stage now takes out each join cut within 0.2 um of a
   macro's own cut (128 on the base, 3,136 kept over the macros). The kit's KLayout deck
   (`sky130A_mr.drc`, back-end rules, pin and fill shapes as metal) found 249 via3 markers on
-  r29's rebuilt GDS and none on r31's base.
+  r29's rebuilt GDS and none on r31's base, eco1 or eco2.
 - Nets over the antenna rule at their real gates: `check_antennas` counts the antenna diode's LEF
   gate area as a gate, so it passed nets that the rule fails. Our check of every net, with diodes
   as diffusion only, found 26 such nets on r29's layout (r29's eight among them, for example
@@ -51,32 +54,32 @@ The RTL is frozen at `b0dd866`, with the outline (die 3,166.08 x 1,583.04 um). E
 specified in the plan and the interface (Late changes) and applied to copies under `build/` by
 `eco/eco1.patch` and `eco/eco2.patch`; the checked-in sources stay the base.
 
-| target | specification | base, r31 | eco1, r31 | eco2, r31 layout |
+| target | specification | base, r31 | eco1, r31 | eco2, r31 |
 | --- | --- | --- | --- | --- |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, antenna open (the command's fault) | SIGNOFF OPEN, 29 passed, antenna open (the command's fault) | not run |
-| setup, extracted, every mode and corner | not negative | +0.236 ns | +0.238 ns | the patch's paths +0.207 ns (`eco/timing.tcl`) |
-| hold | not negative | +0.059 ns | +0.061 ns | +0.062 ns (`eco/timing.tcl`) |
-| slew and capacitance | Liberty's and the SDC's limits | pass | pass | no pin over (`eco/timing.tcl`) |
-| grid (connected rails and pins) | every pin on VDD and VSS | pass | pass | not run |
-| antenna, sign-off command | none | the 2 port-1 tie nets (1,162 and 1,250, the command's fault) | the 2 tie nets (1,162 and 1,250) | not run |
-| antenna, stand-in on the tie nets (`make antenna-nets`) | within the LEF's rules | pass | pass | not run |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 28 passed, antenna open (the command's fault) | SIGNOFF OPEN, 29 passed, antenna open (the command's fault) | SIGNOFF OPEN, 29 passed, antenna open (the command's fault) |
+| setup, extracted, every mode and corner | not negative | +0.236 ns | +0.238 ns | +0.207 ns |
+| hold | not negative | +0.059 ns | +0.061 ns | +0.062 ns |
+| slew and capacitance | Liberty's and the SDC's limits | pass | pass | pass |
+| grid (connected rails and pins) | every pin on VDD and VSS | pass | pass | pass |
+| antenna, sign-off command | none | the 2 port-1 tie nets (1,162 and 1,250, the command's fault) | the 2 tie nets (1,162 and 1,250) | the 2 tie nets (1,162 and 1,212) |
+| antenna, stand-in on the tie nets (`make antenna-nets`) | within the LEF's rules | pass | pass | pass |
 | antenna, every net, diodes as diffusion only (`make layout-checks`) | within the LEF's rules | pass | pass | pass |
-| antenna on the GDS, with the SRAMs' own metal and gates (`make layout-checks`) | within the LEF's rules | pass | pass | not run |
-| kit's KLayout deck, back-end rules (`make layout-checks`) | no marker | pass | pass | not run |
-| routing, LVS, DRC (Magic), IR drop | clean, at most 3% | pass (IR 0.317%) | pass (IR 0.317%) | not run |
-| equivalence with the revision's RTL (equiv, rtl, gatesim) | equal | pass | pass | not run |
-| frozen ports, pins, pin order, outline, clock tree | kept | | pass | not run |
+| antenna on the GDS, with the SRAMs' own metal and gates (`make layout-checks`) | within the LEF's rules | pass | pass | pass |
+| kit's KLayout deck, back-end rules (`make layout-checks`) | no marker | pass | pass | pass |
+| routing, LVS, DRC (Magic), IR drop | clean, at most 3% | pass (IR 0.317%) | pass (IR 0.317%) | pass (IR 0.317%) |
+| equivalence with the revision's RTL (equiv, rtl, gatesim) | equal | pass | pass | pass |
+| frozen ports, pins, pin order, outline, clock tree | kept | | pass | pass |
 | cells added + moved by the ECO (`eco/count.py`, diodes included) | at most 400 | | 67 | 353 |
-| fit format stage setup at ss, final database | at least 7.5 ns | 8.578 ns | | the patch's paths +0.207 ns |
-| bench, coverage, mutants on the revision's RTL | pass, 90%, 26 of 30 | pass | pass | pass (r29, same RTL) |
+| fit format stage setup at ss, final database | at least 7.5 ns | 8.578 ns | | |
+| bench, coverage, mutants on the revision's RTL | pass, 90%, 26 of 30 | pass | pass | pass |
 | reset race (`make reset-race`) | no torn transfer | pass (on the synthesized base netlist, in `make test`) | not run | not run |
-| symbol clearance, 8K extended PP7 | at most 14,000 cycles | 13,984 | 13,984 | 13,984 (r29) |
-| latency | at most 14 cycles | 14 | 14 | 14 (r29) |
-| scan shift, four-state check | pass | 9 of 9 chains, pass | 9 of 9 chains, pass | not run |
+| symbol clearance, 8K extended PP7 | at most 14,000 cycles | 13,984 | 13,984 | 13,984 |
+| latency | at most 14 cycles | 14 | 14 | 14 |
+| scan shift, four-state check | pass | 9 of 9 chains, pass | 9 of 9 chains, pass | 9 of 9 chains, pass |
 | ECO 2 bits on the database | 28 of 28 | 28 | 28 | |
-| utilization, final database (`scripts/check_floorplan.py`) | 44% | 46.7% in r29 (a miss), not measured in r31 | 46.7% in r29, not measured in r31 | 46.9% in r29, not measured again |
-| power on the workload | | 158.3 mW | 158.3 mW | not run |
-| hand-off views (`make views`, `make eco1-views`, `make eco2-views`) | all | built | built | not built |
+| utilization, final database (`scripts/check_floorplan.py`) | 44% | 46.7% (a miss) | 46.7% (a miss) | 46.9% (a miss) |
+| power on the workload | | 158.3 mW | 158.3 mW | 158.3 mW |
+| hand-off views (`make views`, `make eco1-views`, `make eco2-views`) | all | built | built | built |
 
 Closed:
 
@@ -93,10 +96,9 @@ Closed:
 - the base's setup, hold, recovery, removal, slew, capacitance, clock slew, grid, routing, LVS,
   DRC and IR drop at sign-off (r31)
 - the via3 faults at the SRAM ring corners and the nets over the antenna rule at their real gates,
-  which sign-off did not show: none in r31's base and eco1 by our layout checks (249 via3 markers
-  and 26 nets on r29's layout); eco2's r31 layout passes the check of every net, and the kit
-  deck and the GDS check were not run on it
-- ECO 1 and ECO 2 as scripts on the routed database of the revision before (r29: ECO 1 69 and ECO 2 358 cells added and moved, equal to their RTL, frozen items kept, slew and capacitance within their limits, setup +0.213 and +0.214 ns)
+  which sign-off did not show: none in r31's base, eco1 and eco2 by our layout checks (249 via3
+  markers and 26 nets on r29's layout)
+- ECO 1 and ECO 2 as scripts on the routed database of the revision before (r31: ECO 1 67 and ECO 2 353 cells added and moved, equal to their RTL, frozen items kept, slew and capacitance within their limits, setup +0.238 and +0.207 ns)
 - eco1's grid failure of r28: the ECO layout's repair_design had no dont_use list and buffered a
   patch net with the probe cell probec_p_8, whose supply pins reach no rail; the layout now bars
   the base flow's list (commit 9168122)
@@ -113,8 +115,8 @@ Open:
   of banks 6 and 1 (`tool:` in `signoff/pending`): it credits the met3 conductor at the SRAM pins
   with no diffusion, though that conductor joins the tie buffer and its diodes through via2; the
   same wire with that via 0.68 um lower passed in r24. Tried again in r29 and r31, also with two
-  more diodes on each net: the same two nets (r31: 1,162 and 1,250). The stand-in and the GDS
-  check pass them.
+  more diodes on each net, and on r31's base with this machine's copy of the command (1.6d): the
+  same two nets (r31: 1,162 and 1,250). The stand-in and the GDS check pass them.
 - When the grid stage left out the join cuts itself (run r30), placement changed and the route
   stage's detailed route stopped three times on one flop's reset pin without an access point
   (DRT-1231) after the antenna repair; no diode stood beside that flop, and the cause was not
@@ -122,8 +124,9 @@ Open:
 - Release 1.0: not made, and no `--release` run.
 - ECO 2's spare cluster stands at the centre of the four accumulators, about 500 um from both
   strips of format registers, so ECO 2 uses almost none of its spares.
-- Utilization of the final database is 46.7% against the plan's 44% (taps, repair and diodes on
-  the frozen outline).
+- Utilization of the final database is 46.7% (base and eco1) and 46.9% (eco2) against the plan's
+  44% (taps, repair and diodes on the frozen outline; `scripts/check_floorplan.py` on r31's final
+  databases, run by hand).
 - The pin diode stage gives a tie net over the rule a diode in each round, so it ran a second,
   fruitless round on the two tie nets (2 diodes more, about 8 minutes).
 - The floorplan check is a placement check and is not run on the routed revisions; their chains
@@ -175,7 +178,7 @@ faults that it misses.
 | `make cts groute route eco diodes final gds views` | the later stages, each from the one before: `eco` is the repair on the routed database, `diodes` a diode beside each pin that its antenna rounds leave over the rule (`ECO_REPAIR=0` skips both) |
 | `make signoff` | the whole flow, the base's hand-off views, its own checks and sign-off, beside them the ECO 1 and ECO 2 layouts and each revision's views, checks and sign-off |
 | `make eco1-layout`, `make eco2-layout` | each ECO on the database of the revision before it: patch from the synthesized patched RTL, incremental route, antenna rounds and pin diodes on the patch's nets, fill, GDS, cell counts and timing, in `build/eco1` and `build/eco2` |
-| `make eco1-checks`, `make eco2-checks` | a revision's cases from its own model, the scan shift and four-state checks (and for eco1 the ECO 2 bit check), the sign-off command on its final database and the antenna stand-in |
+| `make eco1-checks`, `make eco2-checks` | a revision's cases from its own model, the scan shift and four-state checks (and for eco1 the ECO 2 bit check), the sign-off command on its final database, the antenna stand-in and `make layout-checks` |
 | `make eco1-views`, `make eco2-views` | a revision's hand-off views, with the base's view rules, in `build/eco1/views` and `build/eco2/views` |
 | `make antenna-nets` | the stand-in for the sign-off command's antenna check on the nets its report names (`ANTENNA_DATABASE`, `ANTENNA_REPORT`) |
 | `make layout-checks LAYOUT_NAME=... LAYOUT_DIR=...` | our own checks of what sign-off does not see, on a revision's final GDS and database: the kit's KLayout deck `sky130A_mr.drc` with pin and fill shapes as metal (`scripts/drc_kit.py`), every net's antenna ratios with diodes as diffusion only (`scripts/check_antenna_nets.py`, `REPORT=all`) and the antenna ratios measured on the GDS with the macros' own metal and gates (`scripts/antenna_gds.py`); run by `make signoff` after each sign-off |
