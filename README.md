@@ -36,19 +36,18 @@ three revisions.
 - eco2 (r31): SIGNOFF OPEN, 29 checks passed, only antenna open on the same two tie nets (1,162 and 1,212); setup +0.207 ns, hold +0.062 ns; 301 cells added and 52 moved (353 by `eco/count.py`, limit 400). Our layout checks pass (`make layout-checks`, run inside `make eco2-checks`): the kit's KLayout deck finds no marker, and every net is within the antenna rule on the database and on the GDS.
 - Release 1.0: not made. The release bars allow no open item, and no `--release` run was made.
 
-Two faults of r29's GDS that sign-off did not show are mended in all three revisions of r31:
+Two kinds of layout fault pass the sign-off command (see Tools), and the flow guards against both:
 
-- The supply joins' via3 cuts overlapped or stood within 0.2 um of the SRAMs' own via3 cuts at
-  the ring corners (via3.1, via3.2). The final stage now takes out each join cut within 0.2 um of a
-  macro's own cut (128 on the base, 3,136 kept over the macros). The kit's KLayout deck
-  (`sky130A_mr.drc`, back-end rules, pin and fill shapes as metal) found 249 via3 markers on
-  r29's rebuilt GDS and none on r31's base, eco1 or eco2.
-- Nets over the antenna rule at their real gates: `check_antennas` counts the antenna diode's LEF
-  gate area as a gate, so it passed nets that the rule fails. Our check of every net, with diodes
-  as diffusion only, found 26 such nets on r29's layout (r29's eight among them, for example
-  `place26269/A` at 6,975 against 5,582 on met3) and so did the check on the GDS with the macros'
-  own metal and gates. The pin diode stage now ends with rounds on that check (r31: 230 diodes
-  beside 55 gates), and the ECO antenna step does the same for the patch's nets.
+- Supply via3 beside the SRAMs' own via3: the final stage takes out each supply join cut within
+  0.2 um of a macro's own via3 cut (`flow/supply_cuts.py`; 128 on the base, 3,136 kept over the
+  macros). The kit's KLayout deck (`sky130A_mr.drc`, back-end rules, pin and fill shapes as metal)
+  finds no marker on r31's base, eco1 or eco2.
+- Antenna ratios at real gates: the pin diode stage ends with rounds on a check of every net that
+  counts diodes as diffusion only (`scripts/check_antenna_nets.py`; r31: 230 diodes beside 55
+  gates), and the ECO antenna step does the same for the patch's nets. That check and the one on
+  the GDS with the SRAMs' own metal and gates (`scripts/antenna_gds.py`) find no net over the rule
+  on r31's base, eco1 or eco2. Both found 26 nets over it on the layout of commit 15d7854
+  (`runs/r31_supply_cuts_gate_diodes.rst`).
 
 The RTL is frozen at `b0dd866`, with the outline (die 3,166.08 x 1,583.04 um). ECO 1 and ECO 2 are
 specified in the plan and the interface (Late changes) and applied to copies under `build/` by
@@ -99,9 +98,8 @@ Closed:
   which sign-off did not show: none in r31's base, eco1 and eco2 by our layout checks (249 via3
   markers and 26 nets on r29's layout)
 - ECO 1 and ECO 2 as scripts on the routed database of the revision before (r31: ECO 1 67 and ECO 2 353 cells added and moved, equal to their RTL, frozen items kept, slew and capacitance within their limits, setup +0.238 and +0.207 ns)
-- eco1's grid failure of r28: the ECO layout's repair_design had no dont_use list and buffered a
-  patch net with the probe cell probec_p_8, whose supply pins reach no rail; the layout now bars
-  the base flow's list (commit 9168122)
+- the ECO layouts bar the base flow's dont_use list in repair_design (the probe cell probec_p_8,
+  for one, has supply pins that reach no rail)
 - WRITE_PENDING and OVERRUN are provoked by the bench (`coef_load` runs)
 - `eco/count.py`, `scripts/check_antenna_nets.py` and `make reset-race` were each seen to fail on a
   bad input (the antenna stand-in also on r28's net27101 and net40016, as the command); the layout
@@ -117,10 +115,9 @@ Open:
   same wire with that via 0.68 um lower passed in r24. Tried again in r29 and r31, also with two
   more diodes on each net, and on r31's base with this machine's copy of the command (1.6d): the
   same two nets (r31: 1,162 and 1,250). The stand-in and the GDS check pass them.
-- When the grid stage left out the join cuts itself (run r30), placement changed and the route
-  stage's detailed route stopped three times on one flop's reset pin without an access point
-  (DRT-1231) after the antenna repair; no diode stood beside that flop, and the cause was not
-  found. The cuts are now taken out at the final stage.
+- DRT-1231: with the join cuts left out in the grid stage instead of the final stage (run r30),
+  placement changes and the route stage's detailed route stops on one flop's reset pin without an
+  access point; no diode stands beside that flop, and the cause is not known.
 - Release 1.0: not made, and no `--release` run.
 - ECO 2's spare cluster stands at the centre of the four accumulators, about 500 um from both
   strips of format registers, so ECO 2 uses almost none of its spares.
