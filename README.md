@@ -27,7 +27,10 @@ and sign-off, and the ECO layouts. That run was stopped after eco2's layout; eco
 then ran in a fresh clone of commit 2d86a99 (the same flow and check scripts, records only changed)
 on r31's build folder: `make THREADS=12 ECO_THREADS=8 -j2 eco2-checks eco2-views
 SIGNOFF_ARGS=--record`, with nothing laid out again. `runs/signoff.csv` holds r31's figures of all
-three revisions.
+three revisions. Run r32 (`runs/r32_empty_folder_rebuild.rst`) rebuilt the layouts from an empty
+build folder at commit 5cc1db0 (`make THREADS=12 gds`, then `make THREADS=12 ECO_THREADS=8
+eco2-layout`): the base's final DEF is r31's line for line and eco1's database r31's byte for
+byte, so r31's figures of both stand for a clean checkout; eco2 came out different (see Open).
 
 **No revision is signed off.** The base, eco1 and eco2 of r31 stand at SIGNOFF OPEN with only the sign-off command's antenna fault on two tie nets open.
 
@@ -118,6 +121,15 @@ Open:
 - DRT-1231: with the join cuts left out in the grid stage instead of the final stage (run r30),
   placement changes and the route stage's detailed route stops on one flop's reset pin without an
   access point; no diode stands beside that flop, and the cause is not known.
+- The ECO layout is not repeatable at a fixed thread count: `size_net_drivers`
+  (`flow/size_drivers.tcl`, used by `eco/size.tcl` and by the repair stage) takes drivers in the
+  order of their odb handles, which hold memory addresses, and sizing one changes its neighbours'
+  slews. In run r32 the base and eco1 repeated r31, but eco2 did not: 303 cells added and 55 moved
+  (358, limit 400), the patch's paths +0.156 ns and hold +0.061 ns by `eco/timing.tcl`, against
+  r31's 353, +0.207 and +0.062; its layout checks pass (kit deck no marker, every net within the antenna rule on the database
+  and on the GDS). r32's eco2 has no sign-off run.
+  Taking the drivers in name order changes a script that the repair stage's stamp holds, so the
+  base must be laid out again from that stage and all three revisions signed off again.
 - Release 1.0: not made, and no `--release` run.
 - ECO 2's spare cluster stands at the centre of the four accumulators, about 500 um from both
   strips of format registers, so ECO 2 uses almost none of its spares.
