@@ -14,8 +14,12 @@ machine:
 - ``make THREADS=12 gds``: 2 h 05 min from synthesis to the base's GDS.
 - ``make THREADS=12 ECO_THREADS=8 eco2-layout``: ECO 1's layout and then ECO 2's, 35 min.
 - ``make layout-checks LAYOUT_NAME=eco2 LAYOUT_DIR=build/eco2`` on r32's eco2.
+- ``make THREADS=12 ECO_THREADS=8 eco2-checks`` on r32's eco2 (cases, scan shift, four-state check,
+  sign-off); it was stopped after the sign-off, before its antenna stand-in and layout checks,
+  which had run as above.
 
-Sign-off, views and the revisions' other checks were not run in r32.
+Views were not built, and the base's and eco1's checks and sign-off were not run in r32 (their
+layouts are r31's).
 
 Results
 -------
@@ -37,6 +41,13 @@ Results
   108,243 nets is within the rule on the database, and the GDS check finds no net over the rule
   (9.5 min at 8 threads); make exited 0. So the via3 and antenna guards hold on this second eco2
   as well.
+- r32's eco2, sign-off: SIGNOFF FAIL, 29 passed, antenna open on the two tie nets (1,162 and
+  1,212; the 'tool:' row) and the record check failed: eco_cells_resized 92 against the 90 that
+  r31 recorded in ``runs/signoff.csv`` (within 1.8). Its other figures stayed within the record's
+  bands: setup +0.156 ns, hold +0.061 ns, IR 0.317%, 158.29 mW, 343 cells added and moved by the
+  command's count; Magic DRC, LVS, routing, rtl, equiv, gatesim and frozen pass. Scan shift 9 of 9
+  and the four-state check pass. So a clean checkout's eco2 fails sign-off on the record until the
+  ECO layout repeats.
 
 Open
 ----
@@ -46,4 +57,3 @@ Open
   base repeated in r32 and in the rebuild of r29; eco2 did not. Sorting by instance name changes a
   script that the repair stage's stamp holds, so it rebuilds the base from the repair stage and
   needs a new sign-off of all three revisions; it was not done in r32.
-- r32's eco2 has no sign-off run.

@@ -47,4 +47,4 @@ r31_eco1,4040526 (d3af885 from 16:10),ECO 1 on r31's base (ECO_THREADS=8): layou
 r31_eco2,4040526 (d3af885 from 16:10; checks from 2d86a99),ECO 2 on r31's eco1 (ECO_THREADS=8): layout (353 cells); then make eco2-checks eco2-views in a fresh clone of 2d86a99: views; checks; sign-off (recorded) SIGNOFF OPEN on the tie nets; layout checks pass,0.207 (sign-off),0.000 (sign-off),0.062 (sign-off),incremental,0,
 r32_base,5cc1db0,make THREADS=12 gds from an empty build folder: final DEF equal to r31's line for line; GDS differs only in date stamps,0.236 (r31 sign-off; same layout),0.000 (r31 sign-off),0.059 (r31 sign-off),0,0,
 r32_eco1,5cc1db0,make ECO_THREADS=8 eco2-layout (ECO 1 first) on r32's base: final database equal to r31's byte for byte,0.238 (r31 sign-off; same layout),0.000 (r31 sign-off),0.061 (r31 sign-off),incremental,0,
-r32_eco2,5cc1db0,ECO 2 on r32's eco1: not equal to r31's (driver sizing order follows odb handles); 358 cells; layout checks pass; no sign-off,0.156 (eco/timing.tcl; patch paths),,0.061 (eco/timing.tcl),incremental,,
+r32_eco2,5cc1db0,ECO 2 on r32's eco1: not equal to r31's (driver sizing order follows odb handles); 358 cells; layout checks pass; sign-off SIGNOFF FAIL on the record (92 resized against 90) with the tie nets open,0.156 (sign-off),0.000 (sign-off),0.061 (sign-off),incremental,,

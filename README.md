@@ -127,7 +127,8 @@ Open:
   slews. In run r32 the base and eco1 repeated r31, but eco2 did not: 303 cells added and 55 moved
   (358, limit 400), the patch's paths +0.156 ns and hold +0.061 ns by `eco/timing.tcl`, against
   r31's 353, +0.207 and +0.062; its layout checks pass (kit deck no marker, every net within the antenna rule on the database
-  and on the GDS). r32's eco2 has no sign-off run.
+  and on the GDS), and its sign-off gives SIGNOFF FAIL: the record check finds 92 cells resized
+  against the 90 recorded from r31 (besides the tie-net antenna row).
   Taking the drivers in name order changes a script that the repair stage's stamp holds, so the
   base must be laid out again from that stage and all three revisions signed off again.
 - Release 1.0: not made, and no `--release` run.
